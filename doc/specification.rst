@@ -1,0 +1,387 @@
+Lira-IMC specification
+======================
+
+Lira-IMC is the write path of the inline memory compressor, one instance per
+DDR5 channel. It takes evicted 64-byte lines from the mesh, compresses each
+one, finds where it lives in the page's compressed layout, and holds it in an
+in-flight buffer until the channel controller accepts the write. The read path
+probes the same buffer, so that a read never sees a stale line or a stale
+location. The block is one flat level, ``lira_imc``, in ASAP7 at 1.0 GHz.
+
+The size classes and the offset arithmetic follow the COMPAT baseline of the
+thesis "Techniques to Expand Capacity in Memory Hierarchies Using Compression"
+(chapter on compressed memory, size classes in 8-byte steps) and the
+base-plus-delta encodings of "Could Compression Be of General Use?". Their
+hybrid-memory and object-inference parts are out of scope.
+
+Ports, registers and the order of requests that meet on one resource are in
+the interface document. This document gives the function and the
+implementation.
+
+Clocks, resets and modes
+------------------------
+
+=========  ====================  ========  ================================================
+name       kind                  period    notes
+=========  ====================  ========  ================================================
+clk        core clock            1.0 ns    datapath, SRAMs, MBIST, every register
+hclk       fabric clock          2.0 ns    AHB-Lite slave only, asynchronous to ``clk``
+rst_n      core reset, low       async in  two-flop synchronizer, then synchronous reset
+hresetn    fabric reset, low     async in  two-flop synchronizer in the ``hclk`` domain
+=========  ====================  ========  ================================================
+
+Modes, by their SDC names: ``func`` (both clocks at speed), ``mbist`` (the BIST
+controller owns the SRAM collars, same clocks) and ``shift`` (``scan_en`` = 1,
+``test_mode`` = 1, both clocks at 10 ns). ASAP7 scan flops have no
+asynchronous reset, so every register is reset synchronously from its
+domain's synchronizer. In ``test_mode`` the synchronizer outputs are forced
+inactive and the clock gates are forced on.
+
+Each reset input must be held low for at least four cycles of its clock.
+
+Core reset alone
+  Every in-flight line is dropped. ``ev_ready``, ``pr_ready``, ``dw_valid``,
+  ``mf_req_valid`` and ``mf_wb_valid`` are low from the first ``clk`` edge
+  that sees the synchronized reset. After the reset ends the core writes all
+  256 tag rows invalid (256 cycles) before ``ev_ready`` and ``pr_ready`` rise,
+  because a cached record may be newer than memory and the tag SRAM has no
+  reset. Every register is in the core domain (see below) and returns to its
+  reset value. An AHB access during a core reset, or in flight when it starts,
+  ends with an ERROR response.
+
+Fabric reset alone
+  Only the AHB slave and the fabric halves of the handshakes are reset. The
+  registers, which live in the core domain, keep their values, so the core
+  keeps working on its configured spill ring. ``ahb_irq`` is low during the
+  reset and follows the core's interrupt again afterwards.
+
+Handshakes across a reset
+  Each handshake between the domains is held in reset while either domain's
+  reset is seen in the local clock, so both halves come back at the same
+  phase. A command is acted on only for a request issued after both halves
+  have left reset, so a reset of one side never creates or repeats a command.
+
+Data formats
+------------
+
+A line address ``A[39:0]`` counts 64-byte lines. The page is ``A[39:6]`` (34
+bits), the line within the page is ``i = A[5:0]``, the metadata set is
+``A[13:6]`` and the tag is ``A[39:14]`` (26 bits). Data is little-endian: byte
+0 of a line is ``data[7:0]``.
+
+A location (``*_loc``, 37 bits) is a byte address in the channel's compressed
+space in 8-byte units.
+
+Compression and size classes
+----------------------------
+
+The compressor evaluates, in parallel over the 512-bit line: all zero, one
+repeated 8-byte word, and base-plus-delta with the six encodings below. The
+base is word 0, and the delta of word k is ``word[k] - word[0]`` in the word's
+width, two's complement, which must fit the delta width as a signed number.
+Word 0's delta is not stored.
+
+====  ==========  ===========  =====  ======  ==========
+code  word bytes  delta bytes  words  bytes   class
+====  ==========  ===========  =====  ======  ==========
+1     8           1            8      16      2
+2     8           2            8      23      3
+3     4           1            16     20      3
+4     8           4            8      37      5
+5     4           2            16     35      5
+6     2           1            32     34      5
+====  ==========  ===========  =====  ======  ==========
+
+The compressor keeps the valid encoding with the fewest bytes: zero (0 bytes),
+repeated word (8), then codes 1, 3, 2, 6, 5, 4, then raw (64). The class maps
+the byte count to the 8-byte stride of COMPAT, with 56 bytes folded into 64:
+
+=====  ===  ========  ======  ======  ======  ======  ======  ===
+class  0    1         2       3       4       5       6       7
+=====  ===  ========  ======  ======  ======  ======  ======  ===
+bytes  0    8         16      24      32      40      48      64
+units  0    1         2       3       4       5       6       8
+form   --   word      header  header  header  header  header  raw
+=====  ===  ========  ======  ======  ======  ======  ======  ===
+
+Classes 4 and 6 are never produced by the compressor, but software may
+allocate them as slots.
+
+A header form is byte 0 = code, bytes 1 to W = word 0 (W = word bytes), then
+the deltas of words 1 to N-1, each in D bytes, little-endian, starting at byte
+1 + W. Bytes beyond the encoding are zero.
+
+Slot forms
+~~~~~~~~~~
+
+Every line has a slot in the packed area of its page, of class
+``s = class[i]`` from the record. A line of class ``c <= s`` is stored in the
+slot's form, padded with zero bytes to ``bytes(s)``:
+
+=====================  =============================================================
+slot class s           stored form
+=====================  =============================================================
+0                      nothing is written (only c = 0 fits)
+1                      word 0 (c = 0 gives eight zero bytes)
+2 to 6                 the line's own header form; c = 0 or 1 is stored as code 1
+                       with word 0 as base and zero deltas
+7                      the raw line
+=====================  =============================================================
+
+A line in an overflow slot or a spill slot is always stored raw (class 7).
+
+On ``dw_``, ``dw_class`` is the class of the stored form (``s``, or 7 for
+overflow and spill), ``dw_data`` carries the stored form from byte 0, and
+bytes beyond ``bytes(dw_class)`` are zero.
+
+Page layout and the metadata record
+-----------------------------------
+
+A 4 KB page holds 64 lines. The record is 256 bits:
+
+===========  =================================================================
+bits         field
+===========  =================================================================
+191:0        ``class[i]`` at bits ``3i+2:3i``, i = 0 to 63
+225:192      page base in 64-byte units (34 bits)
+253:226      overflow entries 0 to 3, entry k at ``226+7k+6:226+7k`` as
+             ``{valid, line[5:0]}``
+255:254      reserved, written back as read
+===========  =================================================================
+
+The packed location of line i is ``base*8 + sum(units(class[j]) for j < i)``.
+Overflow slot k is at ``base*8 + 8*ceil(total/8) + 8k``, where ``total`` is
+the sum of ``units`` over all 64 slots, so overflow slots are 64-byte aligned
+after the packed area.
+
+Placement
+~~~~~~~~~
+
+For a write of line i with class c, on a record with slot class s, the
+decision is made in this order:
+
+1. An overflow entry names i: if ``c <= s`` the line moves back to its packed
+   slot in the slot's form and the entry is freed (a record update);
+   otherwise it is written raw to that overflow slot and the record stays.
+2. The spill table holds the line: it is written raw to its spill slot, even
+   when it would now fit its packed slot.
+3. ``c <= s``: it is written in the slot's form to its packed location. The
+   record does not change, also when the class shrank.
+4. Otherwise the line grows out of its slot: it takes the lowest free
+   overflow entry and is written raw there (a record update).
+5. With all four entries taken, the line spills: it takes a spill-table row
+   and the next slot of the spill ring, and is written raw there.
+
+A write with nothing to store (s = 0 and c = 0, or a move back into a slot of
+class 0) still passes through the drain in order, with no ``dw_`` transfer,
+and answers probes as a forward of class 0 until it has drained and, for a
+move back, its record write-through has been accepted.
+
+Spill ring and spill table
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Software sets the ring's base (a location, 64-byte aligned), its size in
+64-byte slots and its read pointer. A spill takes slot ``wptr`` at
+``base + 8*wptr`` and advances ``wptr`` modulo the size. It waits while the
+ring is full (``wptr - rptr`` equals the size, modulo twice the size) or the
+16-row table is full. The table row holds the line address and the spill
+location. Probes and later writes of that line find the row.
+
+The interrupt is asserted while the table is not empty and the interrupt is
+enabled. Software copies the spilled lines out, rewrites the page and its
+record in memory, and then issues a page invalidate, which drops the page's
+cached record and every spill row of the page.
+
+A line that must spill while the table or the ring is full stays in its
+buffer entry, raw, and is retried through the pipeline once a row and a slot
+are free. ``ev_ready`` falls only when the buffer is full.
+
+Units
+-----
+
+=================  ==============================================================
+unit               job
+=================  ==============================================================
+lira_imc           top: ports, reset synchronizers, unit instances
+imc_ingress        ``ev_`` handshake, two-entry input queue, E0 slot arbitration
+                   (tag init, fill and replay, record and tag writes, new lines)
+imc_compressor     three stages beside E1 to E3: deltas and zero and repeat
+                   tests; range checks and smallest encoding; slot-form packing
+imc_meta_pipe      one-cycle lookup (SRAM read, tag compare, way select), prefix
+                   sum, placement decision with same-page forwarding, record
+                   and tag writes, fill write, victim choice, tag init
+imc_miss_queue     eight page misses, ``mf_req_``, ``mf_fill_``, the set's tag
+                   words, replay release in acceptance order
+imc_spill          16-row spill table, ring pointers, search by probes and
+                   evictions, page-invalidate row drop
+imc_buffer_ctrl    48 entries (``BUFFER_DEPTH``), entry states, age order,
+                   two-port line search, replay and drain selection, buffer
+                   read-port arbitration
+imc_probe          probe pipeline and answers, in request order
+imc_write_out      ``dw_`` output queue and ``mf_wb_`` write-through queue
+imc_regs           AHB-Lite slave on ``hclk``, register access handshake to the
+                   core, interrupt synchronizer
+imc_core_regs      the register file in the core domain: control, status,
+                   counters, spill ring, page-invalidate and MBIST commands
+imc_mbist          March C- controller on ``clk``, collar control, pass and
+                   fail per SRAM
+imc_sram_meta      ``fakeram_256x128`` with its BIST collar
+imc_sram_tag       ``fakeram_256x64`` with its BIST collar
+imc_sram_buf       ``fakeregfile_64x64`` with its BIST collar, one write and one
+                   read port on ``clk``
+imc_clock_gate     ICG wrapper (``ICGx1_ASAP7_75t_R``), test enable
+imc_sync           two-flop synchronizer wrapper
+=================  ==============================================================
+
+Memories
+--------
+
+================  ======================  =====  ===============================================
+use               macro                   count  organisation
+================  ======================  =====  ===============================================
+records           ``fakeram_256x128``     8      way w: record bits 127:0 in macro 2w, 255:128
+                                                 in macro 2w+1; all four ways read together
+tags              ``fakeram_256x64``      2      macro m holds ways 2m (bits 26:0) and 2m+1
+                                                 (bits 53:27), each ``{valid, tag[25:0]}``;
+                                                 bits 63:54 are written zero
+buffer data       ``fakeregfile_64x64``   8      macro b holds bytes 8b to 8b+7 of every entry
+================  ======================  =====  ===============================================
+
+The SRAMs read synchronously: the address is presented in the cycle before,
+and the data is valid after the clock edge. ``fakeram`` outputs are unknown
+after a cycle with ``ce_in`` low, so no logic may use them then. The kit's
+model of ``fakeregfile_64x64`` has the wrong ports, so the project has its own
+(``rtl/models/fakeregfile_64x64.v``, used only in simulation). A read and a
+write of the same regfile row in one cycle return the old data. The kit's
+SRAM views are typical-only and abstract, so every SRAM timing figure is an
+estimate.
+
+Eviction pipeline
+-----------------
+
+====  =====================================================  ==========================
+step  metadata                                               compressor
+====  =====================================================  ==========================
+E0    slot granted, SRAM address presented, entry allocated  --
+E1    SRAM read, tag compare, way select (one cycle)         deltas, zero and repeat
+E2    prefix sum and overflow base                           range checks, smallest
+E3    placement decision, record update, location            slot-form packing
+E4    buffer write, record or tag write, write-through       --
+====  =====================================================  ==========================
+
+E0 is the only step that waits: E1 to E4 advance every cycle. The E0 slot goes,
+in this order, to the tag init after a reset, a record or tag write from E4, a
+fill write with its first replay, the other replays, a page invalidate, and a
+new line from the input queue. ``ev_ready`` is a register output: it is high
+when the two-entry input queue has room for one more line after this cycle,
+the core is enabled and initialized, and the buffer has a free entry for it.
+
+Every record update decided in E3 stands in E4 for one cycle. An operation of
+the same page in E1 or E2 takes the updated overflow entries into its own
+copy, and the decision in E3 uses the E4 record when the pages match. Since
+the record write in E4 takes the next E0 slot, every later lookup reads the
+updated SRAM. Class fields never change after a fill, so the prefix sum in E2
+needs no forwarding.
+
+Misses and replays
+~~~~~~~~~~~~~~~~~~
+
+A lookup that misses writes its raw line to its buffer entry at E4, marked
+waiting, and joins the open miss entry of its page or opens one. A miss entry
+keeps the page, the set's two tag words from its lookup (kept current by
+every fill and invalidate of the set, because the tag SRAM has no write
+mask), the way it will fill, and the record once it arrives. Its
+``mf_req_`` waits while the write-through queue holds the page.
+
+When the fill arrives, the entry blocks new lines of the page at E0 and waits
+until no operation of the page is in E1 to E4. It then writes the record and
+the tag word in the E0 slot of its oldest waiting line, which takes its record
+from the fill and reads nothing, and the other waiting lines replay on the
+following slots in acceptance order. The entry closes when its last waiting
+line takes its E0 slot, so a later line of the page is an ordinary hit behind
+it and sees its updates by forwarding. A line that misses while all eight
+entries are open waits unattached and is attached when an entry for its page
+opens, or replays as a new lookup when an entry is free.
+
+The victim is an invalid way if there is one, otherwise a pseudo-random way
+(LFSR) of the set. It is never a way that an operation in E1 to E4 holds, nor
+the way of a page with an open miss entry; an operation in E1 holds every way
+of its set until its compare is registered. If every way is held, the fill
+waits. The cache is write-through, so a victim needs no write-back.
+
+In-flight buffer
+----------------
+
+Each entry holds the line address, its state, the stored form's class and
+location, a record write-through link, and its age relative to every other
+entry. The data sits in the buffer SRAMs at the entry's row.
+
+==========  =======================================================================
+state       meaning
+==========  =======================================================================
+free        not allocated
+pipe        between E0 and E4; a probe that finds it waits until the buffer write
+waiting     raw line stored, waiting for a fill, a miss entry or a spill row
+ready       stored form and location known; waiting for the drain
+written     data write accepted, the record write-through of a move or move
+            back not yet accepted
+==========  =======================================================================
+
+The buffer read port serves the drain, replays and probes. The drain takes it
+whenever 40 or more entries are allocated or the oldest ready entry has
+waited 16 cycles; otherwise replays come first, then probes, then the drain.
+The drain takes the oldest ready entry that has no older entry of the same
+line still allocated, so writes of one line reach ``dw_`` in acceptance order.
+An entry is freed once its data write and, for a record update, its
+write-through have both been accepted.
+
+Probes
+------
+
+A probe searches the buffer and the spill table in its first cycle. The
+newest entry of the line answers. A probe that finds its line between E0 and
+E4 waits until the buffer write, so it is ordered behind any pending move of
+that line. Answers come in request order, at most six cycles after the
+request is accepted when nothing else holds the read port.
+
+====  ========  ==================================================================
+kind  name      answer
+====  ========  ==================================================================
+0     miss      nothing buffered; the record in memory is current for this line
+1     forward   the stored form, its class and its location (0 while waiting, raw
+              as class 7)
+2     location  the data write was accepted but the record write-through of a
+              move was not, or the line is in the spill table: its location
+====  ========  ==================================================================
+
+Throughput
+----------
+
+Peak throughput is one eviction and one probe per cycle. Pipeline slot demand
+per eviction is 1 + 0.10 (replays, the fill write riding on the first) + 0.05
+(record writes of moves), so 0.8 evictions per cycle uses 92% of the E0
+slots. The read port carries 0.80 drains and 0.08 replays per cycle at that
+rate, which leaves 0.12 forwarding probes per cycle.
+
+Registers and MBIST
+-------------------
+
+All registers are in the core domain and reset only by ``rst_n``. The AHB
+slave turns each access into a request to the core with wait states
+(``ahb_hreadyout`` low) and completes it when the core answers. Counters are
+read as a consistent 32-bit value in that answer. The register map is in the
+interface document.
+
+MBIST runs March C- at ``clk`` speed on three groups started from AHB: G0 the
+eight record macros, G1 the two tag macros, G2 the eight buffer macros
+(written through the write port, read through the read port). A start is
+taken only while the core is disabled and its buffer is empty. MBIST
+overwrites the tags, so the core runs its tag init again when the test ends.
+
+Scan
+----
+
+Flops are swapped for ``SDFHx*`` after synthesis and stitched after placement
+into 16 chains balanced within 2%, with a lockup latch where a chain changes
+clock. No chain ends on a synchronizer's first stage. ``scan_out`` is tied
+low in the RTL.

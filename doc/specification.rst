@@ -8,11 +8,14 @@ in-flight buffer until the channel controller accepts the write. The read path
 probes the same buffer, so that a read never sees a stale line or a stale
 location. The block is one flat level, ``lira_imc``, in ASAP7 at 1.0 GHz.
 
-The size classes and the offset arithmetic follow the COMPAT baseline of the
-thesis "Techniques to Expand Capacity in Memory Hierarchies Using Compression"
-(chapter on compressed memory, size classes in 8-byte steps) and the
-base-plus-delta encodings of "Could Compression Be of General Use?". Their
-hybrid-memory and object-inference parts are out of scope.
+The size classes and the offset arithmetic follow the 8-byte stride of the
+second baseline (BL2) and the prefix-sum addressing described in the thesis
+"Techniques to Expand Capacity in Memory Hierarchies using Compression",
+Section 2.2 (Summary of Paper II). The encodings are of the base-plus-delta
+kind evaluated in "Could Compression Be of General Use? Evaluating Memory
+Compression across Domains" (ACM Transactions on Architecture and Code
+Optimization, vol. 14, no. 4, 2017). Their hybrid-memory and
+object-inference parts are out of scope.
 
 Ports, registers and the order of requests that meet on one resource are in
 the interface document. This document gives the function and the
@@ -94,7 +97,7 @@ code  word bytes  delta bytes  words  bytes   class
 
 The compressor keeps the valid encoding with the fewest bytes: zero (0 bytes),
 repeated word (8), then codes 1, 3, 2, 6, 5, 4, then raw (64). The class maps
-the byte count to the 8-byte stride of COMPAT, with 56 bytes folded into 64:
+the byte count to that 8-byte stride, with 56 bytes folded into 64:
 
 =====  ===  ========  ======  ======  ======  ======  ======  ===
 class  0    1         2       3       4       5       6       7
@@ -181,11 +184,16 @@ Spill ring and spill table
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Software sets the ring's base (a location, 64-byte aligned), its size in
-64-byte slots and its read pointer. A spill takes slot ``wptr`` at
-``base + 8*wptr`` and advances ``wptr`` modulo the size. It waits while the
-ring is full (``wptr - rptr`` equals the size, modulo twice the size) or the
-16-row table is full. The table row holds the line address and the spill
-location. Probes and later writes of that line find the row.
+64-byte slots and its read pointer. Both pointers count modulo twice the
+size, so that a full ring can be told from an empty one. A pointer ``p``
+names slot ``p``, or ``p - size`` when ``p`` is at least the size, at
+location ``base + 8*slot``. A spill takes the slot of ``wptr`` and advances
+``wptr``. It waits while the ring is full (``wptr - rptr`` equals the size,
+modulo twice the size) or the 16-row table is full. The ring is empty when
+the pointers are equal, which is the case after reset with a size of 0, so
+no line can spill until software has set up the ring. The table row holds
+the line address and the spill location. Probes and later writes of that
+line find the row.
 
 The interrupt is asserted while the table is not empty and the interrupt is
 enabled. Software copies the spilled lines out, rewrites the page and its
@@ -229,7 +237,7 @@ imc_sram_meta      ``fakeram_256x128`` with its BIST collar
 imc_sram_tag       ``fakeram_256x64`` with its BIST collar
 imc_sram_buf       ``fakeregfile_64x64`` with its BIST collar, one write and one
                    read port on ``clk``
-imc_clock_gate     ICG wrapper (``ICGx1_ASAP7_75t_R``), test enable
+imc_clock_gate     ICG wrapper (``ICGx1_ASAP7_75t_L``), test enable
 imc_sync           two-flop synchronizer wrapper
 =================  ==============================================================
 
@@ -341,27 +349,28 @@ Probes
 A probe searches the buffer and the spill table in its first cycle. The
 newest entry of the line answers. A probe that finds its line between E0 and
 E4 waits until the buffer write, so it is ordered behind any pending move of
-that line. Answers come in request order, at most six cycles after the
-request is accepted when nothing else holds the read port.
+that line. A line still in the two-entry input queue counts as being between
+E0 and E4, so a probe sees every eviction accepted before it. Answers come in
+request order, at most six cycles after the request is accepted when nothing
+else holds the read port.
 
 ====  ========  ==================================================================
 kind  name      answer
 ====  ========  ==================================================================
 0     miss      nothing buffered; the record in memory is current for this line
 1     forward   the stored form, its class and its location (0 while waiting, raw
-              as class 7)
+                as class 7)
 2     location  the data write was accepted but the record write-through of a
-              move was not, or the line is in the spill table: its location
+                move was not, or the line is in the spill table: its location
 ====  ========  ==================================================================
 
 Throughput
 ----------
 
-Peak throughput is one eviction and one probe per cycle. Pipeline slot demand
-per eviction is 1 + 0.10 (replays, the fill write riding on the first) + 0.05
-(record writes of moves), so 0.8 evictions per cycle uses 92% of the E0
-slots. The read port carries 0.80 drains and 0.08 replays per cycle at that
-rate, which leaves 0.12 forwarding probes per cycle.
+Peak throughput is one eviction and one probe per cycle, reached when every
+lookup hits and no line moves. The sustained workload (90% metadata hits, 5%
+class changes) must reach 0.8 evictions per cycle. The E0 slot and read-port
+budgets that allow it are derived in the last section.
 
 Registers and MBIST
 -------------------
@@ -385,3 +394,199 @@ Flops are swapped for ``SDFHx*`` after synthesis and stitched after placement
 into 16 chains balanced within 2%, with a lockup latch where a chain changes
 clock. No chain ends on a synchronizer's first stage. ``scan_out`` is tied
 low in the RTL.
+
+Floorplan
+---------
+
+The block is a 2.5:1 rectangle whose long south edge abuts the channel
+controller's partition. The 18 macros sit in one row along the north edge,
+flush with it, so that the band between them and the south edge is free for
+the logic that drives the four wide buses. West to east the block holds:
+
+* a logic column at the west edge with the AHB slave, the register file,
+  MBIST and the clock and reset entry, beside the west-edge pins
+* the eight buffer macros in two rows of four, above the probe pins
+* the record group above the DRAM write and metadata pins, eight record
+  macros with the two tag macros stacked in its middle, so that the tag
+  compare and the way select sit at one place
+
+Every kit macro has all its pins on one side edge, on M4. The macros are
+therefore placed in R0 and MY pairs that face a shared pin channel of 6 to
+10 um. R0 puts the read data at the bottom of the macro, nearest the lookup
+logic, with clock, address and controls at the top. Each channel holds the
+BIST collar muxes, room for about five hold buffers per SRAM input (the
+macros need 50 ps of hold) and a clock buffer beside the macros' clock pins.
+The macros block M1 to M4 only, so the bus wires cross them on M5 to M7.
+
+The south band holds the bus logic above its own pins: the compressor above
+the eviction pins, the line search and probe pipeline above the probe pins,
+the drain and output queue above the DRAM write pins, and the miss queue,
+fill and write-through queue above the metadata pins.
+
+=============  ==============================  ======  =================
+edge           ports                           pins    span (plan)
+=============  ==============================  ======  =================
+south          ``ev_`` eviction in             554     0 to 77 um
+south          ``pr_`` read probe              613     77 to 162 um
+south          ``dw_`` DRAM write out          554     162 to 239 um
+south          ``mf_`` metadata fill           619     239 to 325 um
+west           AHB-Lite and ``ahb_irq``        114     --
+west           test                            34      --
+west           clocks and resets               4       --
+=============  ==============================  ======  =================
+
+The south spans are measured from the west corner. Each field is LSB first,
+west to east. The exact order is in the pin order file, which the flow
+generates and hands over with the other views.
+
+Clocks
+~~~~~~
+
+``clk`` enters on the west edge and runs east on a trunk along the south
+band, with branches north into the macro pin channels. The SRAM clock pins
+are taken off the general macro tree and fed from the clock buffer in each
+channel, on a branch of the register tree that is balanced or slightly early.
+The lookup launches from these pins and their inputs need 50 ps of hold, so
+a late SRAM clock would cost setup time in the lookup and hold margin at the
+inputs. Clock-pin slew is at most 60 ps at the typical corner. ``hclk`` has a
+small tree of its own in the west column.
+
+Power
+~~~~~
+
+Standard-cell rails run on M1 and M2, with sparse straps on M5 and M6. Each
+macro gets a grid from those straps to its M4 supply pins. M7 carries power
+only where the straps need it, since it is the top signal layer. M8 and M9
+form a full mesh, and the block's VDD and VSS pins are M9 stripes of that
+mesh. The static IR drop is at most 3% per rail with 5 mW per record macro
+and 3 mW per other macro (70 mW of macros in all, estimates).
+
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+Flops and clock buffers are LVT. SLVT is used on critical paths only, for at
+most 35% of the cells.
+
+Derivation of the main sizes
+----------------------------
+
+The outline and the pin spans below are the plan's estimate. The outline is
+computed again with the same formula from the first synthesis and frozen at
+RTL freeze. The SRAM figures come from the kit's typical-only abstract
+views, so every figure that uses them is an estimate.
+
+Macro area
+~~~~~~~~~~
+
+=================  =====  ================  ===========
+macro              count  size (um)         area (um2)
+=================  =====  ================  ===========
+fakeram_256x128    8      16.72 x 84        11,235.8
+fakeram_256x64     2      16.72 x 42        1,404.5
+fakeregfile_64x64  8      8.36 x 28         1,872.6
+total              18                       14,513.0
+=================  =====  ================  ===========
+
+Outline
+~~~~~~~
+
+Utilization counts standard cells and macros over the core area, so with
+``A_cells`` from synthesis::
+
+    A_core = (A_cells + 14,513 um2) / 0.52
+    W = sqrt(2.5 * A_core)
+    H = W / 2.5
+
+The plan's estimate is 325 x 130 um (42,250 um2). It corresponds to about
+7,460 um2 of standard cells, or 0.15 um2 for each of the 50,000 cells.
+
+Macro row and south band
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The row holds eight record columns, one tag column and four buffer columns:
+8 x 16.72 + 16.72 + 4 x 8.36 = 183.9 um of macros. It needs seven pin
+channels: four between record pairs, one beside the tag column and two
+between buffer pairs. At 6 to 10 um each the row is 226 to 254 um long, which
+leaves at least 71 um of the 325 um for the logic column and spacing.
+
+The record macros are 84 um tall, which leaves 130 - 84 = 46 um below them,
+about 45 um after the macro halo. That is the south band, about 166 rows of
+0.27 um.
+
+South pins
+~~~~~~~~~~
+
+The four buses have 554 + 613 + 554 + 619 = 2,340 pins on a 325 um edge, an
+average pitch of 325 / 2,340 = 0.139 um. That is about three M5 tracks
+(0.048 um) or two M7 tracks (0.064 um) per pin, which leaves room when the
+pins are spread over more than one vertical layer.
+
+Buffer depth
+~~~~~~~~~~~~
+
+An entry is held from E0 until its data write is accepted, and a missed line
+also for the fill. At ``r`` evictions per cycle, a miss rate ``m``, a drain
+latency ``D`` and a fill latency ``F`` (both in cycles), the buffer holds
+about::
+
+    N = r * D + r * m * F
+
+``D`` is about 10 cycles (E0 to E4, the drain choice, the buffer read, the
+output queue and the port register). We take ``F`` as 200 cycles for a DRAM
+read through the channel controller. At r = 0.8 and m = 0.10 this gives
+8 + 16 = 24 entries. The plan's 48 entries leave 24 more, about 30 cycles of
+evictions at 0.8 per cycle, for ``dw_ready`` held low or a burst of misses.
+With no reserve, 32 entries cover a fill latency of 300 cycles and 64
+entries one of 700 cycles.
+
+The drain takes the read port at 40 entries. The 8 entries above that cover
+the lines already committed when the drain takes over: two in the input queue
+and five in E0 to E4.
+
+E0 slots
+~~~~~~~~
+
+Every eviction takes one E0 slot. A missed line replays once (0.10 per
+eviction, and the fill write rides on the first replay, which reads nothing),
+and a move or a move back costs one record write (0.05 per eviction)::
+
+    slots per eviction = 1 + 0.10 + 0.05 = 1.15
+    at 0.8 evictions per cycle: 0.8 * 1.15 = 0.92 of the slots
+
+Page invalidates and the tag init after a reset are rare and use part of the
+remaining 8%.
+
+Buffer read port
+~~~~~~~~~~~~~~~~
+
+At 0.8 evictions per cycle the port carries 0.80 drains and 0.08 replays per
+cycle, 0.88 in all, which leaves 0.12 reads per cycle for probes that are
+answered with a forward. Miss and location answers do not read the buffer.
+
+One-cycle lookup
+~~~~~~~~~~~~~~~~
+
+The E1 path runs from the SRAM clock pins through the tag compare and the way
+select into the E1 registers. At the slow corner we estimate:
+
+==================================================  =========
+item                                                ps
+==================================================  =========
+SRAM clock to output (kit typical model)            218
+10% derate for the slow corner                      22
+route from macro outputs to compare and select      60
+tag compare, 26 bits and valid, into four hits      145
+way select, 256 bits from four ways                 170
+setup of the E1 register                            40
+total                                               655
+available, 1,000 ps less 30 ps of uncertainty       970
+margin                                              315
+==================================================  =========
+
+The BIST collar muxes sit on the SRAM inputs, in the E0 address path, and
+not in this one. An SRAM clock that is early by some amount adds it to this
+margin and takes it from the E0 path into the SRAM address setup of 50 ps.
+The record macro's clock pin is 0.4 um below its top edge, about 85 um from
+the south band. An unbuffered leaf wire of that length would give about
+73 ps of slew and 53 ps of extra SRAM clock lateness, which is why each pin
+channel has its own clock buffer.

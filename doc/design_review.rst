@@ -1,0 +1,200 @@
+Lira-IMC design review
+======================
+
+The plan was reviewed before design work by working concrete cases through
+it: area and pins against the floorplan, timing budgets, the clock and power
+plans, and the design's own hazards. Every finding below comes with the case
+that fails. Severity is high where data is lost or a target is missed, and
+medium where a sign-off check fails. Bench runs are named by their
+``+test=`` argument, and ``imc_messages`` and ``imc_pipeline`` are the two
+Murphi models.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Two lines of one page grow one cycle apart. The younger reads the
+       record before the older one's update, both take overflow entry 0, and
+       one line is overwritten in memory and lost from the record.
+     - high
+     - An update decided in E3 stands in E4 for one cycle and is merged into
+       every younger operation of the page in E1 and E2. E3 decides on the E4
+       record when the pages match.
+     - ``imc_pipeline``, ``+test=review`` (two grows one and two cycles
+       apart, a grow followed by a fitting write of that line)
+   * - R2
+     - An older write of a line waits for its page's fill, and a newer write
+       of the same line, accepted around the fill, hits first. The older
+       replay then moves the line, and the record points at stale data.
+     - high
+     - Every lookup of a page with an open miss joins it, and the waiting
+       lines replay in acceptance order before any later line of the page
+       (refined in F).
+     - ``imc_messages``, ``+test=review`` (a write of a missing line accepted
+       in the cycles around its fill)
+   * - R3
+     - A fill picks a way whose page has a hit in flight. The hit then
+       writes its record under the new page's tag.
+     - high
+     - The victim is never a way held by an operation in E1 to E4 or by a
+       page with an open miss. The fill waits if every way is held.
+     - ``imc_pipeline``, ``+test=review`` (a fill into a set whose other
+       pages hit and grow in the same cycles)
+   * - R4
+     - The tag macros hold two ways a word and have no write mask. Two fills
+       in one set each write back a word read before the other fill, and
+       the second restores a stale tag.
+     - high
+     - Each miss entry keeps the set's two tag words, kept current by every
+       fill and invalidate of the set, and a fill writes the whole word from
+       that copy.
+     - ``+test=review`` (two fills to one set whose victims share a tag
+       word, then hits to both pages)
+   * - R5
+     - A missed line passes E1 twice, so the demand was 1.25 slots per
+       eviction and 0.8 evictions per cycle took every slot.
+     - high
+     - The fill write rides on the first replay, which reads nothing. The
+       demand is 1.15 slots, 92% of the slots at 0.8.
+     - ``+test=workload`` (``bench_evict_per_cycle`` at least 0.8)
+   * - R6
+     - A moved page's write-through is held back by ``mf_wb_ready`` while
+       the page is replaced and fetched again. Memory returns the old
+       record, and a second move reuses the same overflow entry.
+     - high
+     - A page's ``mf_req_`` waits while the write-through queue holds the
+       page, and the controller must apply an accepted write-through before
+       it answers a later request.
+     - ``imc_messages``, ``+test=review`` (``mf_wb_ready`` low for several
+       hundred cycles across a replacement and a refill)
+   * - R7
+     - A probe of one buffered line in every cycle wins the read port over
+       the drain. The line never drains and the buffer fills.
+     - high
+     - The drain takes the port at 40 entries or when the oldest ready entry
+       has waited 16 cycles. The interface states the 0.12 forwards per
+       cycle that are left at 0.8 evictions per cycle.
+     - ``+test=review`` (one line probed in every cycle while evictions go
+       on)
+   * - R8
+     - A core reset right after a move drops its data write and
+       write-through but leaves the updated record valid in the SRAM. A
+       later move writes it through, and memory points at a slot that was
+       never written. The tags also read unknown at power-up.
+     - high
+     - After a core reset every tag row is written invalid (256 cycles)
+       before ``ev_ready`` rises. A move's write-through leaves only after
+       its data write has been accepted.
+     - ``+test=resets`` (a core reset right after a move, then a move of
+       another line of the page), the four-state simulation after reset
+   * - R9
+     - At 5% class changes a cache-sized working set uses up its four
+       overflow entries a page in about 100,000 cycles. Lines parked in the
+       buffer then fill all 48 entries and every page stops. A fabric reset
+       also lost the single parked address.
+     - high
+     - A line back in its slot frees its entry. A line that finds all four
+       entries taken spills raw to a ring set up by software and is recorded
+       in a 16-row table in the core, which probes search and from which the
+       interrupt is derived. Only a full table or ring holds lines back.
+     - ``+test=review`` (filling a page's entries, spilling, releasing the
+       rows by page invalidate), ``+test=resets`` (a fabric reset with rows
+       in the table)
+   * - R10
+     - The record macro's clock pin is about 85 um from the south band. A
+       leaf wire that long gives about 73 ps of slew against the 60 ps limit
+       and 53 ps of SRAM clock lateness against a 50 ps hold.
+     - medium
+     - A clock buffer beside the clock pins in each pin channel, on a
+       balanced or slightly early branch, and room for about five hold
+       buffers per SRAM input in the channels.
+     - the placed and clock-tree runs, with clock-pin slew and hold-buffer
+       counts in their records
+
+These budgets of the plan held when they were recomputed: the outline
+(84 um macros and a 45 um south band in 130 um), the macro row (at most
+254 of 325 um), 2,340 south pins at about 0.14 um each, the one-cycle lookup
+under 750 ps at the slow corner, and the 380 ps port budgets with the port
+registers next to the pins. The probe bus has 613 pins.
+
+Second review
+-------------
+
+The fixed plan was reviewed again in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - standing
+     - covered by
+   * - A
+     - Software rebuilds a page with spilled lines while writes go on. A
+       newer write of a spilled line goes to its spill slot just before the
+       page invalidate drops the row, other lines of the page are placed on
+       the old cached record, and a move in that window writes the old
+       record through over the rebuilt one.
+     - high
+     - Open. The hardware has no atomic commit of a rebuilt page. A fix needs
+       a commit command that installs the new record and drops the rows only
+       if no write to the page was accepted since the rebuild began, and
+       otherwise fails so that software retries. Listed as open in the
+       integration notes.
+     - none while open
+   * - B
+     - A full spill table holds back the evictions that its handler needs
+       to empty it. At 0.04 growths per cycle in full pages the 16 rows fill
+       in about 400 cycles. The handler runs on the same CPU, its own
+       evictions to this channel cannot be accepted, and the channel hangs.
+     - high
+     - Open. The fix would be an extension area per page managed by the
+       hardware. Software must keep the spill rate low enough, and the
+       integration notes give the rate. Listed as open in the integration
+       notes.
+     - none while open
+   * - C
+     - A line moves back from overflow into a slot of class 0. It has
+       nothing to write, so it never completes its move.
+     - high
+     - Fixed. Such a write passes through the drain in order with no
+       ``dw_`` transfer, and its write-through goes out after that. Until
+       then it answers probes as a forward of class 0.
+     - ``+test=review``
+   * - D
+     - A fabric reset alone cleared the spill ring registers, and the core
+       went on spilling onto live memory.
+     - high
+     - Fixed. Every register lives in the core domain and is reset only by
+       the core reset. The AHB slave reaches them through a handshake.
+     - ``+test=resets``
+   * - E
+     - Resetting one domain alone left the other half of a toggle handshake
+       at its old phase, which read as a new command.
+     - high
+     - Fixed. Each handshake is held in reset while either domain's reset is
+       seen on the local side. Requests issued before the reset are dropped,
+       and an access in flight ends with ERROR.
+     - ``+test=resets`` (each reset alone in mid-traffic, and an access in
+       the first cycle after each reset)
+   * - F
+     - A busy page stayed in replay after its first miss, because every new
+       line of the page joined the miss entry until its last replay had
+       passed E3. Throughput halved.
+     - high
+     - Fixed. After the fill the miss entry blocks new lines of its page at
+       E0, replays have priority, and the entry closes when its last waiting
+       line takes its E0 slot. Later lines are ordinary hits with
+       forwarding.
+     - ``+test=workload``, ``+test=review``

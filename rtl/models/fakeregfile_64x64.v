@@ -1,0 +1,30 @@
+// Simulation model of the kit's fakeregfile_64x64, with the pins of its LEF and Liberty
+module fakeregfile_64x64 (
+    output reg  [63:0] rdata_out,
+    input  wire [5:0]  raddr_in,
+    input  wire        ren_in,
+    input  wire        rclk,
+    input  wire [5:0]  waddr_in,
+    input  wire        wen_in,
+    input  wire [63:0] wdata_in,
+    input  wire [63:0] wmask_in,
+    input  wire        wclk
+);
+
+    reg [63:0] mem [0:63];
+
+    // write port, bit-masked
+    always @(posedge wclk) begin
+        if (wen_in) begin
+            mem[waddr_in] <= (wdata_in & wmask_in) | (mem[waddr_in] & ~wmask_in);
+        end
+    end
+
+    // read port; a row written on the same edge reads its old data
+    always @(posedge rclk) begin
+        if (ren_in) begin
+            rdata_out <= mem[raddr_in];
+        end
+    end
+
+endmodule

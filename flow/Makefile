@@ -1,0 +1,85 @@
+# Implementation flow of lira_imc through global placement, run from the
+# repository root (make -f flow/Makefile, or included by the top Makefile)
+
+FLOW_HOME    ?= /opt/orfs/flow
+FLOW_WORK    ?= build/flow
+FLOW_THREADS ?= 4
+FLOW_STAMPS   = $(FLOW_WORK)/stamps
+FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/lira_imc/base
+
+# The platform sets DONT_USE_CELLS itself, so ours goes on the command line.
+# DFFHQx4 has no scan twin.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) \
+	NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+FLOW_RTL = $(sort $(wildcard rtl/*.v))
+PIN_ORDER_FILE ?= flow/pin_order.txt
+FLOW_SDC = $(sort $(wildcard constraints/*.sdc))
+
+SYNTH_INPUTS     = $(FLOW_RTL) $(FLOW_SDC) flow/config.mk
+FLOORPLAN_INPUTS = flow/floorplan.mk $(PIN_ORDER_FILE) flow/scripts/pins.tcl flow/scripts/supply_rc.tcl \
+	flow/scripts/macros.tcl flow/scripts/scan_swap.tcl flow/scripts/pdn.tcl
+PLACE_INPUTS     = flow/place.mk flow/scripts/scan_stitch.tcl
+
+# A stage runs again when the content of its inputs, its settings or the
+# stage before it changes. Its stamp holds the hash of all of them.
+# $(1) stage, $(2) stage before, $(3) input files, $(4) ORFS targets
+define flow_stage
+.PHONY: $(1)
+$(1): $(2)
+	@mkdir -p $(FLOW_STAMPS)
+	@hash=$$$$( { sha256sum $(3); echo '$(FLOW_DONT_USE) $(FLOW_THREADS) $(4)'; \
+		$(if $(2),cat $(FLOW_STAMPS)/$(2);) } | sha256sum | cut -d' ' -f1); \
+	if [ "$$$$hash" = "$$$$(cat $(FLOW_STAMPS)/$(1) 2>/dev/null)" ]; then \
+		echo "$(1): inputs unchanged"; \
+	else \
+		rm -f $(FLOW_STAMPS)/$(1) && $(ORFS) $(4) && echo $$$$hash > $(FLOW_STAMPS)/$(1); \
+	fi
+endef
+
+$(eval $(call flow_stage,synth,,$(SYNTH_INPUTS),clean_synth synth))
+$(eval $(call flow_stage,floorplan,synth,$(FLOORPLAN_INPUTS),clean_floorplan do-floorplan))
+$(eval $(call flow_stage,place,floorplan,$(PLACE_INPUTS),clean_place do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp))
+
+# The pin order is a deliverable, generated from the top's port list
+floorplan: $(PIN_ORDER_FILE)
+flow/pin_order.txt: rtl/lira_imc.v flow/scripts/pin_order.tcl
+	tclsh flow/scripts/pin_order.tcl rtl/lira_imc.v > $@
+
+# The check must pass on the placed design and fail on a case with one pin moved
+CHECK_FLOORPLAN = CHECK_RESULTS=$(FLOW_RESULTS) PIN_ORDER_FILE=$(PIN_ORDER_FILE) \
+	openroad -exit -no_init -threads $(FLOW_THREADS) tests/check_floorplan.tcl
+
+.PHONY: check-floorplan
+check-floorplan: place
+	$(CHECK_FLOORPLAN)
+	@if CHECK_CASE=tests/cases/pin_moved.tcl $(CHECK_FLOORPLAN) > $(FLOW_WORK)/check_pin_moved.log 2>&1; then \
+		echo "check_floorplan passed tests/cases/pin_moved.tcl, which it must fail"; exit 1; \
+	else \
+		grep FAIL $(FLOW_WORK)/check_pin_moved.log; \
+	fi
+
+PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
+PICTURE_LEFS = $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_LEF)/fakeram_256x128.lef \
+	$(PLATFORM_LEF)/fakeram_256x64.lef $(PLATFORM_LEF)/fakeregfile_64x64.lef
+
+# Picture and per-mode timing of the placed design
+.PHONY: place-picture place-timing
+place-picture: place
+	echo "read_db $(FLOW_RESULTS)/3_3_place_gp.odb; write_def $(FLOW_WORK)/place.def" | openroad -no_init -exit
+	klayout -zz -r flow/scripts/picture.py -rd source=$(FLOW_WORK)/place.def -rd lefs="$(PICTURE_LEFS)" \
+		-rd image=$(FLOW_WORK)/place.png
+
+place-timing: place
+	for mode in func mbist shift; do \
+		MODE=$$mode ODB=$(FLOW_RESULTS)/3_3_place_gp.odb openroad -exit -no_init -threads $(FLOW_THREADS) \
+			flow/scripts/mode_timing.tcl > $(FLOW_WORK)/place_timing_$$mode.log || exit 1; \
+	done
+
+.PHONY: clean
+clean:
+	rm -rf $(FLOW_WORK)

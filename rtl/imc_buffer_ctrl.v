@@ -1,0 +1,710 @@
+// In-flight buffer control. Each entry holds a line address, a state, the stored
+// form's class and location, the link to an older entry of the same line and the
+// flags of a waiting line; an age matrix orders the entries by acceptance. The
+// read port is shared by the drain, replays and probes: candidates are registered
+// one cycle, the oldest is selected in the next, and the read issues in the cycle
+// after, with every entry in those two steps masked from a second selection.
+module imc_buffer_ctrl #(
+    parameter DEPTH = 48
+) (
+    input  wire             clk,
+    input  wire             rst,
+    input  wire             test_mode,
+
+    // allocation
+    output reg              alloc_valid,
+    output reg  [5:0]       alloc_entry,
+    output wire [6:0]       free_count,
+    output reg  [6:0]       used_count,
+    output wire             empty,
+    input  wire             alloc_take,
+    input  wire [39:0]      alloc_addr,
+
+    // eviction-side line search, taken over by a miss-entry attach
+    input  wire [39:0]      evict_addr,
+    input  wire             attach_req,
+    input  wire [33:0]      attach_page,
+    input  wire [2:0]       attach_id,
+
+    // new-line commit in E1
+    input  wire             e1_new_valid,
+    input  wire [5:0]       e1_entry,
+    output wire [5:0]       e1_pred,
+    output wire             e1_pred_valid,
+
+    // predecessor state for E3
+    input  wire [5:0]       e3_pred,
+    output wire             pred_wait,
+    output wire             pred_attached,
+    output wire [2:0]       pred_miss_id,
+    output wire             pred_retry_spill,
+    output wire             pred_retry_entry,
+
+    // entries freed this cycle
+    output wire             free0_valid,
+    output wire [5:0]       free0_entry,
+    output wire             free1_valid,
+    output wire [5:0]       free1_entry,
+
+    // replay launch and E4 write
+    input  wire             replay_taken,
+    input  wire             e4_valid,
+    input  wire [5:0]       e4_entry,
+    input  wire             e4_wait,
+    input  wire [2:0]       e4_class,
+    input  wire [36:0]      e4_loc,
+    input  wire             e4_wt,
+    input  wire             e4_attached,
+    input  wire [2:0]       e4_miss_id,
+    input  wire             e4_retry_spill,
+    input  wire             e4_retry_entry,
+    input  wire             e4_barrier,
+    input  wire [3:0]       wt_pushed,
+    input  wire [3:0]       wt_sent,
+    input  wire [511:0]     e4_data,
+
+    // miss queue and spill state
+    input  wire             active_valid,
+    input  wire [2:0]       active_id,
+    input  wire             active_written,
+    input  wire             retry_block,
+    input  wire             can_spill,
+    input  wire             entry_free,
+    output wire             active_waiting,
+    output wire             unattached_any,
+
+    // probe search and lookup
+    input  wire [39:0]      probe_addr,
+    output wire [DEPTH-1:0] probe_match,
+    output wire [DEPTH-1:0] newest,
+    output wire [DEPTH-1:0] fresh,
+    input  wire [DEPTH-1:0] probe_pick,
+    output wire [2:0]       pick_state,
+    output wire [2:0]       pick_class,
+    output wire [36:0]      pick_loc,
+    output wire             pick_replay,
+    input  wire [DEPTH-1:0] probe_lock,
+    input  wire             probe_read_req,
+    input  wire [5:0]       probe_read_entry,
+    output wire             probe_read_grant,
+
+    // drain
+    input  wire             drain_slot_ok,
+    output reg              rd_drain,
+    output reg  [5:0]       rd_entry,
+    output reg  [36:0]      rd_loc,
+    output reg  [2:0]       rd_class,
+    input  wire             drain_loaded,
+    output wire             zero_done,
+    output wire [5:0]       zero_entry,
+    input  wire             dw_done,
+    input  wire [5:0]       dw_done_entry,
+    input  wire             wt_done,
+    input  wire [5:0]       wt_done_entry,
+
+    // replay read data stage
+    output reg              rd_replay,
+    output reg              rd_fill,
+    output reg              rd_active,
+    output reg  [39:0]      rd_addr,
+    output wire [5:0]       rd_pred,
+    output wire             rd_pred_valid,
+
+    // buffer SRAM ports
+    output wire             buf_wen,
+    output wire [5:0]       buf_waddr,
+    output wire [511:0]     buf_wdata,
+    output wire             buf_ren,
+    output wire [5:0]       buf_raddr
+);
+
+    localparam ST_FREE    = 3'd0;
+    localparam ST_PIPE    = 3'd1;
+    localparam ST_WAIT    = 3'd2;
+    localparam ST_READY   = 3'd3;
+    localparam ST_OUT     = 3'd4;
+    localparam ST_WRITTEN = 3'd5;
+    localparam ST_DONE    = 3'd6;
+
+    localparam K_DRAIN  = 2'd1;
+    localparam K_REPLAY = 2'd2;
+    localparam K_RETRY  = 2'd3;
+
+    localparam [6:0] DRAIN_LEVEL = DEPTH - 8;
+
+    integer n;
+    integer m;
+
+    function [DEPTH-1:0] decode;
+        input [5:0] index;
+        begin
+            decode = {{(DEPTH-1){1'b0}}, 1'b1} << index;
+        end
+    endfunction
+
+    function [5:0] encode;
+        input [DEPTH-1:0] bits;
+        integer b;
+        begin
+            encode = 6'd0;
+            for (b = 0; b < DEPTH; b = b + 1) begin
+                if (bits[b]) begin
+                    encode = encode | b[5:0];
+                end
+            end
+        end
+    endfunction
+
+    function [DEPTH-1:0] lowest;
+        input [DEPTH-1:0] bits;
+        begin
+            lowest = bits & (~bits + {{(DEPTH-1){1'b0}}, 1'b1});
+        end
+    endfunction
+
+    function [DEPTH-1:0] reverse;
+        input [DEPTH-1:0] bits;
+        integer b;
+        begin
+            for (b = 0; b < DEPTH; b = b + 1) begin
+                reverse[b] = bits[DEPTH-1-b];
+            end
+        end
+    endfunction
+
+    // Entry fields
+    wire [2:0]       entry_state [0:DEPTH-1];
+    wire [39:0]      entry_addr [0:DEPTH-1];
+    wire [2:0]       entry_class [0:DEPTH-1];
+    wire [36:0]      entry_loc [0:DEPTH-1];
+    wire [5:0]       entry_pred [0:DEPTH-1];
+    wire [2:0]       entry_miss_id [0:DEPTH-1];
+    wire [DEPTH-1:0] is_free;
+    wire [DEPTH-1:0] is_pipe;
+    wire [DEPTH-1:0] is_wait;
+    wire [DEPTH-1:0] is_ready;
+    wire [DEPTH-1:0] is_done;
+    wire [DEPTH-1:0] pred_valid;
+    wire [DEPTH-1:0] barrier;
+    wire [DEPTH-1:0] tail;
+    wire [DEPTH-1:0] attached;
+    wire [DEPTH-1:0] retry_spill;
+    wire [DEPTH-1:0] retry_entry;
+    wire [DEPTH-1:0] zero_class;
+    wire [DEPTH-1:0] of_active;
+
+    // Registered selection pipeline
+    reg  [DEPTH-1:0] cand_drain;
+    reg  [DEPTH-1:0] cand_replay;
+    reg  [DEPTH-1:0] cand_retry;
+    reg  [DEPTH-1:0] sel_bits;
+    reg              sel_valid;
+    reg  [1:0]       sel_kind;
+    reg              sel_fill;
+    reg              sel_zero;
+    reg              sel_forced;
+    reg  [DEPTH-1:0] rd_bits;
+    reg              rd_pred_valid_q;
+    reg  [5:0]       rd_pred_q;
+    reg  [DEPTH-1:0] pipe_seen;
+    reg  [4:0]       wait_count;
+    reg              forced;
+
+    // Eviction-side search results
+    reg  [DEPTH-1:0] evict_line_q;
+    reg  [DEPTH-1:0] attach_match_q;
+    reg              attach_valid_q;
+    reg  [2:0]       attach_id_q;
+
+    // Events of this cycle
+    wire [DEPTH-1:0] alloc_bit = decode(alloc_entry) & {DEPTH{alloc_take}};
+    wire [DEPTH-1:0] commit_bit = decode(e1_entry) & {DEPTH{e1_new_valid}};
+    wire [DEPTH-1:0] e4_bit = decode(e4_entry) & {DEPTH{e4_valid}};
+    wire [DEPTH-1:0] replay_bit = rd_bits & {DEPTH{rd_replay & replay_taken}};
+    wire [DEPTH-1:0] loaded_bit = rd_bits & {DEPTH{rd_drain & drain_loaded}};
+    wire [DEPTH-1:0] zero_bit;
+    wire [DEPTH-1:0] dw_done_bit = decode(dw_done_entry) & {DEPTH{dw_done}};
+    wire [DEPTH-1:0] wt_done_bit = decode(wt_done_entry) & {DEPTH{wt_done}};
+    wire [DEPTH-1:0] attach_bit = attach_match_q & is_wait & ~attached & retry_entry & {DEPTH{attach_valid_q}};
+
+    // Free ports
+    wire [DEPTH-1:0] freeable = is_done & ~probe_lock;
+    wire [DEPTH-1:0] free0_bit = lowest(freeable);
+    wire [DEPTH-1:0] free1_bit = reverse(lowest(reverse(freeable))) & ~free0_bit;
+    wire [DEPTH-1:0] free_bit = free0_bit | free1_bit;
+
+    assign free0_valid = |free0_bit;
+    assign free0_entry = encode(free0_bit);
+    assign free1_valid = |free1_bit;
+    assign free1_entry = encode(free1_bit);
+
+    // Predecessor of a new line: the newest live entry of the line
+    wire [DEPTH-1:0] commit_pred_bit = evict_line_q & tail & ~is_free & ~free_bit & ~commit_bit & {DEPTH{e1_new_valid}};
+
+    assign e1_pred = encode(commit_pred_bit);
+    assign e1_pred_valid = |commit_pred_bit;
+
+    // Entries
+    genvar i;
+    genvar k;
+
+    generate
+        for (i = 0; i < DEPTH; i = i + 1) begin : entry
+            reg [2:0]  state;
+            reg [39:0] addr;
+            reg [2:0]  class_code;
+            reg [36:0] loc;
+            reg [5:0]  pred;
+            reg        pred_ok;
+            reg        tail_q;
+            reg        wt_pending;
+            reg        attached_q;
+            reg [2:0]  miss_id;
+            reg        retry_spill_q;
+            reg        retry_entry_q;
+            reg        barrier_q;
+            reg [3:0]  barrier_seq;
+
+            wire pred_freed = (free0_valid & (free0_entry == pred)) | (free1_valid & (free1_entry == pred));
+
+            always @(posedge clk) begin
+                if (rst) begin
+                    state <= ST_FREE;
+                    pred_ok <= 1'b0;
+                    tail_q <= 1'b0;
+                    wt_pending <= 1'b0;
+                    attached_q <= 1'b0;
+                    retry_spill_q <= 1'b0;
+                    retry_entry_q <= 1'b0;
+                    barrier_q <= 1'b0;
+                end else begin
+                    // write barrier, cleared when every earlier write-through is out
+                    if (e4_bit[i]) begin
+                        barrier_q <= e4_barrier;
+                    end else if (wt_sent == barrier_seq) begin
+                        barrier_q <= 1'b0;
+                    end
+
+                    // state
+                    if (alloc_bit[i] | replay_bit[i]) begin
+                        state <= ST_PIPE;
+                    end else if (e4_bit[i]) begin
+                        state <= e4_wait ? ST_WAIT : ST_READY;
+                    end else if (loaded_bit[i]) begin
+                        state <= ST_OUT;
+                    end else if (zero_bit[i] | dw_done_bit[i]) begin
+                        state <= wt_pending ? ST_WRITTEN : ST_DONE;
+                    end else if (wt_done_bit[i]) begin
+                        state <= ST_DONE;
+                    end else if (free_bit[i]) begin
+                        state <= ST_FREE;
+                    end
+
+                    // write-through link
+                    if (alloc_bit[i]) begin
+                        wt_pending <= 1'b0;
+                    end else if (e4_bit[i]) begin
+                        wt_pending <= e4_wt;
+                    end else if (wt_done_bit[i]) begin
+                        wt_pending <= 1'b0;
+                    end
+
+                    // same-line order
+                    if (alloc_bit[i] | free_bit[i]) begin
+                        tail_q <= 1'b0;
+                    end else if (commit_bit[i]) begin
+                        tail_q <= 1'b1;
+                    end else if (commit_pred_bit[i]) begin
+                        tail_q <= 1'b0;
+                    end
+
+                    if (alloc_bit[i]) begin
+                        pred_ok <= 1'b0;
+                    end else if (commit_bit[i]) begin
+                        pred_ok <= e1_pred_valid;
+                    end else if (pred_freed) begin
+                        pred_ok <= 1'b0;
+                    end
+
+                    // waiting flags
+                    if (alloc_bit[i]) begin
+                        attached_q <= 1'b0;
+                        retry_spill_q <= 1'b0;
+                        retry_entry_q <= 1'b0;
+                    end else if (e4_bit[i]) begin
+                        attached_q <= e4_wait & e4_attached;
+                        retry_spill_q <= e4_wait & e4_retry_spill;
+                        retry_entry_q <= e4_wait & e4_retry_entry;
+                    end else if (attach_bit[i] & ~replay_bit[i]) begin
+                        attached_q <= 1'b1;
+                        retry_entry_q <= 1'b0;
+                    end
+                end
+            end
+
+            // Address and stored form load through their own clock gates.
+            wire clk_addr;
+            wire clk_form;
+
+            imc_clock_gate u_gate_addr (
+                .clk         (clk),
+                .enable      (alloc_bit[i]),
+                .test_enable (test_mode),
+                .gated_clk   (clk_addr)
+            );
+
+            imc_clock_gate u_gate_form (
+                .clk         (clk),
+                .enable      (e4_bit[i]),
+                .test_enable (test_mode),
+                .gated_clk   (clk_form)
+            );
+
+            always @(posedge clk_addr) begin
+                addr <= alloc_addr;
+            end
+
+            always @(posedge clk_form) begin
+                class_code <= e4_class;
+                loc <= e4_loc;
+            end
+
+            always @(posedge clk) begin
+                if (commit_bit[i]) begin
+                    pred <= e1_pred;
+                end
+                if (e4_bit[i]) begin
+                    barrier_seq <= wt_pushed;
+                end
+                if (e4_bit[i]) begin
+                    miss_id <= e4_miss_id;
+                end else if (attach_bit[i] & ~replay_bit[i]) begin
+                    miss_id <= attach_id_q;
+                end
+            end
+
+            assign entry_state[i] = state;
+            assign entry_addr[i] = addr;
+            assign entry_class[i] = class_code;
+            assign entry_loc[i] = loc;
+            assign entry_pred[i] = pred;
+            assign entry_miss_id[i] = miss_id;
+            assign is_free[i] = (state == ST_FREE);
+            assign is_pipe[i] = (state == ST_PIPE);
+            assign is_wait[i] = (state == ST_WAIT);
+            assign is_ready[i] = (state == ST_READY);
+            assign is_done[i] = (state == ST_DONE);
+            assign pred_valid[i] = pred_ok;
+            assign barrier[i] = barrier_q;
+            assign tail[i] = tail_q;
+            assign attached[i] = attached_q;
+            assign retry_spill[i] = retry_spill_q;
+            assign retry_entry[i] = retry_entry_q;
+            assign zero_class[i] = (class_code == 3'd0);
+            assign of_active[i] = attached_q & (miss_id == active_id);
+        end
+    endgenerate
+
+    // Age matrix: older[j*DEPTH+i] is set when entry j was accepted earlier entry i
+    wire [DEPTH*DEPTH-1:0] older;
+
+    generate
+        for (i = 0; i < DEPTH; i = i + 1) begin : age_row
+            assign older[i*DEPTH+i] = 1'b0;
+            for (k = i + 1; k < DEPTH; k = k + 1) begin : age_bit
+                reg earlier;
+
+                always @(posedge clk) begin
+                    if (alloc_bit[k]) begin
+                        earlier <= 1'b1;
+                    end else if (alloc_bit[i]) begin
+                        earlier <= 1'b0;
+                    end
+                end
+
+                assign older[i*DEPTH+k] = earlier;
+                assign older[k*DEPTH+i] = ~earlier;
+            end
+        end
+    endgenerate
+
+    // Allocation
+    always @(posedge clk) begin
+        if (rst) begin
+            alloc_valid <= 1'b0;
+            alloc_entry <= 6'd0;
+            used_count <= 7'd0;
+        end else begin
+            alloc_valid <= |(is_free & ~alloc_bit);
+            alloc_entry <= encode(lowest(is_free & ~alloc_bit));
+            used_count <= used_count + {6'd0, alloc_take} - {6'd0, free0_valid} - {6'd0, free1_valid};
+        end
+    end
+
+    assign free_count = DEPTH[6:0] - used_count;
+    assign empty = (used_count == 7'd0);
+
+    // Eviction-side search
+    wire [39:0]      search_addr = attach_req ? {attach_page, 6'd0} : evict_addr;
+    wire [DEPTH-1:0] search_page;
+    wire [DEPTH-1:0] search_line;
+
+    generate
+        for (i = 0; i < DEPTH; i = i + 1) begin : evict_cam
+            assign search_page[i] = (entry_addr[i][39:6] == search_addr[39:6]);
+            assign search_line[i] = search_page[i] & (entry_addr[i][5:0] == search_addr[5:0]);
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        if (rst) begin
+            attach_valid_q <= 1'b0;
+        end else begin
+            attach_valid_q <= attach_req;
+        end
+    end
+
+    always @(posedge clk) begin
+        evict_line_q <= search_line & ~is_free;
+        attach_match_q <= search_page;
+        attach_id_q <= attach_id;
+    end
+
+    // Probe-side search
+    generate
+        for (i = 0; i < DEPTH; i = i + 1) begin : probe_cam
+            assign probe_match[i] = ~is_free[i] & (entry_addr[i] == probe_addr);
+        end
+    endgenerate
+
+    assign newest = tail & ~is_free & ~is_done;
+    assign fresh = commit_bit;
+
+    // Probe lookup of one entry
+    reg [2:0]  pick_state_r;
+    reg [2:0]  pick_class_r;
+    reg [36:0] pick_loc_r;
+
+    always @(*) begin
+        pick_state_r = 3'd0;
+        pick_class_r = 3'd0;
+        pick_loc_r = 37'd0;
+        for (n = 0; n < DEPTH; n = n + 1) begin
+            pick_state_r = pick_state_r | ({3{probe_pick[n]}} & entry_state[n]);
+            pick_class_r = pick_class_r | ({3{probe_pick[n]}} & entry_class[n]);
+            pick_loc_r = pick_loc_r | ({37{probe_pick[n]}} & entry_loc[n]);
+        end
+    end
+
+    wire [DEPTH-1:0] replay_flight = (sel_bits & {DEPTH{sel_valid & (sel_kind != K_DRAIN)}}) | (rd_bits & {DEPTH{rd_replay}});
+
+    assign pick_state = pick_state_r;
+    assign pick_class = pick_class_r;
+    assign pick_loc = pick_loc_r;
+    assign pick_replay = |(probe_pick & (pipe_seen | replay_flight));
+
+    // Predecessor lookup for E3
+    wire [DEPTH-1:0] pred_bit = decode(e3_pred);
+    reg  [2:0]       pred_miss_id_r;
+
+    always @(*) begin
+        pred_miss_id_r = 3'd0;
+        for (n = 0; n < DEPTH; n = n + 1) begin
+            pred_miss_id_r = pred_miss_id_r | ({3{pred_bit[n]}} & entry_miss_id[n]);
+        end
+    end
+
+    assign pred_wait = |(pred_bit & is_wait);
+    assign pred_attached = |(pred_bit & attached);
+    assign pred_miss_id = pred_miss_id_r;
+    assign pred_retry_spill = |(pred_bit & retry_spill);
+    assign pred_retry_entry = |(pred_bit & retry_entry);
+
+    assign active_waiting = |(is_wait & of_active & {DEPTH{active_valid}});
+    assign unattached_any = |(is_wait & ~attached & retry_entry);
+
+    // Candidates, registered with their any-flags
+    wire [DEPTH-1:0] in_flight = sel_bits | rd_bits;
+    wire [DEPTH-1:0] drain_next = is_ready & ~pred_valid & ~barrier & ~in_flight;
+    wire [DEPTH-1:0] replay_next = is_wait & of_active & {DEPTH{active_valid}} & ~in_flight;
+    wire [DEPTH-1:0] retry_next = is_wait & ~attached & ((retry_spill & {DEPTH{can_spill}}) | (retry_entry & {DEPTH{entry_free}}))
+                                  & {DEPTH{~retry_block}} & ~in_flight;
+    reg              any_drain_q;
+    reg              any_replay_q;
+    reg              any_retry_q;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            cand_drain <= {DEPTH{1'b0}};
+            cand_replay <= {DEPTH{1'b0}};
+            cand_retry <= {DEPTH{1'b0}};
+            any_drain_q <= 1'b0;
+            any_replay_q <= 1'b0;
+            any_retry_q <= 1'b0;
+        end else begin
+            cand_drain <= drain_next;
+            cand_replay <= replay_next;
+            cand_retry <= retry_next;
+            any_drain_q <= |drain_next;
+            any_replay_q <= |replay_next;
+            any_retry_q <= |retry_next;
+        end
+    end
+
+    // Selection of the oldest candidate of one kind
+    // The kind comes from last cycle's flags, so a kind whose only candidate was
+    // picked in that cycle selects nothing now.
+    wire             any_drain = any_drain_q & drain_slot_ok;
+    reg  [1:0]       kind;
+    reg  [DEPTH-1:0] candidates;
+
+    always @(*) begin
+        if (forced & any_drain) begin
+            kind = K_DRAIN;
+            candidates = cand_drain & ~sel_bits;
+        end else if (any_replay_q) begin
+            kind = K_REPLAY;
+            candidates = cand_replay & ~sel_bits;
+        end else if (any_retry_q) begin
+            kind = K_RETRY;
+            candidates = cand_retry & ~sel_bits;
+        end else if (any_drain) begin
+            kind = K_DRAIN;
+            candidates = cand_drain & ~sel_bits;
+        end else begin
+            kind = 2'd0;
+            candidates = {DEPTH{1'b0}};
+        end
+    end
+
+    reg [DEPTH-1:0] oldest;
+    reg             blocked;
+
+    always @(*) begin
+        for (n = 0; n < DEPTH; n = n + 1) begin
+            blocked = 1'b0;
+            for (m = 0; m < DEPTH; m = m + 1) begin
+                blocked = blocked | (candidates[m] & older[m*DEPTH+n]);
+            end
+            oldest[n] = candidates[n] & ~blocked;
+        end
+    end
+
+    wire fill_in_flight = (sel_valid & sel_fill) | (rd_replay & rd_fill);
+
+    always @(posedge clk) begin
+        if (rst) begin
+            sel_valid <= 1'b0;
+            sel_bits <= {DEPTH{1'b0}};
+            sel_kind <= 2'd0;
+            sel_fill <= 1'b0;
+        end else begin
+            sel_valid <= |candidates;
+            sel_bits <= oldest;
+            sel_kind <= kind;
+            sel_fill <= (kind == K_REPLAY) & ~active_written & ~fill_in_flight;
+        end
+    end
+
+    always @(posedge clk) begin
+        sel_zero <= |(oldest & zero_class);
+        sel_forced <= forced;
+    end
+
+    // Issue
+    wire       sel_drain = sel_valid & (sel_kind == K_DRAIN);
+    wire       sel_replay = sel_valid & (sel_kind != K_DRAIN);
+    wire       drain_go = sel_drain & (sel_zero | sel_forced | ~probe_read_req);
+    wire       read_go = sel_replay | (drain_go & ~sel_zero);
+    wire       probe_port = probe_read_req & ~read_go;
+    wire [5:0] sel_entry = encode(sel_bits);
+
+    assign zero_done = drain_go & sel_zero;
+    assign zero_entry = sel_entry;
+    assign zero_bit = sel_bits & {DEPTH{drain_go & sel_zero}};
+    assign probe_read_grant = probe_port | (probe_read_req & read_go & (sel_entry == probe_read_entry));
+
+    assign buf_ren = read_go | probe_port;
+    assign buf_raddr = probe_port ? probe_read_entry : sel_entry;
+
+    // Fields of the selected entry
+    reg [39:0] sel_addr;
+    reg [36:0] sel_loc;
+    reg [2:0]  sel_class;
+    reg [5:0]  sel_pred;
+    reg        sel_pred_ok;
+
+    always @(*) begin
+        sel_addr = 40'd0;
+        sel_loc = 37'd0;
+        sel_class = 3'd0;
+        sel_pred = 6'd0;
+        sel_pred_ok = 1'b0;
+        for (n = 0; n < DEPTH; n = n + 1) begin
+            sel_addr = sel_addr | ({40{sel_bits[n]}} & entry_addr[n]);
+            sel_loc = sel_loc | ({37{sel_bits[n]}} & entry_loc[n]);
+            sel_class = sel_class | ({3{sel_bits[n]}} & entry_class[n]);
+            sel_pred = sel_pred | ({6{sel_bits[n]}} & entry_pred[n]);
+            sel_pred_ok = sel_pred_ok | (sel_bits[n] & pred_valid[n]);
+        end
+    end
+
+    wire sel_pred_freed = (free0_valid & (free0_entry == sel_pred)) | (free1_valid & (free1_entry == sel_pred));
+    wire rd_pred_freed = (free0_valid & (free0_entry == rd_pred_q)) | (free1_valid & (free1_entry == rd_pred_q));
+
+    always @(posedge clk) begin
+        if (rst) begin
+            rd_drain <= 1'b0;
+            rd_replay <= 1'b0;
+            rd_bits <= {DEPTH{1'b0}};
+        end else begin
+            rd_drain <= drain_go & ~sel_zero;
+            rd_replay <= sel_replay;
+            rd_bits <= sel_bits & {DEPTH{read_go}};
+        end
+    end
+
+    always @(posedge clk) begin
+        rd_fill <= sel_fill;
+        rd_active <= (sel_kind == K_REPLAY);
+        rd_entry <= sel_entry;
+        rd_addr <= sel_addr;
+        rd_loc <= sel_loc;
+        rd_class <= sel_class;
+        rd_pred_q <= sel_pred;
+        rd_pred_valid_q <= sel_pred_ok & ~sel_pred_freed;
+    end
+
+    assign rd_pred = rd_pred_q;
+    assign rd_pred_valid = rd_pred_valid_q & ~rd_pred_freed;
+
+    // Entries that are or may just have become a pipeline operation
+    always @(posedge clk) begin
+        if (rst) begin
+            pipe_seen <= {DEPTH{1'b0}};
+        end else begin
+            pipe_seen <= is_pipe | alloc_bit | replay_bit | replay_flight;
+        end
+    end
+
+    // Drain priority: buffer filling up, or a ready entry left waiting
+    always @(posedge clk) begin
+        if (rst) begin
+            wait_count <= 5'd0;
+            forced <= 1'b0;
+        end else begin
+            if (drain_go | ~any_drain_q) begin
+                wait_count <= 5'd0;
+            end else if (wait_count != 5'd16) begin
+                wait_count <= wait_count + 5'd1;
+            end
+            forced <= (used_count >= DRAIN_LEVEL) | (wait_count >= 5'd15);
+        end
+    end
+
+    // Buffer SRAM write in E4
+    assign buf_wen = e4_valid;
+    assign buf_waddr = e4_entry;
+    assign buf_wdata = e4_data;
+
+endmodule

@@ -1,0 +1,272 @@
+// Eviction input and the E0 slot. New lines wait in a two-entry queue and get a
+// buffer entry when they take the E0 slot. The slot goes, in this order, to a record
+// or tag write from E4, the tag init, a replay read from the buffer (the fill write
+// rides on the first replay of its miss entry), a page invalidate and a new line.
+// The address source is chosen from registered requests only, so a replay that
+// cannot go leaves the slot idle rather than handing it to a lower request.
+module imc_ingress (
+    input  wire         clk,
+    input  wire         rst,
+    input  wire         test_mode,
+
+    input  wire         ev_valid,
+    output reg          ev_ready,
+    input  wire [39:0]  ev_addr,
+    input  wire [511:0] ev_data,
+
+    input  wire         enable,
+    input  wire         mbist_busy,
+    output reg          init_done,
+    output wire         queue_empty,
+    output reg          count_evict,
+
+    // page invalidate
+    input  wire         inval_valid,
+    input  wire [33:0]  inval_page,
+    output wire         inval_ready,
+    output wire         inval_busy,
+    output wire         inval_hold,
+    output wire [33:0]  inval_page_held,
+    input  wire         inval_conflict,
+
+    // input queue, searched by probes
+    output wire         queue0_valid,
+    output wire         queue1_valid,
+    output wire [39:0]  queue0_addr,
+    output wire [39:0]  queue1_addr,
+    output wire [39:0]  head_line,
+    output wire [33:0]  head_page,
+    input  wire         head_blocked,
+
+    // buffer allocation
+    input  wire         alloc_valid,
+    input  wire [5:0]   alloc_entry,
+    input  wire [6:0]   free_count,
+    input  wire         attach_busy,
+    output wire         alloc_take,
+
+    // replay read data stage
+    input  wire         replay_valid,
+    input  wire         replay_fill,
+    input  wire         replay_active,
+    input  wire [39:0]  replay_addr,
+    input  wire [5:0]   replay_entry,
+    input  wire [5:0]   replay_pred,
+    input  wire         replay_pred_valid,
+    input  wire [511:0] buffer_rdata,
+    output wire         replay_taken,
+
+    // pipeline and queue state
+    input  wire         active_written,
+    input  wire         e4_write_req,
+    input  wire         fill_ok,
+    input  wire [1:0]   lines_e1_e3,
+    input  wire [3:0]   wt_count,
+    input  wire         wt_push,
+
+    // E0 grant
+    output wire         e0_taginit,
+    output wire [7:0]   e0_taginit_row,
+    output wire         e0_write,
+    output wire         e0_line,
+    output wire         e0_fill,
+    output wire         e0_new,
+    output wire         e0_inval,
+    output wire [39:0]  e0_addr,
+    output wire [5:0]   e0_entry,
+    output wire [5:0]   e0_pred,
+    output wire         e0_pred_valid,
+    output wire         e0_read_req,
+    output wire [511:0] e0_data
+);
+
+    localparam WT_DEPTH = 8;
+
+    localparam INV_IDLE   = 2'd0;
+    localparam INV_WAIT   = 2'd1;
+    localparam INV_LAUNCH = 2'd2;
+    localparam INV_FLIGHT = 2'd3;
+
+    // Input queue
+    wire         push = ev_valid & ev_ready;
+    wire         pop;
+    wire         head_valid;
+    wire [551:0] head_bits;
+    wire         slot0_valid;
+    wire         slot1_valid;
+    wire [551:0] slot0_bits;
+    wire [551:0] slot1_bits;
+
+    imc_queue2 #(
+        .WIDTH (552)
+    ) u_queue (
+        .clk        (clk),
+        .rst        (rst),
+        .test_mode  (test_mode),
+        .push       (push),
+        .push_data  ({ev_data, ev_addr}),
+        .pop        (pop),
+        .head_valid (head_valid),
+        .head_data  (head_bits),
+        .valid0     (slot0_valid),
+        .valid1     (slot1_valid),
+        .data0      (slot0_bits),
+        .data1      (slot1_bits)
+    );
+
+    wire [39:0]  head_addr = head_bits[39:0];
+    wire [511:0] head_data = head_bits[551:40];
+
+    assign queue0_valid = slot0_valid;
+    assign queue1_valid = slot1_valid;
+    assign queue0_addr = slot0_bits[39:0];
+    assign queue1_addr = slot1_bits[39:0];
+    assign head_line = head_addr;
+    assign head_page = head_addr[39:6];
+    assign queue_empty = ~head_valid;
+
+    // Tag init after reset and after MBIST
+    reg       init_run;
+    reg [7:0] init_row;
+    reg       mbist_busy_q;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            init_run <= 1'b1;
+            init_row <= 8'd0;
+            init_done <= 1'b0;
+            mbist_busy_q <= 1'b0;
+        end else begin
+            mbist_busy_q <= mbist_busy;
+            if (mbist_busy) begin
+                init_done <= 1'b0;
+                init_run <= 1'b0;
+                init_row <= 8'd0;
+            end else if (mbist_busy_q) begin
+                init_run <= 1'b1;
+                init_row <= 8'd0;
+            end else if (e0_taginit) begin
+                init_row <= init_row + 8'd1;
+                if (init_row == 8'd255) begin
+                    init_run <= 1'b0;
+                    init_done <= 1'b1;
+                end
+            end
+        end
+    end
+
+    // Page invalidate sequence
+    reg [1:0]  inv_state;
+    reg [2:0]  inv_count;
+    reg [33:0] inv_page;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            inv_state <= INV_IDLE;
+            inv_count <= 3'd0;
+        end else begin
+            case (inv_state)
+                INV_IDLE: begin
+                    inv_count <= 3'd0;
+                    if (inval_valid) begin
+                        inv_state <= INV_WAIT;
+                    end
+                end
+                INV_WAIT: begin
+                    // Retries picked before the hold may still be on their way
+                    // to E1, so the page must stay clear for five cycles.
+                    if (inval_conflict) begin
+                        inv_count <= 3'd0;
+                    end else if (inv_count == 3'd4) begin
+                        inv_state <= INV_LAUNCH;
+                    end else begin
+                        inv_count <= inv_count + 3'd1;
+                    end
+                end
+                INV_LAUNCH: begin
+                    inv_count <= 3'd0;
+                    if (e0_inval) begin
+                        inv_state <= INV_FLIGHT;
+                    end
+                end
+                default: begin
+                    inv_count <= inv_count + 3'd1;
+                    if (inv_count == 3'd4) begin
+                        inv_state <= INV_IDLE;
+                    end
+                end
+            endcase
+        end
+    end
+
+    always @(posedge clk) begin
+        if (inv_state == INV_IDLE) begin
+            inv_page <= inval_page;
+        end
+    end
+
+    assign inval_ready = (inv_state == INV_IDLE);
+    assign inval_busy = (inv_state != INV_IDLE);
+    assign inval_hold = (inv_state != INV_IDLE);
+    assign inval_page_held = inv_page;
+
+    wire head_inval_block = (inv_state != INV_IDLE) & (head_addr[39:6] == inv_page);
+
+    // Write-through room for every line that may update its record
+    // Counted a cycle early: the queue grows by at most this cycle's push, and the
+    // lines in E1 to E4 next cycle are those in E1 to E3 now and the one in E0.
+    reg        wt_ok;
+    wire [4:0] wt_claim = {1'b0, wt_count} + {4'd0, wt_push} + {3'd0, lines_e1_e3} + 5'd2;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            wt_ok <= 1'b0;
+        end else begin
+            wt_ok <= (wt_claim <= WT_DEPTH);
+        end
+    end
+
+    // Source of the E0 address, from registered requests
+    wire src_write = e4_write_req;
+    wire src_init = ~src_write & init_run & ~mbist_busy;
+    wire src_replay = ~src_write & ~init_run & replay_valid;
+    wire src_inval = ~src_write & ~init_run & ~replay_valid & (inv_state == INV_LAUNCH);
+    wire src_new = ~src_write & ~init_run & ~replay_valid & (inv_state != INV_LAUNCH);
+
+    wire replay_ok = wt_ok & (replay_fill ? (fill_ok & ~active_written & (inv_state != INV_FLIGHT)) : (~replay_active | active_written));
+    wire new_ok = head_valid & ~head_blocked & ~head_inval_block & alloc_valid & wt_ok & ~attach_busy & init_done;
+
+    assign e0_read_req = src_replay | src_inval | (src_new & head_valid);
+    assign e0_write = src_write;
+    assign e0_taginit = src_init;
+    assign e0_taginit_row = init_row;
+    assign e0_inval = src_inval;
+    assign replay_taken = src_replay & replay_ok;
+    assign e0_new = src_new & new_ok;
+    assign e0_line = replay_taken | e0_new;
+    assign e0_fill = replay_taken & replay_fill;
+    assign alloc_take = e0_new;
+    assign pop = e0_new;
+
+    assign e0_addr = replay_valid ? replay_addr : ((inv_state == INV_LAUNCH) ? {inv_page, 6'd0} : head_addr);
+    assign e0_entry = replay_valid ? replay_entry : alloc_entry;
+    assign e0_pred = replay_pred;
+    assign e0_pred_valid = replay_valid & replay_pred_valid;
+    assign e0_data = replay_valid ? buffer_rdata : head_data;
+
+    // Ready for the next cycle
+    wire [1:0] queue_count = {1'b0, slot0_valid} + {1'b0, slot1_valid};
+    wire [1:0] queue_next = queue_count + {1'b0, push} - {1'b0, pop};
+    wire [6:0] free_after = free_count - {6'd0, pop};
+
+    always @(posedge clk) begin
+        if (rst) begin
+            ev_ready <= 1'b0;
+            count_evict <= 1'b0;
+        end else begin
+            ev_ready <= enable & init_done & ~mbist_busy & (queue_next != 2'd2) & (free_after > {5'd0, queue_next});
+            count_evict <= push;
+        end
+    end
+
+endmodule

@@ -5,6 +5,7 @@
     "rtl/imc_clock_gate.v",
     "rtl/imc_compressor.v",
     "rtl/imc_core_regs.v",
+    "rtl/imc_counter.v",
     "rtl/imc_ingress.v",
     "rtl/imc_mbist.v",
     "rtl/imc_meta_pipe.v",

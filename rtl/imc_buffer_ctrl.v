@@ -1,9 +1,9 @@
 // In-flight buffer control. Each entry holds a line address, a state, the stored
 // form's class and location, the link to an older entry of the same line and the
-// flags of a waiting line; an age matrix orders the entries by acceptance. The
-// read port is shared by the drain, replays and probes: candidates are registered
-// one cycle, the oldest is selected in the next, and the read issues in the cycle
-// after, with every entry in those two steps masked from a second selection.
+// flags of a waiting line, and an age matrix orders the entries by acceptance. The
+// drain, replays and probes share the read port. Candidates are registered in one
+// cycle, the oldest is selected in the next and its read issues in the cycle after,
+// and every entry in those two steps is masked from a second selection.
 module imc_buffer_ctrl #(
     parameter DEPTH = 48
 ) (
@@ -405,7 +405,7 @@ module imc_buffer_ctrl #(
         end
     endgenerate
 
-    // Age matrix: older[j*DEPTH+i] is set when entry j was accepted earlier entry i
+    // Age matrix, older[j*DEPTH+i] set when entry j was accepted ahead of entry i
     wire [DEPTH*DEPTH-1:0] older;
 
     generate

@@ -105,11 +105,11 @@ module imc_core_regs (
     reg [2:0]  groups_r;
     reg        start_r;
     reg        irq_r;
-    reg [31:0] evict_count;
-    reg [31:0] probe_count;
-    reg [31:0] miss_count;
-    reg [31:0] move_count;
-    reg [31:0] spill_count;
+    wire [31:0] evict_count;
+    wire [31:0] probe_count;
+    wire [31:0] miss_count;
+    wire [31:0] move_count;
+    wire [31:0] spill_count;
 
     // decode
     wire [5:0] index = acc_addr;
@@ -230,31 +230,22 @@ module imc_core_regs (
     end
 
     // event counters
+    // The pulses are registered first, because they arrive late from the core.
+    reg [4:0] count_pulse;
+
     always @(posedge clk) begin
         if (rst) begin
-            evict_count <= 32'd0;
-            probe_count <= 32'd0;
-            miss_count <= 32'd0;
-            move_count <= 32'd0;
-            spill_count <= 32'd0;
+            count_pulse <= 5'd0;
         end else begin
-            if (count_evict) begin
-                evict_count <= evict_count + 32'd1;
-            end
-            if (count_probe) begin
-                probe_count <= probe_count + 32'd1;
-            end
-            if (count_miss) begin
-                miss_count <= miss_count + 32'd1;
-            end
-            if (count_move) begin
-                move_count <= move_count + 32'd1;
-            end
-            if (count_spill) begin
-                spill_count <= spill_count + 32'd1;
-            end
+            count_pulse <= {count_spill, count_move, count_miss, count_probe, count_evict};
         end
     end
+
+    imc_counter u_evict_count (.clk(clk), .rst(rst), .increment(count_pulse[0]), .value(evict_count));
+    imc_counter u_probe_count (.clk(clk), .rst(rst), .increment(count_pulse[1]), .value(probe_count));
+    imc_counter u_miss_count  (.clk(clk), .rst(rst), .increment(count_pulse[2]), .value(miss_count));
+    imc_counter u_move_count  (.clk(clk), .rst(rst), .increment(count_pulse[3]), .value(move_count));
+    imc_counter u_spill_count (.clk(clk), .rst(rst), .increment(count_pulse[4]), .value(spill_count));
 
     // outputs
     assign acc_ack = ack;

@@ -25,7 +25,6 @@ module imc_ingress (
     input  wire [33:0]  inval_page,
     output wire         inval_ready,
     output wire         inval_busy,
-    output wire         inval_hold,
     output wire [33:0]  inval_page_held,
     input  wire         inval_conflict,
 
@@ -35,8 +34,10 @@ module imc_ingress (
     output wire [39:0]  queue0_addr,
     output wire [39:0]  queue1_addr,
     output wire [39:0]  head_line,
-    output wire [33:0]  head_page,
-    input  wire         head_blocked,
+    output wire [33:0]  slot0_page,
+    output wire [33:0]  slot1_page,
+    input  wire         slot0_blocked,
+    input  wire         slot1_blocked,
 
     // buffer allocation
     input  wire         alloc_valid,
@@ -90,6 +91,7 @@ module imc_ingress (
     // Input queue
     wire         push = ev_valid & ev_ready;
     wire         pop;
+    wire         head_slot;
     wire         head_valid;
     wire [551:0] head_bits;
     wire         slot0_valid;
@@ -106,6 +108,7 @@ module imc_ingress (
         .push       (push),
         .push_data  ({ev_data, ev_addr}),
         .pop        (pop),
+        .head_slot  (head_slot),
         .head_valid (head_valid),
         .head_data  (head_bits),
         .valid0     (slot0_valid),
@@ -122,7 +125,8 @@ module imc_ingress (
     assign queue0_addr = slot0_bits[39:0];
     assign queue1_addr = slot1_bits[39:0];
     assign head_line = head_addr;
-    assign head_page = head_addr[39:6];
+    assign slot0_page = slot0_bits[39:6];
+    assign slot1_page = slot1_bits[39:6];
     assign queue_empty = ~head_valid;
 
     // Tag init after reset and after MBIST
@@ -207,10 +211,13 @@ module imc_ingress (
 
     assign inval_ready = (inv_state == INV_IDLE);
     assign inval_busy = (inv_state != INV_IDLE);
-    assign inval_hold = (inv_state != INV_IDLE);
     assign inval_page_held = inv_page;
 
-    wire head_inval_block = (inv_state != INV_IDLE) & (head_addr[39:6] == inv_page);
+    // Each slot is compared on its own, so the head pointer only picks a result.
+    wire slot0_inval = (slot0_bits[39:6] == inv_page);
+    wire slot1_inval = (slot1_bits[39:6] == inv_page);
+    wire head_blocked = head_slot ? slot1_blocked : slot0_blocked;
+    wire head_inval_block = (inv_state != INV_IDLE) & (head_slot ? slot1_inval : slot0_inval);
 
     // Write-through room for every line that may update its record
     // Counted a cycle early: the queue grows by at most this cycle's push, and the

@@ -189,6 +189,8 @@ module imc_meta_pipe (
     reg [255:0] e2_record;
     reg [107:0] e2_tags;
     reg         e2_near;
+    reg         e2_early;
+    reg [27:0]  e2_early_overflow;
 
     reg         e3_line;
     reg         e3_inval;
@@ -391,9 +393,11 @@ module imc_meta_pipe (
         end
     end
 
+    // The fill operation selects no way, so its record can be ORed in. The update
+    // standing in E4 is registered beside the record and merged in E2, to keep the
+    // lookup cycle free of the forwarding multiplexer.
     wire         e1_forward = e4_update & (e1_addr[39:6] == e4_addr[39:6]);
-    wire [255:0] e1_record_raw = e1_fill_op ? active_record : e1_selected;
-    wire [255:0] e1_record = e1_forward ? {e1_record_raw[255:254], e4_record[253:226], e1_record_raw[225:0]} : e1_record_raw;
+    wire [255:0] e1_record = e1_selected | ({256{e1_fill_op}} & active_record);
     wire [107:0] e1_tags = tags_forward({tag_rdata[117:64], tag_rdata[53:0]}, e1_set, tw_valid, tw_set, tw_macro, tw_word);
 
     wire [5:0]   e1_pred_next = e1_new ? e1_pred : e1_pred_q;
@@ -422,30 +426,43 @@ module imc_meta_pipe (
         e2_record <= e1_record;
         e2_tags <= e1_tags;
         e2_near <= e3_op & (e1_addr[39:6] == e3_addr[39:6]);
+        e2_early <= e1_forward;
+        e2_early_overflow <= e4_record[253:226];
     end
 
     // E2: slot class and group sums
     wire [5:0]   e2_index = e2_addr[5:0];
-    wire [255:0] e2_record_fwd = (e2_near & e4_update) ? {e2_record[255:254], e4_record[253:226], e2_record[225:0]} : e2_record;
+    wire [27:0]  e2_overflow_early = e2_early ? e2_early_overflow : e2_record[253:226];
+    wire [27:0]  e2_overflow = (e2_near & e4_update) ? e4_record[253:226] : e2_overflow_early;
+    wire [255:0] e2_record_fwd = {e2_record[255:254], e2_overflow, e2_record[225:0]};
     wire [2:0]   e2_class_at = e2_record[3*e2_index +: 3];
     wire [2:0]   e2_s = (e2_hit & e2_line) ? e2_class_at : 3'd7;
 
-    reg [55:0] group_masked;
-    reg [55:0] group_total;
-    reg [3:0]  unit;
+    // Units of each slot, and the same masked to the slots before line i
+    reg [255:0] slot_units;
+    reg [255:0] slot_units_before;
 
     always @(*) begin
-        group_masked = 56'd0;
-        group_total = 56'd0;
-        unit = 4'd0;
+        for (j = 0; j < 64; j = j + 1) begin
+            slot_units[4*j +: 4] = units(e2_record[3*j +: 3]);
+            slot_units_before[4*j +: 4] = (j < e2_index) ? units(e2_record[3*j +: 3]) : 4'd0;
+        end
+    end
+
+    // Group sums of eight slots, as balanced adder trees
+    reg [55:0] group_masked;
+    reg [55:0] group_total;
+
+    always @(*) begin
         for (g = 0; g < 8; g = g + 1) begin
-            for (j = 0; j < 8; j = j + 1) begin
-                unit = units(e2_record[3*(8*g+j) +: 3]);
-                group_total[7*g +: 7] = group_total[7*g +: 7] + {3'd0, unit};
-                if ((8*g + j) < e2_index) begin
-                    group_masked[7*g +: 7] = group_masked[7*g +: 7] + {3'd0, unit};
-                end
-            end
+            group_total[7*g +: 7] = (({3'd0, slot_units[32*g +: 4]} + {3'd0, slot_units[32*g+4 +: 4]})
+                                   + ({3'd0, slot_units[32*g+8 +: 4]} + {3'd0, slot_units[32*g+12 +: 4]}))
+                                  + (({3'd0, slot_units[32*g+16 +: 4]} + {3'd0, slot_units[32*g+20 +: 4]})
+                                   + ({3'd0, slot_units[32*g+24 +: 4]} + {3'd0, slot_units[32*g+28 +: 4]}));
+            group_masked[7*g +: 7] = (({3'd0, slot_units_before[32*g +: 4]} + {3'd0, slot_units_before[32*g+4 +: 4]})
+                                    + ({3'd0, slot_units_before[32*g+8 +: 4]} + {3'd0, slot_units_before[32*g+12 +: 4]}))
+                                   + (({3'd0, slot_units_before[32*g+16 +: 4]} + {3'd0, slot_units_before[32*g+20 +: 4]})
+                                    + ({3'd0, slot_units_before[32*g+24 +: 4]} + {3'd0, slot_units_before[32*g+28 +: 4]}));
         end
     end
 
@@ -485,18 +502,17 @@ module imc_meta_pipe (
     assign e3_slot_class = e3_s;
     assign e3_page = e3_addr[39:6];
 
-    // E3: final sums
-    reg [9:0] prefix;
-    reg [9:0] total_round;
-
-    always @(*) begin
-        prefix = 10'd0;
-        total_round = 10'd7;
-        for (g = 0; g < 8; g = g + 1) begin
-            prefix = prefix + {3'd0, e3_group_masked[7*g +: 7]};
-            total_round = total_round + {3'd0, e3_group_total[7*g +: 7]};
+    // E3: final sums, as balanced adder trees
+    function [9:0] sum8;
+        input [55:0] groups;
+        begin
+            sum8 = (({3'd0, groups[6:0]} + {3'd0, groups[13:7]}) + ({3'd0, groups[20:14]} + {3'd0, groups[27:21]}))
+                 + (({3'd0, groups[34:28]} + {3'd0, groups[41:35]}) + ({3'd0, groups[48:42]} + {3'd0, groups[55:49]}));
         end
-    end
+    endfunction
+
+    wire [9:0] prefix = sum8(e3_group_masked);
+    wire [9:0] total_round = sum8(e3_group_total) + 10'd7;
 
     // E3: overflow entries, forwarded from E4
     wire        e3_use_e4 = e3_near & e4_update;
@@ -571,12 +587,20 @@ module imc_meta_pipe (
     wire        update = (decision == D_GROW) | (decision == D_MOVE_BACK);
     reg  [27:0] overflow_next;
 
+    integer entry;
+
+    // one constant slice per entry, since a variable part-select here was
+    // written out wrongly by the mutation tool's netlist path
     always @(*) begin
         overflow_next = e3_overflow;
-        if (decision == D_GROW) begin
-            overflow_next[7*decision_k +: 7] = {1'b1, e3_index};
-        end else if (decision == D_MOVE_BACK) begin
-            overflow_next[7*decision_k + 6] = 1'b0;
+        for (entry = 0; entry < 4; entry = entry + 1) begin
+            if (decision_k == entry) begin
+                if (decision == D_GROW) begin
+                    overflow_next[7*entry +: 7] = {1'b1, e3_index};
+                end else if (decision == D_MOVE_BACK) begin
+                    overflow_next[7*entry + 6] = 1'b0;
+                end
+            end
         end
     end
 

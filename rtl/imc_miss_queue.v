@@ -42,17 +42,19 @@ module imc_miss_queue (
     input  wire          req_page_queued,
     input  wire          wt_taken,
 
-    // E0 block of new lines
-    input  wire [33:0]   head_page,
-    output wire          head_blocked,
+    // E0 block of new lines, for each input queue slot
+    input  wire [33:0]   slot0_page,
+    input  wire [33:0]   slot1_page,
+    output wire          slot0_blocked,
+    output wire          slot1_blocked,
 
     // active entry
     output reg           active_valid,
     output reg  [2:0]    active_id,
     output reg           active_written,
-    output wire [33:0]   active_page,
-    output wire [255:0]  active_record,
-    output wire [107:0]  active_tags,
+    output reg  [33:0]   active_page,
+    output reg  [255:0]  active_record,
+    output reg  [107:0]  active_tags,
     input  wire          fill_launched,
     input  wire          active_waiting,
     input  wire          active_page_busy,
@@ -235,7 +237,8 @@ module imc_miss_queue (
 
     // Searches by page
     reg [7:0]   join_bits;
-    reg [7:0]   block_bits;
+    reg [7:0]   block0_bits;
+    reg [7:0]   block1_bits;
     reg [7:0]   inval_bits;
     reg [33:0]  attach_page_r;
     reg [33:0]  cand_page_r;
@@ -251,7 +254,8 @@ module imc_miss_queue (
         active_tags_r = 108'd0;
         for (e = 0; e < 8; e = e + 1) begin
             join_bits[e] = ~is_free[e] & (entry_page[e] == e3_page);
-            block_bits[e] = (is_filled[e] | is_active[e]) & (entry_page[e] == head_page);
+            block0_bits[e] = (is_filled[e] | is_active[e]) & (entry_page[e] == slot0_page);
+            block1_bits[e] = (is_filled[e] | is_active[e]) & (entry_page[e] == slot1_page);
             inval_bits[e] = ~is_free[e] & (entry_page[e] == inval_page);
             attach_page_r = attach_page_r | ({34{attach_bit[e]}} & entry_page[e]);
             cand_page_r = cand_page_r | ({34{cand_bit[e]}} & entry_page[e]);
@@ -263,15 +267,23 @@ module imc_miss_queue (
 
     assign e3_join = |join_bits;
     assign e3_join_id = encode8(join_bits);
-    assign head_blocked = |block_bits;
+    assign slot0_blocked = |block0_bits;
+    assign slot1_blocked = |block1_bits;
     assign inval_page_missing = |inval_bits;
     assign attach_req = |attach_pending;
     assign attach_page = attach_page_r;
     assign attach_id = encode8(attach_bit);
     assign req_page_check = cand_page_r;
-    assign active_page = active_page_r;
-    assign active_record = active_record_r;
-    assign active_tags = active_tags_r;
+
+    // Active entry, registered
+    // The copy is a cycle behind the entry. Its fill write comes at least two
+    // cycles after activation, and a tag write to its set (an invalidate) holds
+    // fills off for the cycle after it, so the copy is current when it is used.
+    always @(posedge clk) begin
+        active_page <= active_page_r;
+        active_record <= active_record_r;
+        active_tags <= active_tags_r;
+    end
     assign replay_phase = |(is_filled | is_active);
     assign entry_free = open_avail;
 

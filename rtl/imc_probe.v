@@ -1,9 +1,9 @@
 // Read probes, answered in request order. A probe waits in a three-slot queue and
 // searches the buffer and the spill table from its head, or stays there while its
 // line still sits in the input queue. The next step picks the newest entry of the
-// line and waits while that entry is in the pipeline or about to replay; a forward
-// then reads the buffer row (sharing a read of the same row by the drain or a
-// replay), and the answer is registered at the port the cycle after the data.
+// line and waits while that entry is in the pipeline or about to replay. A forward
+// then reads the buffer row (or shares a read of that row by the drain or a
+// replay), and the answer is registered at the port in the cycle after the data.
 module imc_probe #(
     parameter DEPTH = 48
 ) (
@@ -94,8 +94,8 @@ module imc_probe #(
             count_probe <= 1'b0;
         end else begin
             slot_valid <= shifted | push_slot;
-            // Ready without counting this cycle's pop keeps the port path short;
-            // the third slot covers it.
+            // Ready ignores this cycle's pop to keep the port path short, and the
+            // third slot makes up for it.
             pr_ready <= init_done & (({1'b0, count} + {2'b00, push}) <= 3'd2);
             count_probe <= push;
         end

@@ -1,4 +1,4 @@
-// Two-entry queue; each slot loads only from the input, through its own clock gate
+// Two-entry queue whose slots load only from the input, each through its own clock gate
 module imc_queue2 #(
     parameter WIDTH = 8
 ) (
@@ -8,6 +8,7 @@ module imc_queue2 #(
     input  wire             push,
     input  wire [WIDTH-1:0] push_data,
     input  wire             pop,
+    output wire             head_slot,
     output wire             head_valid,
     output wire [WIDTH-1:0] head_data,
     output wire             valid0,
@@ -67,6 +68,7 @@ module imc_queue2 #(
         slot1 <= push_data;
     end
 
+    assign head_slot = head;
     assign head_valid = head ? full[1] : full[0];
     assign head_data = head ? slot1 : slot0;
     assign valid0 = full[0];

@@ -1,5 +1,5 @@
 // Spill table and ring write pointer. A row holds a spilled line's address and its
-// slot location in the ring; E2 and the probe pipeline each search the table, E3
+// slot location in the ring. E2 and the probe pipeline each search the table, E3
 // takes a row and the next ring slot, and a page invalidate drops the page's rows.
 // The write pointer counts modulo twice the ring size, so a full ring is told apart
 // from an empty one.
@@ -55,11 +55,14 @@ module imc_spill (
 
     // Ring arithmetic, registered
     // The slot, its location and the room left are registers that follow the write
-    // pointer two cycles late, so a spill waits until two cycles after the last one.
+    // pointer three cycles late, so a spill waits until three cycles after the last.
     reg [16:0] slot;
+    reg [17:0] slot_low;
     reg [36:0] slot_loc;
+    reg        alloc_q3;
     reg [17:0] ahead;
     reg        ring_room;
+    reg        ring_full;
     reg        table_room;
 
     assign next_loc = slot_loc;
@@ -158,8 +161,9 @@ module imc_spill (
     wire [17:0] ahead_wrapped = wptr_ext + double_size - rptr_ext;
     wire        ring_wrap = (wptr_ext + 18'd1) >= double_size;
 
-    assign can_spill = pick_valid & ~alloc_q1 & ~alloc_q2 & table_room & ring_room;
-    assign spill_full = ~(table_room & ring_room);
+    assign can_spill = pick_valid & ~alloc_q1 & ~alloc_q2 & ~alloc_q3 & table_room & ring_room;
+    // A ring of size 0 is not set up rather than full, and lets no line spill.
+    assign spill_full = ~table_room | ring_full;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -168,7 +172,9 @@ module imc_spill (
             pick_row <= 4'd0;
             alloc_q1 <= 1'b0;
             alloc_q2 <= 1'b0;
+            alloc_q3 <= 1'b0;
             ring_room <= 1'b0;
+            ring_full <= 1'b0;
             table_room <= 1'b0;
         end else begin
             if (alloc) begin
@@ -178,14 +184,18 @@ module imc_spill (
             pick_row <= pick_next;
             alloc_q1 <= alloc;
             alloc_q2 <= alloc_q1;
+            alloc_q3 <= alloc_q2;
             ring_room <= (spill_size != 16'd0) & ({2'b00, spill_size} > ahead);
+            ring_full <= (spill_size != 16'd0) & ({2'b00, spill_size} <= ahead);
             table_room <= (used_r != 5'd16);
         end
     end
 
     always @(posedge clk) begin
         slot <= (spill_wptr >= size_ext) ? (spill_wptr - size_ext) : spill_wptr;
-        slot_loc <= spill_base + {17'd0, slot, 3'd0};
+        // base + 8 * slot, added in two halves
+        slot_low <= {1'b0, spill_base[19:3]} + {1'b0, slot};
+        slot_loc <= {spill_base[36:20] + {16'd0, slot_low[17]}, slot_low[16:0], 3'd0};
         ahead <= (spill_wptr >= spill_rptr) ? ahead_direct : ahead_wrapped;
     end
 

@@ -70,7 +70,7 @@ module lira_imc #(
     assign scan_out = 16'd0;
 
     // Resets
-    // Each reset is synchronized in its own domain and held off in test mode; the
+    // Each reset is synchronized in its own domain and held off in test mode. The
     // other domain sees it through a second synchronizer that starts asserted.
     wire rst_n_sync;
     wire hresetn_sync;
@@ -211,14 +211,16 @@ module lira_imc #(
 
     // Ingress
     wire         queue_empty;
-    wire         inval_hold;
     wire [33:0]  inval_page_held;
     wire         queue0_valid;
     wire         queue1_valid;
     wire [39:0]  queue0_addr;
     wire [39:0]  queue1_addr;
     wire [39:0]  head_line;
-    wire [33:0]  head_page;
+    wire [33:0]  slot0_page;
+    wire [33:0]  slot1_page;
+    wire         slot0_blocked;
+    wire         slot1_blocked;
     wire         alloc_take;
     wire         replay_taken;
 
@@ -333,7 +335,6 @@ module lira_imc #(
     wire [33:0]  attach_page;
     wire [2:0]   attach_id;
     wire [33:0]  req_page_check;
-    wire         head_blocked;
     wire         active_valid;
     wire [2:0]   active_id;
     wire         active_written;
@@ -475,7 +476,6 @@ module lira_imc #(
         .inval_page        (inval_page),
         .inval_ready       (inval_ready),
         .inval_busy        (inval_busy),
-        .inval_hold        (inval_hold),
         .inval_page_held   (inval_page_held),
         .inval_conflict    (inval_page_busy | inval_page_missing | inval_page_queued),
         .queue0_valid      (queue0_valid),
@@ -483,8 +483,10 @@ module lira_imc #(
         .queue0_addr       (queue0_addr),
         .queue1_addr       (queue1_addr),
         .head_line         (head_line),
-        .head_page         (head_page),
-        .head_blocked      (head_blocked),
+        .slot0_page        (slot0_page),
+        .slot1_page        (slot1_page),
+        .slot0_blocked     (slot0_blocked),
+        .slot1_blocked     (slot1_blocked),
         .alloc_valid       (alloc_valid),
         .alloc_entry       (alloc_entry),
         .free_count        (free_count),
@@ -679,7 +681,7 @@ module lira_imc #(
         .active_valid     (active_valid),
         .active_id        (active_id),
         .active_written   (active_written),
-        .retry_block      (replay_phase | inval_hold),
+        .retry_block      (replay_phase | inval_busy),
         .can_spill        (can_spill),
         .entry_free       (entry_free),
         .active_waiting   (active_waiting),
@@ -792,8 +794,10 @@ module lira_imc #(
         .req_page_check     (req_page_check),
         .req_page_queued    (req_page_queued),
         .wt_taken           (wt_done),
-        .head_page          (head_page),
-        .head_blocked       (head_blocked),
+        .slot0_page         (slot0_page),
+        .slot1_page         (slot1_page),
+        .slot0_blocked      (slot0_blocked),
+        .slot1_blocked      (slot1_blocked),
         .active_valid       (active_valid),
         .active_id          (active_id),
         .active_written     (active_written),

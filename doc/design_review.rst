@@ -29,7 +29,7 @@ First review
      - An update decided in E3 stands in E4 for one cycle and is merged into
        every younger operation of the page in E1 and E2. E3 decides on the E4
        record when the pages match.
-     - ``imc_pipeline``, ``+test=review`` (two grows one and two cycles
+     - ``imc_pipeline``, ``+test=review1`` (two grows one and two cycles
        apart, a grow followed by a fitting write of that line)
    * - R2
      - An older write of a line waits for its page's fill, and a newer write
@@ -39,15 +39,15 @@ First review
      - Every lookup of a page with an open miss joins it, and the waiting
        lines replay in acceptance order before any later line of the page
        (refined in F).
-     - ``imc_messages``, ``+test=review`` (a write of a missing line accepted
-       in the cycles around its fill)
+     - ``imc_messages``, ``+test=review1`` (a write of a missing line
+       accepted in the cycles around its fill)
    * - R3
      - A fill picks a way whose page has a hit in flight. The hit then
        writes its record under the new page's tag.
      - high
      - The victim is never a way held by an operation in E1 to E4 or by a
        page with an open miss. The fill waits if every way is held.
-     - ``imc_pipeline``, ``+test=review`` (a fill into a set whose other
+     - ``imc_pipeline``, ``+test=review1`` (a fill into a set whose other
        pages hit and grow in the same cycles)
    * - R4
      - The tag macros hold two ways a word and have no write mask. Two fills
@@ -56,16 +56,19 @@ First review
      - high
      - Each miss entry keeps the set's two tag words, kept current by every
        fill and invalidate of the set, and a fill writes the whole word from
-       that copy.
-     - ``+test=review`` (two fills to one set whose victims share a tag
-       word, then hits to both pages)
+       that copy (extended in L).
+     - ``+test=review1`` (two fills to one set whose victims share a tag
+       word, then hits to both pages, also with an invalidate of the set
+       between the misses and their fills)
    * - R5
      - A missed line passes E1 twice, so the demand was 1.25 slots per
        eviction and 0.8 evictions per cycle took every slot.
      - high
      - The fill write rides on the first replay, which reads nothing. The
        demand is 1.15 slots, 92% of the slots at 0.8.
-     - ``+test=workload`` (``bench_evict_per_cycle`` at least 0.8)
+     - ``+test=workload`` (``bench_evict_per_cycle`` at least 0.8). It
+       fails on this version of the RTL at 0.603, because a fill costs about
+       4.4 E0 cycles as built (see the specification, section E0 slots).
    * - R6
      - A moved page's write-through is held back by ``mf_wb_ready`` while
        the page is replaced and fetched again. Memory returns the old
@@ -74,7 +77,7 @@ First review
      - A page's ``mf_req_`` waits while the write-through queue holds the
        page, and the controller must apply an accepted write-through before
        it answers a later request.
-     - ``imc_messages``, ``+test=review`` (``mf_wb_ready`` low for several
+     - ``imc_messages``, ``+test=review2`` (``mf_wb_ready`` low for several
        hundred cycles across a replacement and a refill)
    * - R7
      - A probe of one buffered line in every cycle wins the read port over
@@ -83,8 +86,8 @@ First review
      - The drain takes the port at 40 entries or when the oldest ready entry
        has waited 16 cycles. The interface states the 0.12 forwards per
        cycle that are left at 0.8 evictions per cycle.
-     - ``+test=review`` (one line probed in every cycle while evictions go
-       on)
+     - ``+test=review2`` (one line probed in every cycle while evictions go
+       on, and a blocked drain that fills the buffer)
    * - R8
      - A core reset right after a move drops its data write and
        write-through but leaves the updated record valid in the SRAM. A
@@ -94,8 +97,9 @@ First review
      - After a core reset every tag row is written invalid (256 cycles)
        before ``ev_ready`` rises. A move's write-through leaves only after
        its data write has been accepted.
-     - ``+test=resets`` (a core reset right after a move, then a move of
-       another line of the page), the four-state simulation after reset
+     - ``+test=review2`` and ``+test=resets`` (a core reset right after a
+       move, then a move of another line of the page), the four-state
+       simulation after reset
    * - R9
      - At 5% class changes a cache-sized working set uses up its four
        overflow entries a page in about 100,000 cycles. Lines parked in the
@@ -106,9 +110,10 @@ First review
        entries taken spills raw to a ring set up by software and is recorded
        in a 16-row table in the core, which probes search and from which the
        interrupt is derived. Only a full table or ring holds lines back.
-     - ``+test=review`` (filling a page's entries, spilling, releasing the
-       rows by page invalidate), ``+test=resets`` (a fabric reset with rows
-       in the table)
+     - ``+test=review3`` (filling a page's entries, spilling, releasing the
+       rows by page invalidate, a ring that wraps, a full spill table, a
+       fabric reset with rows in the table and a spill pending),
+       ``+test=resets`` (a fabric reset with a row in the table)
    * - R10
      - The record macro's clock pin is about 85 um from the south band. A
        leaf wire that long gives about 73 ps of slew against the 60 ps limit
@@ -171,7 +176,7 @@ The fixed plan was reviewed again in the same way.
      - Fixed. Such a write passes through the drain in order with no
        ``dw_`` transfer, and its write-through goes out after that. Until
        then it answers probes as a forward of class 0.
-     - ``+test=review``
+     - ``+test=review2`` (a line that returns to a slot of class 0)
    * - D
      - A fabric reset alone cleared the spill ring registers, and the core
        went on spilling onto live memory.
@@ -194,7 +199,102 @@ The fixed plan was reviewed again in the same way.
        passed E3. Throughput halved.
      - high
      - Fixed. After the fill the miss entry blocks new lines of its page at
-       E0, replays have priority, and the entry closes when its last waiting
-       line takes its E0 slot. Later lines are ordinary hits with
-       forwarding.
-     - ``+test=workload``, ``+test=review``
+       E0, replays have priority, and the entry closes when none of its
+       lines waits and no operation of its page is in E1 to E4. Later lines
+       are ordinary hits with forwarding.
+     - ``+test=workload``, ``+test=review2`` (sequential writes to one page
+       right after its miss)
+
+Design and model checking
+-------------------------
+
+These hazards were found while the RTL was written and while the Murphi
+models were checked. The model cases are described in the ordering protocol
+model findings, section Holes in the specification. The ``+test=random``
+runs (seeds 1 and 2) check every probe answer against the newest accepted
+data and every line in memory at the end, so they cover these cases in mixed
+traffic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G
+     - A line accepted on ``ev_`` waits in the input queue for its E0 slot
+       and has no buffer entry yet. A probe of the line in that time answers
+       miss, and the read gets the old data.
+     - high
+     - The probe also searches the input queue and waits there as it does
+       for a line between E0 and E4. It also sees an eviction accepted on
+       the same edge.
+     - ``imc_messages``, ``+test=random``
+   * - H
+     - A forwarding probe waits for the read port while its entry's write
+       is accepted, the entry is freed and a new line writes the row. The
+       probe forwards the other line's data.
+     - high
+     - An entry found by a forwarding probe stays allocated (state held)
+       until the probe has read its row.
+     - ``imc_messages``, ``+test=review2`` (one line probed in every cycle),
+       ``+test=random``
+   * - I
+     - Line A grows while no spill row is free and waits. A younger write of
+       A that fits is placed at once, then the older write is retried and
+       spilled, so the spill row points at the older data.
+     - high
+     - A lookup whose line has an older write waiting for a spill or being
+       retried goes back to waiting too, and retries go in acceptance order.
+     - ``imc_messages``, ``+test=review3`` (a spill waiting for the full
+       table), ``+test=random``
+   * - J
+     - Line A moves to overflow entry k with its write-through held, is
+       written raw to k again, then moves back and frees k, and line B takes
+       k. B's write is accepted first and A's older write overwrites it.
+     - high
+     - A line written into an overflow slot while a write-through of its
+       page is queued waits until every earlier write-through has been
+       accepted. Writes of one line drain in order along a pointer to the
+       next older entry of the line.
+     - ``imc_messages``, ``+test=review2`` (write-through held across a
+       replacement), ``+test=random``
+   * - K
+     - Line A moves back and frees entry k while its write-through is still
+       held. Line B grows into k, and B's data write is accepted. After a
+       core reset memory's record still names A in slot k, which holds B's
+       data.
+     - high
+     - The fix of J: B's write waits until A's write-through has been
+       accepted.
+     - ``+test=resets``, ``+test=review1``, ``+test=review2``,
+       ``+test=review3``
+   * - L
+     - Pages P0 and P1 of one set miss one cycle apart. P0's fill writes the
+       tag word while P1 is in E2 to E4 with the word it read before, and
+       P1's fill later restores P0's way as it was. P0's tag is lost.
+     - high
+     - Every tag write of a set also updates the word carried by missed
+       lookups of the set in E2 to E4. The replaying entry's words are held
+       in registers and refreshed.
+     - ``imc_pipeline``, ``+test=review1`` (two fills into one set whose
+       victims share a tag word)
+   * - M
+     - A line waiting for a spill row is overtaken by a newer write of the
+       same line that hits, so memory ends with the older data.
+     - high
+     - An operation with an older write of the same line still waiting or
+       replaying goes back to waiting with that write's flags.
+     - ``imc_messages``, ``+test=review3``, ``+test=random``
+   * - N
+     - The spill table is held in flops and is emptied by a core reset.
+       Spilled lines can then no longer be found by probes or later writes,
+       and their pages' records in memory do not name them.
+     - high
+     - Open. Software must treat a core reset as losing the table and
+       recover the spilled lines from the ring. Listed as open in the
+       integration notes.
+     - none while open

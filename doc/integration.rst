@@ -21,9 +21,9 @@ hresetn   west    --                fabric reset, active low, asynchronous
 
 Each reset is synchronized inside the block and must be held low for at
 least four cycles of its own clock. Either reset can be asserted alone. A
-core reset clears every register, so software must set up the spill ring
-and enable the block again afterwards. A fabric reset leaves the registers
-and the core's traffic alone. The AHB ports are timed against ``hclk`` as it
+core reset clears every register and empties the spill table, so software
+must set up the spill ring and enable the block again afterwards. A fabric
+reset leaves the registers and the core's traffic alone. The AHB ports are timed against ``hclk`` as it
 arrives at the block's own ``hclk`` pin, so the fabric must supply that
 clock there rather than a copy with another phase.
 
@@ -84,7 +84,7 @@ pages the sustained workload spills 0.04 lines per cycle, which fills the
 table in 400 cycles. Software must therefore lay pages out again with room
 to grow before their four overflow entries are used up.
 
-Two cases are open:
+Three cases are open:
 
 * A rebuild is not atomic. A write of the page accepted while software
   rebuilds it can be lost, and a move in that window can write the old
@@ -96,12 +96,17 @@ Two cases are open:
   the handler's own evictions go to the same channel, the channel hangs. A
   fix would be an extension area per page managed by the hardware. Until
   then software must keep the spill rate low enough.
+* A core reset loses the spill table, which is held in flops. Spilled lines
+  are then no longer found by probes or later writes, so software must treat
+  the rows as gone and recover the lines from the ring before it uses their
+  pages again.
 
 Memory BIST
 -----------
 
 All 18 SRAMs are tested by March C- at the full core clock, started from
-AHB while the block is disabled and empty. A run of all three groups takes
+AHB while the block is disabled and idle, with its buffer and input queue
+empty and no page invalidate in progress. A run of all three groups takes
 about 11.5 us. The groups, the fail bits and the software sequence are in
 the memory BIST and scan document. The tags are initialized again after a
 test, so the block can be enabled again as soon as ``STATUS.init_done`` is

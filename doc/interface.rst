@@ -136,17 +136,17 @@ back, its write-through has been accepted. A location answer means that the
 data write has been accepted but the record in memory is not yet current for
 the line, so the read path must use the location given.
 
-An answer reflects every eviction of the line accepted on an earlier ``clk``
-edge than the probe. An eviction accepted on the same edge as the probe, or
-later, may or may not be seen. A probe that finds its line in the input queue
+An answer reflects every eviction of the line accepted on the same ``clk``
+edge as the probe or on an earlier one. An eviction accepted later may or
+may not be seen. A probe that finds its line in the input queue
 or in E0 to E4 waits for the buffer write, so it is ordered behind any
 pending move of that line. ``dw_`` and ``mf_wb_`` transfers that complete
 while the probe is in flight may or may not be reflected. A forward can
 therefore be given for a line whose writes have just completed, and its data
 is then the same as in memory.
 
-Answers come in request order. Without contention an answer comes no later
-than six ``clk`` cycles after the edge that accepted the probe. Contention
+Answers come in request order. Without contention an answer comes five
+``clk`` cycles after the edge that accepted the probe. Contention
 means that the probe waits for a buffer write of its line, that a forward
 waits for the buffer read port, or that an earlier answer is late.
 
@@ -160,8 +160,8 @@ Requests that meet
    * - requests
      - outcome
    * - an eviction and a probe of one line
-     - As in Probe answers: every eviction accepted on an earlier edge is
-       seen, one accepted on the same edge or later may or may not be.
+     - As in Probe answers: every eviction accepted on the same edge or an
+       earlier one is seen, and one accepted later may or may not be.
    * - two evictions of one line
      - They are placed in acceptance order, the later one on the record as
        updated by the earlier one. Their ``dw_`` writes leave in acceptance
@@ -175,20 +175,21 @@ Requests that meet
        accepted, and the last one carries the current record.
    * - a fill and a lookup of one page
      - While the page has an open miss, every new line of the page joins it.
-       When the fill arrives, new lines of the page wait at E0 until every
-       waiting line has taken its E0 slot. All of them are placed in
-       acceptance order on the filled record. A line after that is an
-       ordinary hit.
+       When its fill is replayed, new lines of the page wait at E0 until no
+       line of the miss waits and no operation of the page is in E1 to E4.
+       All of them are placed in acceptance order on the filled record. A
+       line after that is an ordinary hit.
    * - a write-through and a refill of one page
      - ``mf_req_valid`` is never high for a page while a write-through of
        that page is queued or offered. With the controller's duty below, the
        refill returns the current record.
    * - drain and probe on the buffer read port
-     - The drain takes the port whenever 40 or more entries are allocated or
-       the oldest ready entry has waited 16 cycles. Otherwise replays come
-       first, then probes, then the drain. Only forward answers read the
-       port. At 0.8 evictions per cycle about 0.12 forwards per cycle are
-       left, and a forward beyond that can take longer than six cycles.
+     - The drain takes the port first whenever 40 or more entries are
+       allocated or no drain has gone for 16 cycles while one was possible.
+       Otherwise replays come first, then probes, then the drain. Only
+       forward answers read the port. At 0.8 evictions per cycle about 0.12
+       forwards per cycle are left, and a forward beyond that can take
+       longer than five cycles.
    * - a spill and a page invalidate
      - The invalidate takes an E0 slot like a line. A line of the page that
        took its slot earlier is placed on the old cached record and the old
@@ -198,16 +199,18 @@ Requests that meet
        and a move placed before it writes the old record through over the
        rebuilt one. This window is open (see Software).
    * - a page invalidate and an open miss of the page
-     - The invalidate does not cancel the miss, and the fill installs the
-       record that memory returns.
+     - The invalidate does not cancel the miss. It waits until the miss has
+       been replayed and closed, and then drops the record that the fill
+       installed.
    * - two page invalidates
      - A write of ``INVAL_PAGE_LO`` or ``INVAL_PAGE_HI`` while the previous
        invalidate has not been taken by the core is held with wait states
        until it has been, so no invalidate is lost or changed.
    * - an MBIST start and traffic
-     - A start is taken only while the core is disabled, its buffer is empty
-       and no test is running. Otherwise the write of ``MBIST_CTRL`` has no
-       effect on the test.
+     - A start is taken only while ``CTRL.enable`` is low, the buffer and
+       the input queue are empty, no page invalidate is in progress and no
+       test is running. Otherwise the write of ``MBIST_CTRL`` has no effect
+       on the test. While a test runs, ``ev_ready`` is low.
    * - an AHB access and a core reset
      - An access during a core reset, or in flight when it starts, ends with
        ERROR.
@@ -282,24 +285,29 @@ Registers
 ---------
 
 Offsets are from the block's base, taken from ``ahb_haddr[7:0]``. Every
-register is in the core domain and is reset only by the core reset. An
-access takes several ``hclk`` cycles of wait states, because the AHB slave
-passes it to the core and waits for the answer.
+register is in the core domain and is reset only by the core reset. The AHB
+slave passes one access at a time to the core and waits for the answer, so
+an access takes about 7 to 8 ``hclk`` cycles, most of them wait states.
 
 ======  =================  ====  =====  ===========================================
 offset  name               type  reset  fields
 ======  =================  ====  =====  ===========================================
-0x00    CTRL               RW    0      0 ``enable`` (``ev_`` accepts lines), 1
-                                        ``irq_enable``
-0x04    STATUS             RO    --     0 ``init_done``, 1 ``spill_full`` (table
-                                        or ring full), 2 ``invalidate_busy``,
+0x00    CTRL               RW    0      0 ``enable`` (``ev_`` accepts lines;
+                                        clearing it stops acceptance only),
+                                        1 ``irq_enable``
+0x04    STATUS             RO    --     0 ``init_done`` (low during a test),
+                                        1 ``spill_full`` (table full, or ring
+                                        full with a size other than 0),
+                                        2 ``invalidate_busy``,
                                         3 ``mbist_busy``, 12:8 spill rows used,
                                         22:16 buffer entries used
 0x08    EVICT_COUNT        RO    0      lines accepted
 0x0C    PROBE_COUNT        RO    0      probes accepted
-0x10    MISS_COUNT         RO    0      metadata lookups that missed
+0x10    MISS_COUNT         RO    0      metadata lookups that missed, retries
+                                        included
 0x14    MOVE_COUNT         RO    0      lines moved to or from overflow
-0x18    SPILL_COUNT        RO    0      lines spilled
+0x18    SPILL_COUNT        RO    0      spill rows created (a later write of a
+                                        line that has a row is not counted)
 0x20    SPILL_BASE_LO      RW    0      ring base location bits 31:0 (3 LSBs
                                         ignored, 64-byte aligned)
 0x24    SPILL_BASE_HI      RW    0      4:0 ring base location bits 36:32
@@ -321,11 +329,13 @@ offset  name               type  reset  fields
                                         17:10 buffer
 ======  =================  ====  =====  ===========================================
 
-Unused bits read as 0. A write to a read-only register is ignored, and
-``INVAL_PAGE_HI`` reads as 0. An access that is not 32 bits wide or not
-aligned ends with ERROR. The counters are 32 bits wide, wrap around and
-are cleared only by the core reset. A read returns the value at one ``clk``
-edge. ``MBIST_STATUS.done`` stays set until the next start or core reset, and
+Unused bits read as 0. A write to a read-only register is ignored and ends
+with OKAY, and ``INVAL_PAGE_HI`` reads as 0. An access that is not 32 bits
+wide (``ahb_hsize`` 2) or not aligned (``ahb_haddr[1:0]`` 0) ends with
+ERROR. The counters are 32 bits wide, wrap around and are cleared only by
+the core reset. A read returns the value at one ``clk`` edge, and a counter
+shows an event one ``clk`` cycle after it. ``MBIST_STATUS.done`` stays set
+until the next start or core reset, and
 the fail bits are cleared by a start. ``ahb_irq`` is ``irq_enable`` and a
 non-empty spill table, passed through a synchronizer, so it follows the
 table a few ``hclk`` cycles late.
@@ -337,6 +347,13 @@ After a core reset, software sets up the spill ring (base, size and a read
 pointer equal to the write pointer) and then sets ``CTRL.enable``. The ring
 registers are changed only while no line can spill, for example before
 ``enable`` is set. With a ring size of 0 no line can spill.
+
+The spill table is lost at a core reset, and so are the ring registers.
+Lines that had spilled are still in their ring slots, but their rows are
+gone, so probes and later writes no longer find them and the records in
+memory do not name them. Software must treat every row as gone after a core
+reset and recover the spilled lines from the ring before it uses their pages
+again. This is an open item.
 
 On the interrupt, software reads each valid spill row (``SPILL_ROW``, then
 the three row registers), copies the spilled lines out of the ring, rewrites

@@ -37,7 +37,7 @@ Modes, by their SDC names: ``func`` (both clocks at speed), ``mbist`` (the BIST
 controller owns the SRAM collars, same clocks) and ``shift`` (``scan_en`` = 1,
 ``test_mode`` = 1, both clocks at 10 ns). ASAP7 scan flops have no
 asynchronous reset, so every register is reset synchronously from its
-domain's synchronizer. In ``test_mode`` the synchronizer outputs are forced
+domain's synchronizer. In ``test_mode`` every synchronizer output is forced
 inactive and the clock gates are forced on.
 
 Each reset input must be held low for at least four cycles of its clock.
@@ -49,8 +49,10 @@ Core reset alone
   256 tag rows invalid (256 cycles) before ``ev_ready`` and ``pr_ready`` rise,
   because a cached record may be newer than memory and the tag SRAM has no
   reset. Every register is in the core domain (see below) and returns to its
-  reset value. An AHB access during a core reset, or in flight when it starts,
-  ends with an ERROR response.
+  reset value. The spill table is held in flops and is emptied too, so lines
+  that had spilled can no longer be found by probes or by later writes. An
+  AHB access during a core reset, or in flight when it starts, ends with an
+  ERROR response.
 
 Fabric reset alone
   Only the AHB slave and the fabric halves of the handshakes are reset. The
@@ -61,7 +63,8 @@ Fabric reset alone
 Handshakes across a reset
   Each handshake between the domains is held in reset while either domain's
   reset is seen in the local clock, so both halves come back at the same
-  phase. A command is acted on only for a request issued after both halves
+  phase. The synchronizers that carry the other domain's reset start out
+  asserted. A command is acted on only for a request issued after both halves
   have left reset, so a reset of one side never creates or repeats a command.
 
 Data formats
@@ -189,11 +192,13 @@ size, so that a full ring can be told from an empty one. A pointer ``p``
 names slot ``p``, or ``p - size`` when ``p`` is at least the size, at
 location ``base + 8*slot``. A spill takes the slot of ``wptr`` and advances
 ``wptr``. It waits while the ring is full (``wptr - rptr`` equals the size,
-modulo twice the size) or the 16-row table is full. The ring is empty when
-the pointers are equal, which is the case after reset with a size of 0, so
-no line can spill until software has set up the ring. The table row holds
-the line address and the spill location. Probes and later writes of that
-line find the row.
+modulo twice the size) or the 16-row table is full. A ring of size 0 counts
+as not set up rather than full, and no line can spill until software has set
+one up. The slot, its location and the room left are registered from the
+write pointer, so a spill can follow the previous one only three cycles
+later. The table row holds the line address and the spill location. Probes
+and later writes of that line find the row. ``SPILL_COUNT`` counts new rows
+only, so a later write of a line that already has a row is not counted.
 
 The interrupt is asserted while the table is not empty and the interrupt is
 enabled. Software copies the spilled lines out, rewrites the page and its
@@ -201,8 +206,10 @@ record in memory, and then issues a page invalidate, which drops the page's
 cached record and every spill row of the page.
 
 A line that must spill while the table or the ring is full stays in its
-buffer entry, raw, and is retried through the pipeline once a row and a slot
-are free. ``ev_ready`` falls only when the buffer is full.
+buffer entry, raw, and is retried through the pipeline once a spill is
+possible again (see Misses and replays). ``ev_ready`` falls only when the
+buffer is full. The table is lost at a core reset, which is an open item of
+the design review.
 
 Units
 -----
@@ -212,7 +219,7 @@ unit               job
 =================  ==============================================================
 lira_imc           top: ports, reset synchronizers, unit instances
 imc_ingress        ``ev_`` handshake, two-entry input queue, E0 slot arbitration
-                   (tag init, fill and replay, record and tag writes, new lines)
+                   (record and tag writes, tag init, replays, invalidate, new lines)
 imc_compressor     three stages beside E1 to E3: deltas and zero and repeat
                    tests; range checks and smallest encoding; slot-form packing
 imc_meta_pipe      one-cycle lookup (SRAM read, tag compare, way select), prefix
@@ -267,62 +274,109 @@ estimate.
 Eviction pipeline
 -----------------
 
-====  =====================================================  ==========================
-step  metadata                                               compressor
-====  =====================================================  ==========================
-E0    slot granted, SRAM address presented, entry allocated  --
-E1    SRAM read, tag compare, way select (one cycle)         deltas, zero and repeat
-E2    prefix sum and overflow base                           range checks, smallest
-E3    placement decision, record update, location            slot-form packing
-E4    buffer write, record or tag write, write-through       --
-====  =====================================================  ==========================
+====  ==========================================================  ==========================
+step  metadata                                                    compressor
+====  ==========================================================  ==========================
+E0    slot granted, SRAM address presented, entry allocated       --
+E1    SRAM read, tag compare, way select (one cycle)              deltas, zero and repeat
+E2    slot sizes summed in groups of eight, E4 update merged      range checks, smallest
+E3    group totals, placement decision, record update             slot-form packing
+E4    location adds, buffer write, record or tag write,           --
+      write-through
+====  ==========================================================  ==========================
 
-E0 is the only step that waits: E1 to E4 advance every cycle. The E0 slot goes,
-in this order, to the tag init after a reset, a record or tag write from E4, a
-fill write with its first replay, the other replays, a page invalidate, and a
-new line from the input queue. ``ev_ready`` is a register output: it is high
-when the two-entry input queue has room for one more line after this cycle,
-the core is enabled and initialized, and the buffer has a free entry for it.
+E0 is the only step that waits, and E1 to E4 advance every cycle. The E0
+slot goes to the first of these requests:
+
+1. a record or tag write from E4
+2. the tag init, after a reset or a memory test
+3. a replay or a retry read from the buffer (the fill write rides on the
+   first replay of its miss entry)
+4. a page invalidate
+5. a new line from the input queue
+
+The address is chosen from registered requests only, so a replay that cannot
+take its slot leaves E0 idle in that cycle rather than passing it down.
+
+A line, new or replayed, also needs room in the write-through queue (8
+entries, a 7-slot ring and its output register) for every update that may
+reach E4 ahead of it. The check is registered, so it is made one cycle
+early::
+
+    queued + pushed this cycle + lines in E1 to E3 + 2 <= 8
+
+``ev_ready`` is a register output. It is high when the core is enabled and
+initialized, no memory test runs, the two-entry input queue will not be full
+after this cycle, and the buffer will have more free entries than the queue
+holds lines.
+
+The compressor is given slot class 7 for every operation that did not hit,
+so a line that waits is stored raw.
 
 Every record update decided in E3 stands in E4 for one cycle. An operation of
-the same page in E1 or E2 takes the updated overflow entries into its own
-copy, and the decision in E3 uses the E4 record when the pages match. Since
+the same page in E3 decides on the E4 record, and one in E2 merges it as it
+moves on. One in E1 registers the update beside its record and merges it in
+E2, which keeps the forwarding multiplexer out of the one-cycle lookup. Since
 the record write in E4 takes the next E0 slot, every later lookup reads the
-updated SRAM. Class fields never change after a fill, so the prefix sum in E2
-needs no forwarding.
+updated SRAM. Class fields never change after a fill, so the slot-size sums
+need no forwarding. Freeing an overflow entry clears only its valid bit.
 
 Misses and replays
 ~~~~~~~~~~~~~~~~~~
 
 A lookup that misses writes its raw line to its buffer entry at E4, marked
 waiting, and joins the open miss entry of its page or opens one. A miss entry
-keeps the page, the set's two tag words from its lookup (kept current by
-every fill and invalidate of the set, because the tag SRAM has no write
-mask), the way it will fill, and the record once it arrives. Its
-``mf_req_`` waits while the write-through queue holds the page.
+keeps the page, the set's two tag words from its lookup, the way it will
+fill, and the record once it arrives. The tag SRAM has no write mask, so
+every tag write of a set (a fill or an invalidate) also updates the words
+kept by the set's miss entries and the words carried by missed lookups of
+the set in E2 to E4, including one that opens its entry in that cycle. The
+replaying entry's words are held in registers and refreshed in the same way.
+An entry's ``mf_req_`` is skipped while the write-through queue holds its
+page, until a write-through leaves, and other entries can request meanwhile.
 
-When the fill arrives, the entry blocks new lines of the page at E0 and waits
-until no operation of the page is in E1 to E4. It then writes the record and
-the tag word in the E0 slot of its oldest waiting line, which takes its record
-from the fill and reads nothing, and the other waiting lines replay on the
-following slots in acceptance order. The entry closes when its last waiting
-line takes its E0 slot, so a later line of the page is an ordinary hit behind
-it and sees its updates by forwarding. A line that misses while all eight
-entries are open waits unattached and is attached when an entry for its page
-opens, or replays as a new lookup when an entry is free.
+Filled entries replay one at a time, the lowest-numbered first. The
+replaying entry blocks new lines of its page at E0. Its fill write goes in
+the E0 slot of its oldest waiting line, which takes its record from the fill
+and reads nothing, and only when no operation of the page is in E1 to E4,
+at least one way of the set is not held, and no page invalidate is in
+flight or has finished in the last cycle. The other waiting lines replay on
+the following slots in acceptance order. The entry closes when none of its
+lines waits and no operation of its page is in E1 to E4, so a later line of
+the page is an ordinary hit.
 
-The victim is an invalid way if there is one, otherwise a pseudo-random way
-(LFSR) of the set. It is never a way that an operation in E1 to E4 holds, nor
-the way of a page with an open miss entry; an operation in E1 holds every way
-of its set until its compare is registered. If every way is held, the fill
-waits. The cache is write-through, so a victim needs no write-back.
+A line that misses while all eight entries are open waits unattached. When
+an entry for its page opens, an attach search takes the eviction-side line
+search port for one cycle. Two kinds of waiting line are retried as new
+lookups:
+
+==================  =======================================================
+waiting line        retried when
+==================  =======================================================
+unattached miss     a miss entry is free
+spill wait          a spill is possible (a free row and room in the ring)
+==================  =======================================================
+
+Neither kind is retried while any miss entry is filled or replaying or a
+page invalidate is pending. A lookup whose line has an older write still
+waiting or being retried goes back to waiting with that write's flags, so
+the writes of one line are placed in acceptance order.
+
+The victim is the lowest invalid way that is not held, otherwise the first
+way that is not held counting from a 16-bit LFSR. A way is held by an
+operation of its page in E1 to E4 and by a page with an open miss entry, and
+an operation in E1 holds every way of its set until its compare is
+registered. If every way is held, the fill waits. The cache is write-through,
+so a victim needs no write-back.
 
 In-flight buffer
 ----------------
 
 Each entry holds the line address, its state, the stored form's class and
-location, a record write-through link, and its age relative to every other
-entry. The data sits in the buffer SRAMs at the entry's row.
+location, a record write-through link, its waiting flags, a pointer to the
+next older entry of the same line with a flag for the newest, and its age
+relative to every other entry. The data sits in the buffer SRAMs at the
+entry's row.
 
 ==========  =======================================================================
 state       meaning
@@ -331,28 +385,42 @@ free        not allocated
 pipe        between E0 and E4; a probe that finds it waits until the buffer write
 waiting     raw line stored, waiting for a fill, a miss entry or a spill row
 ready       stored form and location known; waiting for the drain
+output      read into the DRAM write register, data write not yet accepted
 written     data write accepted, the record write-through of a move or move
             back not yet accepted
+held        complete, kept until a forwarding probe that found it has read its row
 ==========  =======================================================================
 
-The buffer read port serves the drain, replays and probes. The drain takes it
-whenever 40 or more entries are allocated or the oldest ready entry has
-waited 16 cycles; otherwise replays come first, then probes, then the drain.
-The drain takes the oldest ready entry that has no older entry of the same
-line still allocated, so writes of one line reach ``dw_`` in acceptance order.
-An entry is freed once its data write and, for a record update, its
-write-through have both been accepted.
+The drain takes the oldest ready entry that has no older entry of its line
+still allocated, so writes of one line reach ``dw_`` in acceptance order. A
+line written into an overflow slot while a write-through of its page is
+queued is held back from the drain until every earlier write-through has
+been accepted, because memory may still name another line in that slot until
+then. An entry of class 0 needs no read and completes when the drain picks
+it. An entry is freed once its data write and, for a record update, its
+write-through have both been accepted, and up to two entries are freed per
+cycle.
+
+The buffer read port serves the drain, replays and retries, and forwarding
+probes. A read takes three steps: the candidates of each kind are
+registered, the oldest of one kind is picked, and its read is issued. The
+drain is forced when ``BUFFER_DEPTH - 8`` entries (40 of 48) or more are
+allocated, or after 16 cycles without a drain while one is possible. A
+forced drain comes first, then replays, then retries, then probes, and last
+the drain. A probe takes the port from a drain that was not forced.
 
 Probes
 ------
 
-A probe searches the buffer and the spill table in its first cycle. The
-newest entry of the line answers. A probe that finds its line between E0 and
+A probe waits in a three-slot request queue. ``pr_ready`` ignores a probe
+leaving the queue in the same cycle, which keeps the port path short, and
+the third slot makes up for it. From the head of the queue a probe searches
+the buffer, the input queue and the spill table, and an eviction accepted on
+the same edge as the probe is already seen. The newest entry of the line
+answers. A probe that finds its line in the input queue or between E0 and
 E4 waits until the buffer write, so it is ordered behind any pending move of
-that line. A line still in the two-entry input queue counts as being between
-E0 and E4, so a probe sees every eviction accepted before it. Answers come in
-request order, at most six cycles after the request is accepted when nothing
-else holds the read port.
+that line. Answers come in request order, five cycles after the probe is
+accepted when nothing else holds the read port.
 
 ====  ========  ==================================================================
 kind  name      answer
@@ -363,6 +431,19 @@ kind  name      answer
 2     location  the data write was accepted but the record write-through of a
                 move was not, or the line is in the spill table: its location
 ====  ========  ==================================================================
+
+Page invalidate
+---------------
+
+A write of ``INVAL_PAGE_HI`` issues the invalidate, and from then on new
+lines of the page are held at E0. The invalidate waits until the page has
+been clear for five cycles, that is, with no operation of the page in E1 to
+E4, no miss entry of the page and no write-through of the page queued. The
+five cycles cover retries that were picked before the hold and may still be
+on their way to E1. The invalidate then takes the E0 slot, below replays.
+Its lookup clears the valid bit of the hit way with a tag-word write in the
+E4 write slot, and at E4 it drops every spill row of the page, also when the
+page was not cached.
 
 Throughput
 ----------
@@ -376,16 +457,28 @@ Registers and MBIST
 -------------------
 
 All registers are in the core domain and reset only by ``rst_n``. The AHB
-slave turns each access into a request to the core with wait states
-(``ahb_hreadyout`` low) and completes it when the core answers. Counters are
-read as a consistent 32-bit value in that answer. The register map is in the
-interface document.
+slave passes each access to the core over a level four-phase handshake, one
+access at a time, and holds ``ahb_hreadyout`` low until the core answers,
+about 7 to 8 ``hclk`` cycles per access. Each half of the handshake is held
+in reset while either domain's reset is seen locally. The acknowledge and
+its synchronizer reset to 1, so the slave issues nothing until the core half
+is out of reset, and the core serves nothing until it has seen the request
+low after its own reset. A counter is read as a consistent 32-bit value in
+the answer. The event pulses are registered, so a counter shows an event one
+cycle after it. ``MISS_COUNT`` counts every lookup that missed, retries
+included. The register map is in the interface document.
+
+The core is idle when ``CTRL.enable`` is low, the buffer and the input queue
+are empty and no page invalidate is in progress. Clearing ``enable`` stops
+only the acceptance of new lines, and the lines already accepted go on to
+completion. While a test runs the core acts as disabled.
 
 MBIST runs March C- at ``clk`` speed on three groups started from AHB: G0 the
 eight record macros, G1 the two tag macros, G2 the eight buffer macros
 (written through the write port, read through the read port). A start is
-taken only while the core is disabled and its buffer is empty. MBIST
-overwrites the tags, so the core runs its tag init again when the test ends.
+taken only while the core is idle and no test runs. MBIST overwrites the
+tags, so ``init_done`` is low while it runs and the core runs its tag init
+again when the test ends.
 
 Scan
 ----
@@ -539,9 +632,9 @@ evictions at 0.8 per cycle, for ``dw_ready`` held low or a burst of misses.
 With no reserve, 32 entries cover a fill latency of 300 cycles and 64
 entries one of 700 cycles.
 
-The drain takes the read port at 40 entries. The 8 entries above that cover
-the lines already committed when the drain takes over: two in the input queue
-and five in E0 to E4.
+The drain is forced at ``BUFFER_DEPTH - 8`` = 40 entries. The 8 entries
+above that cover the lines already committed when the drain takes over: two
+in the input queue and five in E0 to E4.
 
 E0 slots
 ~~~~~~~~
@@ -555,6 +648,12 @@ and a move or a move back costs one record write (0.05 per eviction)::
 
 Page invalidates and the tag init after a reset are rare and use part of the
 remaining 8%.
+
+This budget counts one slot per replay. As built, only one miss entry
+replays at a time and a fill waits until no operation of its page is in E1
+to E4, so a fill costs about 4.4 E0 cycles when every miss is on a new page
+and fills take 20 to 60 cycles. The testbench's workload run therefore
+reaches 0.603 evictions per cycle and misses the 0.8 goal.
 
 Buffer read port
 ~~~~~~~~~~~~~~~~

@@ -45,13 +45,15 @@ bit per group, set when any macro of the group failed.
 Software runs the test as follows:
 
 1. Clear ``CTRL.enable`` and wait until ``STATUS`` shows no buffer entries
-   used (bits 22:16).
+   used (bits 22:16) and no page invalidate busy (bit 2).
 2. Write ``MBIST_CTRL`` with the groups in bits 2:0 and bit 8 set. The start
-   is taken only while the core is disabled, its buffer is empty and no test
-   is running.
+   is taken only while ``enable`` is low, the buffer and the input queue are
+   empty, no page invalidate is in progress and no test is running.
 3. Poll ``MBIST_STATUS`` until ``done`` (bit 1) is set.
 4. Read ``MBIST_FAIL``. Any set bit names a failing macro.
-5. Wait for ``STATUS.init_done``, then set ``CTRL.enable`` again.
+5. Wait for ``STATUS.init_done``, which is low while the test runs and
+   rises when the tag init after it has ended, then set ``CTRL.enable``
+   again.
 
 The test overwrites the tags, so the core writes every tag row invalid again
 when the test ends. The cached records are lost with them, which is harmless

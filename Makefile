@@ -10,7 +10,7 @@ all: place
 
 # The README's test command
 test:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
 # Murphi models of the ordering protocol; outside CI
 model:

@@ -13,6 +13,8 @@ module lira_imc_tb;
   localparam int RING_SLOTS_MAX = 512;
   localparam longint RING_AREA = WINDOW + WINDOW_WORDS - RING_SLOTS_MAX * 8;
   localparam int REGIONS = (WINDOW_WORDS - RING_SLOTS_MAX * 8) / REGION_UNITS;
+  // A second ring place with location bit 22 clear, stored in the same words as the first
+  localparam longint RING_AREA_LOW = 64'h1F_2380_0000;
   localparam int GRACE = 4;
   localparam int CORE_GRACE = 5;
   localparam int TAG_INIT_CYCLES = 256;
@@ -576,6 +578,9 @@ module lira_imc_tb;
     // DRAM store in 8-byte units
     function int dram_index(longint location);
       longint index = location - WINDOW;
+      if (location >= RING_AREA_LOW && location < RING_AREA_LOW + RING_SLOTS_MAX * 8) begin
+        index = RING_AREA - WINDOW + (location - RING_AREA_LOW);
+      end
       if (index < 0 || index >= WINDOW_WORDS) begin
         return -1;
       end
@@ -1987,11 +1992,33 @@ module lira_imc_tb;
     board.ring_count = 0;
   endtask
 
-  task automatic software_start(int size);
+  task automatic software_start(int size, longint base = RING_AREA);
     poll_status(0, 1, 400, "tag init");
-    program_ring(RING_AREA, size);
+    program_ring(base, size);
     reg_write(CTRL, 32'h3);
     reg_expect(CTRL, '1, 32'h3, "control");
+  endtask
+
+  // registers at their reset values; counters only where no access can have counted
+  task automatic check_reset_values(bit counters, string where);
+    reg_expect(CTRL, '1, 32'h0, where);
+    if (counters) begin
+      reg_expect(EVICT_COUNT, '1, 32'h0, where);
+      reg_expect(PROBE_COUNT, '1, 32'h0, where);
+      reg_expect(MISS_COUNT, '1, 32'h0, where);
+      reg_expect(MOVE_COUNT, '1, 32'h0, where);
+      reg_expect(SPILL_COUNT, '1, 32'h0, where);
+      reg_expect(SPILL_ROW, '1, 32'h0, where);
+    end
+    reg_expect(SPILL_BASE_LO, '1, 32'h0, where);
+    reg_expect(SPILL_BASE_HI, '1, 32'h0, where);
+    reg_expect(SPILL_SIZE, '1, 32'h0, where);
+    reg_expect(SPILL_RPTR, '1, 32'h0, where);
+    reg_expect(SPILL_WPTR, '1, 32'h0, where);
+    reg_expect(INVAL_PAGE_LO, '1, 32'h0, where);
+    reg_expect(MBIST_CTRL, '1, 32'h0, where);
+    reg_expect(MBIST_STATUS, '1, 32'h0, where);
+    reg_expect(MBIST_FAIL, '1, 32'h0, where);
   endtask
 
   task automatic invalidate(logic [33:0] number);
@@ -2495,6 +2522,7 @@ module lira_imc_tb;
     int line;
     longint count;
     board.max_cycles = 40000;
+    check_reset_values(1, "reset value after power-on");
     software_start(64);
     board.make_hot(64, MIXED);
     warm_hot();
@@ -2550,6 +2578,7 @@ module lira_imc_tb;
     ahb_collect(value, error);
     $display("resets: the first access after the core reset ended with %s", error ? "ERROR" : "OKAY");
     reg_expect(SPILL_ROW, 32'hF, error ? 32'h0 : 32'h5, "first write after the core reset");
+    check_reset_values(0, "reset value after the core reset");
     software_start(64);
     wait_offers();
     wait_quiet(4000, "after the core reset");
@@ -2643,6 +2672,7 @@ module lira_imc_tb;
     bit error;
     int earlier;
     board.max_cycles = 120000;
+    check_reset_values(1, "reset value after power-on");
     poll_status(0, 1, 400, "tag init");
 
     // accesses the slave refuses
@@ -2846,6 +2876,29 @@ module lira_imc_tb;
       expect_requests(two, counts[3], "R4 hit after an invalidate");
       expect_requests(first, counts[0] + 1, "R4 invalidated page");
     end
+
+    // an invalidate of a page with an open miss waits for the fill, then drops its record;
+    // the fill comes before, around or after the invalidate while lines of the page arrive
+    for (int trial = 0; trial < 14 + keep_rolled; trial++) begin
+      Page page = board.new_page(84 + trial % 4, PLAIN);
+      int earlier;
+      board.fill_latency = (trial == 0) ? 150 : 10 + 5 * trial;
+      void'(board.offer_eviction(at(page, 1), FIT));
+      wait_request(page, 1);
+      board.fill_latency = -1;
+      for (int k = 0; k < 6 + keep_rolled; k++) begin
+        void'(board.offer_eviction(at(page, 8 + k), (k % 3 == 1) ? GROW : FIT));
+      end
+      wait_offers();
+      invalidate(page.number);
+      wait_offers();
+      wait_quiet(4000, "invalidate during a miss");
+      expect_requests(page, 1, "lines of an open miss placed before its invalidate");
+      earlier = page.requests;
+      evict_now(at(page, 4), FIT);
+      wait_page(page);
+      expect_requests(page, earlier + 1, "line after an invalidate that waited for the open miss");
+    end
     final_checks();
   endtask
 
@@ -2886,10 +2939,85 @@ module lira_imc_tb;
       end
       earlier = page.requests;
       void'(board.offer_eviction(at(page, b), GROW));
-      wait_cycles(300);
+      wait_cycles(40);
+
+      // a miss of another page is requested while this page's request waits
+      begin
+        Page bystander = board.new_page(120 + trial, PLAIN);
+        waited = 0;
+        void'(board.offer_eviction(at(bystander, 1), FIT));
+        while (bystander.requests == 0 && waited < 250) begin
+          @(posedge clk);
+          waited++;
+        end
+        if (bystander.requests == 0) begin
+          board.fail($sformatf("R6: page %h was not requested while page %h waited for its write-through",
+                               bystander.number, page.number));
+        end
+      end
+      wait_cycles(260 - waited);
       board.force_wb = -1;
       wait_quiet(6000, "R6");
       $display("R6: page %h requested %0d times after its write-through was held", page.number,
+               page.requests - earlier);
+    end
+
+    // a request held by its write-through while six misses wait for slow fills, and a
+    // later miss of another page that must not queue behind it
+    for (int trial = 0; trial < 3 + keep_rolled; trial++) begin
+      Page page = board.new_page(92 + trial, PLAIN);
+      Page bystander;
+      int a;
+      int b;
+      int earlier;
+      int waited = 0;
+      warm_page(page);
+      a = board.find_line(page, 0, 0, 6, '{});
+      b = board.find_line(page, 0, 0, 6, '{a});
+      board.force_wb = 0;
+      evict_now(at(page, a), GROW);
+      wait_cycles(50);
+      for (int j = 0; j < 14 + keep_rolled; j++) begin
+        Page other = board.new_page(92 + trial, PLAIN);
+        void'(board.offer_eviction(at(other, board.random(64)), FIT));
+      end
+      wait_offers();
+      while ((board.writes_pending > 0 || board.requests_outstanding > 0) && waited < 5000) begin
+        @(posedge clk);
+        waited++;
+      end
+      wait_cycles(40);
+      board.fill_latency = 700;
+      for (int j = 0; j < 6 + keep_rolled; j++) begin
+        Page slow = board.new_page(130 + 6 * trial + j, PLAIN);
+        void'(board.offer_eviction(at(slow, 1), FIT));
+      end
+      waited = 0;
+      while (board.requests_outstanding < 6 && waited < 500) begin
+        @(posedge clk);
+        waited++;
+      end
+      board.fill_latency = -1;
+      earlier = page.requests;
+      void'(board.offer_eviction(at(page, b), GROW));
+      wait_cycles(30);
+      bystander = board.new_page(150 + trial, PLAIN);
+      void'(board.offer_eviction(at(bystander, 1), FIT));
+      waited = 0;
+      while (bystander.requests == 0 && waited < 250) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (bystander.requests == 0) begin
+        board.fail($sformatf("R6: page %h was not requested while page %h waited for its write-through",
+                             bystander.number, page.number));
+      end
+      $display("R6: page %h requested %0d times while its write-through was held, a later miss in %0d cycles",
+               page.number, page.requests - earlier, waited);
+      wait_cycles(100);
+      board.force_wb = -1;
+      wait_quiet(6000, "R6 with slow fills");
+      $display("R6: page %h requested %0d times after its write-through left", page.number,
                page.requests - earlier);
     end
 
@@ -3052,7 +3180,7 @@ module lira_imc_tb;
     int c;
     int waited;
     board.max_cycles = 60000;
-    software_start(2);
+    software_start(2, RING_AREA_LOW);
     first = board.new_page(110, FULL);
     second = board.new_page(111, FULL);
     warm_page(first);

@@ -67,6 +67,13 @@ OpenROAD-flow-scripts in `$FLOW_HOME` with OpenROAD and Yosys, Verilator,
 Icarus Verilog, KLayout and Python 3. `make model` needs rumur
 (`apt-get install rumur`).
 
+One tool fault was met. The netlist that `signoff` builds for its mutant
+runs simulated a variable part-select (`x[7*k +: 7] = ...`) in
+`imc_meta_pipe` differently from the RTL in Verilator, so the baseline run
+failed although the RTL and the synthesized netlist were right. That
+assignment is now written as one constant slice per entry, which is the
+same logic.
+
 ## Use
 
 The test command, which CI runs with the flow through global placement:

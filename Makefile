@@ -6,7 +6,7 @@ PLACED_ODB     = build/flow/results/asap7/lira_imc/base/3_3_place_gp.odb
 include flow/Makefile
 
 .PHONY: all test ci model early signoff
-all: place
+all: final
 
 # The README's test command
 test:
@@ -19,4 +19,60 @@ model:
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB)
 
-ci: test check-floorplan early
+ci: test check-floorplan early check-xcheck check-design check-scan-shift
+
+# Every check on the routed design; its report lands in build/signoff/lira_imc
+signoff: final
+	signoff run $(SIGNOFF_CONFIG)
+
+# Project checks of the targets that signoff does not measure
+CHECK_WORK   ?= build/checks
+SCAN_STAGE   ?= place
+SCAN_ODB     ?= $(FLOW_RESULTS)/3_3_place_gp.odb
+DESIGN_STAGE ?= place
+DESIGN_ODB   ?= $(FLOW_RESULTS)/3_3_place_gp.odb
+
+.PHONY: check-scan-shift check-xcheck check-design checks-final
+
+# Shift through every chain of the gate netlist; a netlist with one chain cut must fail
+SCAN_SHIFT = FLOW_HOME=$(FLOW_HOME) THREADS=$(FLOW_THREADS) tests/scan_shift/run.sh $(SCAN_ODB) \
+	$(FLOW_RESULTS)/scan_chains.txt $(CHECK_WORK)/scan_shift
+
+check-scan-shift: $(SCAN_STAGE)
+	@mkdir -p $(CHECK_WORK)
+	$(SCAN_SHIFT)
+	@if $(SCAN_SHIFT) broken > $(CHECK_WORK)/scan_shift_broken.log 2>&1; then \
+		echo "the scan shift passed a netlist with a cut chain, which it must fail"; exit 1; \
+	else \
+		grep FAIL $(CHECK_WORK)/scan_shift_broken.log; \
+	fi
+
+# Four-state RTL simulation through reset; the write-out stage without its reset must fail
+XCHECK = FLOW_HOME=$(FLOW_HOME) tests/xcheck/run.sh $(CHECK_WORK)/xcheck
+
+check-xcheck:
+	@mkdir -p $(CHECK_WORK)
+	$(XCHECK)
+	@if $(XCHECK) tests/cases/xcheck_write_out_unreset.v > $(CHECK_WORK)/xcheck_unreset.log 2>&1; then \
+		echo "xcheck passed tests/cases/xcheck_write_out_unreset.v, which it must fail"; exit 1; \
+	else \
+		grep FAIL $(CHECK_WORK)/xcheck_unreset.log; \
+	fi
+
+# Utilization, SLVT share, scan balance and, with a clock tree, skew, latency and slew
+REPORT_DESIGN = FLOW_HOME=$(FLOW_HOME) ODB=$(DESIGN_ODB) REPORT_THREADS=$(FLOW_THREADS) \
+	timeout 5400 openroad -exit -no_init -threads $(FLOW_THREADS) flow/scripts/report_design.tcl
+
+check-design: $(DESIGN_STAGE)
+	@mkdir -p $(CHECK_WORK)
+	$(REPORT_DESIGN)
+	@if REPORT_CASE=tests/cases/slvt_swapped.tcl $(REPORT_DESIGN) > $(CHECK_WORK)/design_slvt_swapped.log 2>&1; then \
+		echo "report_design passed tests/cases/slvt_swapped.tcl, which it must fail"; exit 1; \
+	else \
+		grep FAIL $(CHECK_WORK)/design_slvt_swapped.log; \
+	fi
+
+# The same checks on the routed design
+checks-final:
+	$(MAKE) check-design DESIGN_STAGE=final DESIGN_ODB=$(FLOW_RESULTS)/6_final.odb CHECK_WORK=build/checks-final
+	$(MAKE) check-scan-shift SCAN_STAGE=final SCAN_ODB=$(FLOW_RESULTS)/6_final.odb CHECK_WORK=build/checks-final

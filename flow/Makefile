@@ -15,6 +15,12 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) \
 	NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
+# From the clock tree on, the flow reads flow/route.mk, which includes
+# flow/config.mk and adds the later stages' settings.
+ORFS_LATE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=flow/route.mk WORK_HOME=$(FLOW_WORK) \
+	NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
 FLOW_RTL = $(sort $(wildcard rtl/*.v))
 PIN_ORDER_FILE ?= flow/pin_order.txt
 FLOW_SDC = $(sort $(wildcard constraints/*.sdc))
@@ -23,10 +29,14 @@ SYNTH_INPUTS     = $(FLOW_RTL) $(FLOW_SDC) flow/config.mk
 FLOORPLAN_INPUTS = flow/floorplan.mk $(PIN_ORDER_FILE) flow/scripts/pins.tcl flow/scripts/supply_rc.tcl \
 	flow/scripts/macros.tcl flow/scripts/scan_swap.tcl flow/scripts/pdn.tcl
 PLACE_INPUTS     = flow/place.mk flow/scripts/scan_stitch.tcl
+CTS_INPUTS       = flow/route.mk flow/scripts/drop_blockages.tcl flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl
+ROUTE_INPUTS     = flow/route.mk
+FINAL_INPUTS     = flow/route.mk flow/scripts/supply_rc.tcl
 
 # A stage runs again when the content of its inputs, its settings or the
 # stage before it changes. Its stamp holds the hash of all of them.
-# $(1) stage, $(2) stage before, $(3) input files, $(4) ORFS targets
+# $(1) stage, $(2) stage before, $(3) input files, $(4) ORFS targets,
+# $(5) the flow's command (default $(ORFS))
 define flow_stage
 .PHONY: $(1)
 $(1): $(2)
@@ -36,13 +46,16 @@ $(1): $(2)
 	if [ "$$$$hash" = "$$$$(cat $(FLOW_STAMPS)/$(1) 2>/dev/null)" ]; then \
 		echo "$(1): inputs unchanged"; \
 	else \
-		rm -f $(FLOW_STAMPS)/$(1) && $(ORFS) $(4) && echo $$$$hash > $(FLOW_STAMPS)/$(1); \
+		rm -f $(FLOW_STAMPS)/$(1) && $(if $(5),$($(5)),$(ORFS)) $(4) && echo $$$$hash > $(FLOW_STAMPS)/$(1); \
 	fi
 endef
 
 $(eval $(call flow_stage,synth,,$(SYNTH_INPUTS),clean_synth synth))
 $(eval $(call flow_stage,floorplan,synth,$(FLOORPLAN_INPUTS),clean_floorplan do-floorplan))
 $(eval $(call flow_stage,place,floorplan,$(PLACE_INPUTS),clean_place do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp))
+$(eval $(call flow_stage,cts,place,$(CTS_INPUTS),clean_cts do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-4_1_cts do-4_cts,ORFS_LATE))
+$(eval $(call flow_stage,route,cts,$(ROUTE_INPUTS),clean_route do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,ORFS_LATE))
+$(eval $(call flow_stage,final,route,$(FINAL_INPUTS),clean_finish do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,ORFS_LATE))
 
 # The pin order is a deliverable, generated from the top's port list
 floorplan: $(PIN_ORDER_FILE)

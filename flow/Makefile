@@ -29,7 +29,8 @@ SYNTH_INPUTS     = $(FLOW_RTL) $(FLOW_SDC) flow/config.mk
 FLOORPLAN_INPUTS = flow/floorplan.mk $(PIN_ORDER_FILE) flow/scripts/pins.tcl flow/scripts/supply_rc.tcl \
 	flow/scripts/macros.tcl flow/scripts/scan_swap.tcl flow/scripts/pdn.tcl
 PLACE_INPUTS     = flow/place.mk flow/scripts/scan_stitch.tcl
-CTS_INPUTS       = flow/route.mk flow/scripts/drop_blockages.tcl flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl
+CTS_INPUTS       = flow/route.mk flow/scripts/drop_blockages.tcl flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl \
+	flow/scripts/scan_reorder.tcl
 ROUTE_INPUTS     = flow/route.mk
 FINAL_INPUTS     = flow/route.mk flow/scripts/supply_rc.tcl
 

@@ -101,6 +101,12 @@ dict for {name pins} $macros {
     puts "SRAM clock: $name from [$best getName], [format %.1f [expr {double($best_distance) / $dbu}]] um"
 }
 
+# Scan chains in tree order
+# Stitched by place before the tree existed, about 17,000 chain links joined
+# flops on different leaves and missed hold by up to 80 ps. Reordered leaf by
+# leaf, about 2,300 links cross leaves, and hold repair takes the rest.
+source flow/scripts/scan_reorder.tcl
+
 # Constraints with the built tree
 # Port budgets count from the mean clock arrival at the registers, which the
 # constraints read once the tree is built.
@@ -118,13 +124,6 @@ set_propagated_clock [all_clocks]
 set scan_inputs [get_pins -hierarchical */SI]
 set_false_path -from [get_clocks clk] -through $scan_inputs -to [get_clocks hclk]
 set_false_path -from [get_clocks hclk] -through $scan_inputs -to [get_clocks clk]
-
-# Chain links between flops on different leaves of the tree miss hold by up
-# to 80 ps, since the chains are stitched by place before the tree exists.
-# About 17,000 scan inputs failed, and repair put a buffer on most links it
-# reached, so the chains are to be reordered along the tree instead and hold
-# repair here leaves them out.
-set_false_path -hold -through $scan_inputs
 
 # Repair on placement parasitics, then legalize
 # Only hold is repaired here. On this RTL, setup repair stalls after about

@@ -33,3 +33,8 @@ export SKIP_LAST_GASP     = 1
 # of its own instead.
 export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_REPORT_METRICS     = 1
+
+# Thirty rounds of congestion repair left 72 overflows in 45 minutes, in a
+# few spots over the buffer macros. The detailed router takes those, so
+# global routing stops after five rounds and keeps its result.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -allow_congestion -verbose

@@ -1,12 +1,14 @@
 Runs
 ====
 
-Every run is ``make place`` (synthesis, floorplan, global placement) at the
-thread count given, on the commit named, with the outline 386.10 x 154.44 um.
-Timing is the func mode, worst of the slow and fast corners, with placement
-parasitics and ideal clocks (``flow/scripts/mode_timing.tcl``). No run has
-reached clock-tree synthesis or routing yet, so overflow and DRC counts are
-not available, and the placer's own overflow is given instead.
+Every run is ``make place`` (synthesis, floorplan, global placement) or
+``make final`` (on through the clock tree, routing and GDS) at the thread
+count given, on the commit named, with the outline 386.10 x 154.44 um.
+Placement timing is the func mode, worst of the slow and fast corners, with
+placement parasitics and ideal clocks (``flow/scripts/mode_timing.tcl``).
+Clock-tree timing is the flow's own report after hold repair, with
+propagated clocks. Overflow is the placer's, or the global router's
+overflow count where the stage is global routing.
 
 =========  ==========  ===========  ===========  ==============  ========  =========  =====  ============  =======
 run        commit      stage        WNS (ps)     TNS (ps)        hold      overflow   DRC    area (um2)    threads
@@ -14,8 +16,17 @@ run        commit      stage        WNS (ps)     TNS (ps)        hold      overf
 place-1    (tree)      global pl.   -862.7       -1,054,113      +0.21     1.5%       --     32,532        4
 place-2    (tree)      global pl.   -192.6       -47,323         +0.34     --         --     32,291        6
 place-3    fb1522f     global pl.   -211.6       -62,594         +0.14     --         --     32,270        6
+place-4    a022d6d     global pl.   -27.9        -1,133          +0.06     --         --     --            4
+place-5    4e3f11f     global pl.   -63.3        -3,040          +0.29     --         --     --            4
+route-1    cb52089     clock tree   -253.2       -164,926        +9.30     --         --     --            8
+route-1    cb52089     global rt.   --           --              --        72         --     --            8
 =========  ==========  ===========  ===========  ==============  ========  =========  =====  ============  =======
 
 place-1 ran on the core RTL as first written, before its first commit (0909ff4).
-place-2 ran on the working tree between 0909ff4 and fb1522f. The records:
-``place-1.rst``, ``place-2.rst``, ``place-3.rst`` and ``buffer-depth.rst``.
+place-2 ran on the working tree between 0909ff4 and fb1522f. place-4 and
+place-5 ran the probe, buffer and spill changes of those commits (their
+record is ``place-5.rst``). route-1 started from the placed database of
+place-3; its clock-tree line is after hold repair with the scan links left
+out and no setup repair, and its global routing stopped on 72 overflows.
+The records: ``place-1.rst``, ``place-2.rst``, ``place-3.rst``,
+``place-5.rst``, ``route-1.rst`` and ``buffer-depth.rst``.

@@ -119,11 +119,12 @@ First review
        leaf wire that long gives about 73 ps of slew against the 60 ps limit
        and 53 ps of SRAM clock lateness against a 50 ps hold.
      - medium
-     - A clock buffer beside the clock pins in each pin channel, on a
-       balanced or slightly early branch, and room for about five hold
-       buffers per SRAM input in the channels.
-     - the placed and clock-tree runs, with clock-pin slew and hold-buffer
-       counts in their records
+     - A BUFx12 beside the clock pins in each pin channel, driven from the
+       nearest clock buffer one level above the leaves, and room for hold
+       buffers at the SRAM inputs in the channels.
+     - route 1 (``runs/route-1.rst``): 48 ps of slew at the register
+       file's clock pins at the slow corner and 35 ps of hold to repair at
+       its data inputs, against 162 ps and 116 ps with a BUFx4 on a leaf
 
 These budgets of the plan held when they were recomputed: the outline
 (84 um macros and a 45 um south band in 130 um), the macro row (at most

@@ -485,8 +485,10 @@ Scan
 
 Flops are swapped for ``SDFHx*`` after synthesis and stitched after placement
 into 16 chains balanced within 2%, with a lockup latch where a chain changes
-clock. No chain ends on a synchronizer's first stage. ``scan_out`` is tied
-low in the RTL.
+clock. Once the clock tree is built, the chains are formed again leaf by leaf
+of the tree, so that most links join flops on one leaf buffer and keep hold
+at the fast corner without delay cells. No chain ends on a synchronizer's
+first stage. ``scan_out`` is tied low in the RTL.
 
 Floorplan
 ---------
@@ -538,7 +540,9 @@ Clocks
 ``clk`` enters on the west edge and runs east on a trunk along the south
 band, with branches north into the macro pin channels. The SRAM clock pins
 are taken off the general macro tree and fed from the clock buffer in each
-channel, on a branch of the register tree that is balanced or slightly early.
+channel (a BUFx12 at the pins), driven from the nearest clock buffer one
+level above the leaves of the register tree, so that the SRAMs are clocked
+about when the flops are.
 The lookup launches from these pins and their inputs need 50 ps of hold, so
 a late SRAM clock would cost setup time in the lookup and hold margin at the
 inputs. Clock-pin slew is at most 60 ps at the typical corner. ``hclk`` has a

@@ -77,7 +77,6 @@ module imc_buffer_ctrl #(
     input  wire [39:0]      probe_addr,
     output wire [DEPTH-1:0] probe_match,
     output wire [DEPTH-1:0] newest,
-    output wire [DEPTH-1:0] fresh,
     input  wire [DEPTH-1:0] probe_pick,
     output wire [2:0]       pick_state,
     output wire [2:0]       pick_class,
@@ -216,6 +215,24 @@ module imc_buffer_ctrl #(
     reg              attach_valid_q;
     reg  [2:0]       attach_id_q;
 
+    // Write-through completion, registered
+    // mf_wb_ready arrives late in the cycle, so an entry sees its accepted
+    // write-through one cycle later.
+    reg       wt_done_q;
+    reg [5:0] wt_done_entry_q;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            wt_done_q <= 1'b0;
+        end else begin
+            wt_done_q <= wt_done;
+        end
+    end
+
+    always @(posedge clk) begin
+        wt_done_entry_q <= wt_done_entry;
+    end
+
     // Events of this cycle
     wire [DEPTH-1:0] alloc_bit = decode(alloc_entry) & {DEPTH{alloc_take}};
     wire [DEPTH-1:0] commit_bit = decode(e1_entry) & {DEPTH{e1_new_valid}};
@@ -224,7 +241,7 @@ module imc_buffer_ctrl #(
     wire [DEPTH-1:0] loaded_bit = rd_bits & {DEPTH{rd_drain & drain_loaded}};
     wire [DEPTH-1:0] zero_bit;
     wire [DEPTH-1:0] dw_done_bit = decode(dw_done_entry) & {DEPTH{dw_done}};
-    wire [DEPTH-1:0] wt_done_bit = decode(wt_done_entry) & {DEPTH{wt_done}};
+    wire [DEPTH-1:0] wt_done_bit = decode(wt_done_entry_q) & {DEPTH{wt_done_q}};
     wire [DEPTH-1:0] attach_bit = attach_match_q & is_wait & ~attached & retry_entry & {DEPTH{attach_valid_q}};
 
     // Free ports
@@ -429,14 +446,18 @@ module imc_buffer_ctrl #(
     endgenerate
 
     // Allocation
+    // Both next entries are found ahead of the take, which comes late in the cycle.
+    wire [DEPTH-1:0] next_kept = lowest(is_free);
+    wire [DEPTH-1:0] next_taken = lowest(is_free & ~decode(alloc_entry));
+
     always @(posedge clk) begin
         if (rst) begin
             alloc_valid <= 1'b0;
             alloc_entry <= 6'd0;
             used_count <= 7'd0;
         end else begin
-            alloc_valid <= |(is_free & ~alloc_bit);
-            alloc_entry <= encode(lowest(is_free & ~alloc_bit));
+            alloc_valid <= alloc_take ? (|next_taken) : (|next_kept);
+            alloc_entry <= alloc_take ? encode(next_taken) : encode(next_kept);
             used_count <= used_count + {6'd0, alloc_take} - {6'd0, free0_valid} - {6'd0, free1_valid};
         end
     end
@@ -478,7 +499,6 @@ module imc_buffer_ctrl #(
     endgenerate
 
     assign newest = tail & ~is_free & ~is_done;
-    assign fresh = commit_bit;
 
     // Probe lookup of one entry
     reg [2:0]  pick_state_r;
@@ -520,7 +540,23 @@ module imc_buffer_ctrl #(
     assign pred_retry_spill = |(pred_bit & retry_spill);
     assign pred_retry_entry = |(pred_bit & retry_entry);
 
-    assign active_waiting = |(is_wait & of_active & {DEPTH{active_valid}});
+    // Lines of the active miss entry that wait, registered
+    // A line that goes back to waiting at E4 is added from the E4 write itself. One
+    // that has just replayed still counts for a cycle, which only delays the close.
+    reg active_held_q;
+    reg active_entering_q;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            active_held_q <= 1'b0;
+            active_entering_q <= 1'b0;
+        end else begin
+            active_held_q <= |(is_wait & of_active & {DEPTH{active_valid}});
+            active_entering_q <= active_valid & e4_valid & e4_wait & e4_attached & (e4_miss_id == active_id);
+        end
+    end
+
+    assign active_waiting = active_held_q | active_entering_q;
     assign unattached_any = |(is_wait & ~attached & retry_entry);
 
     // Candidates, registered with their any-flags

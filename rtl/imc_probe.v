@@ -1,9 +1,10 @@
 // Read probes, answered in request order. A probe waits in a three-slot queue and
 // searches the buffer and the spill table from its head, or stays there while its
-// line still sits in the input queue. The next step picks the newest entry of the
-// line and waits while that entry is in the pipeline or about to replay. A forward
-// then reads the buffer row (or shares a read of that row by the drain or a
-// replay), and the answer is registered at the port in the cycle after the data.
+// line still sits in the input queue. The matches are registered, the next step
+// keeps the newest of them and the step after looks that entry up, waiting while it
+// is in the pipeline or about to replay. A forward then reads the buffer row (or
+// shares a read of that row by the drain or a replay), and the answer is registered
+// at the port in the cycle after the data.
 module imc_probe #(
     parameter DEPTH = 48
 ) (
@@ -35,7 +36,6 @@ module imc_probe #(
     input  wire             spill_hit,
     input  wire [36:0]      spill_loc,
     input  wire [DEPTH-1:0] newest,
-    input  wire [DEPTH-1:0] fresh,
 
     // entry lookup
     output wire [DEPTH-1:0] pick,
@@ -122,21 +122,29 @@ module imc_probe #(
 
     assign search_addr = head_addr;
 
+    // Newest step
+    // Every entry that matched was committed by the end of the search, because a line
+    // still in E0 sits in the input queue then. Its newest flag is therefore settled,
+    // and at most one live entry of the line carries it.
+    reg             n_valid;
+    reg             n_first;
+    reg [DEPTH-1:0] n_bits;
+    reg [7:0]       n_tag;
+    reg             n_spill_hit;
+    reg [36:0]      n_spill_loc;
+
+    wire [DEPTH-1:0] n_pick = n_first ? (n_bits & newest) : n_bits;
+
     // Decide step
     reg             a_valid;
-    reg             a_first;
     reg [DEPTH-1:0] a_bits;
     reg [7:0]       a_tag;
     reg             a_spill_hit;
     reg [36:0]      a_spill_loc;
 
-    wire [DEPTH-1:0] a_fresh = a_bits & fresh;
-    wire [DEPTH-1:0] a_newest = (|a_fresh) ? a_fresh : (a_bits & newest);
-    wire [DEPTH-1:0] a_pick = a_first ? a_newest : a_bits;
-    wire             a_found = |a_pick;
-    wire             a_wait = a_found & pick_replay;
+    wire a_wait = pick_replay;
 
-    assign pick = a_pick & {DEPTH{a_valid}};
+    assign pick = a_bits & {DEPTH{a_valid}};
 
     reg [1:0]  a_kind;
     reg [2:0]  a_class;
@@ -148,16 +156,16 @@ module imc_probe #(
         a_class = 3'd0;
         a_loc = 37'd0;
         a_read = 1'b0;
-        if (a_found & (pick_state == ST_WAIT)) begin
+        if (pick_state == ST_WAIT) begin
             a_kind = KIND_FORWARD;
             a_class = 3'd7;
             a_read = 1'b1;
-        end else if (a_found & ((pick_state == ST_READY) | (pick_state == ST_OUT))) begin
+        end else if ((pick_state == ST_READY) | (pick_state == ST_OUT)) begin
             a_kind = KIND_FORWARD;
             a_class = pick_class;
             a_loc = pick_loc;
             a_read = (pick_class != 3'd0);
-        end else if (a_found & (pick_state == ST_WRITTEN)) begin
+        end else if (pick_state == ST_WRITTEN) begin
             a_kind = (pick_class == 3'd0) ? KIND_FORWARD : KIND_LOCATION;
             a_class = pick_class;
             a_loc = pick_loc;
@@ -181,25 +189,31 @@ module imc_probe #(
     wire b_accept = ~b_valid | b_go;
     wire a_done = a_valid & ~a_wait & b_accept;
     wire a_accept = ~a_valid | a_done;
+    wire n_accept = ~n_valid | a_accept;
 
-    assign pop = slot_valid[0] & ~head_in_queue & a_accept;
+    assign pop = slot_valid[0] & ~head_in_queue & n_accept;
     assign read_req = b_valid & b_read;
     assign read_entry = encode(b_bits);
-    assign lock = ({DEPTH{a_valid & ~a_first}} & a_bits) | ({DEPTH{b_valid & b_read}} & b_bits);
+
+    // An entry picked by a probe stays allocated until the probe is past it. The
+    // newest step locks its pick once it has to hold it for a second cycle.
+    assign lock = ({DEPTH{n_valid & ~n_first}} & n_bits) | ({DEPTH{a_valid}} & a_bits) | ({DEPTH{b_valid & b_read}} & b_bits);
 
     always @(posedge clk) begin
         if (rst) begin
+            n_valid <= 1'b0;
+            n_first <= 1'b0;
             a_valid <= 1'b0;
-            a_first <= 1'b0;
             b_valid <= 1'b0;
         end else begin
-            if (pop) begin
-                a_valid <= 1'b1;
-                a_first <= 1'b1;
-            end else if (a_done) begin
-                a_valid <= 1'b0;
-            end else if (a_valid) begin
-                a_first <= 1'b0;
+            if (n_accept) begin
+                n_valid <= pop;
+                n_first <= 1'b1;
+            end else begin
+                n_first <= 1'b0;
+            end
+            if (a_accept) begin
+                a_valid <= n_valid;
             end
             if (a_done) begin
                 b_valid <= 1'b1;
@@ -210,13 +224,19 @@ module imc_probe #(
     end
 
     always @(posedge clk) begin
-        if (pop) begin
-            a_bits <= search_match;
-            a_tag <= slot0[47:40];
-            a_spill_hit <= spill_hit;
-            a_spill_loc <= spill_loc;
-        end else if (a_valid) begin
-            a_bits <= a_pick;
+        if (n_accept) begin
+            n_bits <= search_match;
+            n_tag <= slot0[47:40];
+            n_spill_hit <= spill_hit;
+            n_spill_loc <= spill_loc;
+        end else begin
+            n_bits <= n_pick;
+        end
+        if (a_accept) begin
+            a_bits <= n_pick;
+            a_tag <= n_tag;
+            a_spill_hit <= n_spill_hit;
+            a_spill_loc <= n_spill_loc;
         end
         if (a_done) begin
             b_tag <= a_tag;
@@ -224,7 +244,7 @@ module imc_probe #(
             b_class <= a_class;
             b_loc <= a_loc;
             b_read <= a_read;
-            b_bits <= a_pick;
+            b_bits <= a_bits;
         end
     end
 

@@ -137,7 +137,7 @@ module imc_spill (
             probe_loc_r = probe_loc_r | (row_slot_loc[r] & {37{probe_bit[r]}});
             used_r = used_r + {4'd0, row_is_valid[r]};
         end
-        free_rows = ~row_is_valid & ~alloc_bit;
+        free_rows = ~row_is_valid;
         pick_next = 4'd0;
         for (r = 15; r >= 0; r = r - 1) begin
             if (free_rows[r]) begin
@@ -161,6 +161,9 @@ module imc_spill (
     wire [17:0] ahead_wrapped = wptr_ext + double_size - rptr_ext;
     wire        ring_wrap = (wptr_ext + 18'd1) >= double_size;
 
+    // The row pick ignores this cycle's allocation, which keeps E3 off the priority
+    // chain. It is not used before the row shows as valid, since a spill waits three
+    // cycles after the last.
     assign can_spill = pick_valid & ~alloc_q1 & ~alloc_q2 & ~alloc_q3 & table_room & ring_room;
     // A ring of size 0 is not set up rather than full, and lets no line spill.
     assign spill_full = ~table_room | ring_full;

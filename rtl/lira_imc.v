@@ -292,7 +292,6 @@ module lira_imc #(
     wire                    unattached_any;
     wire [BUFFER_DEPTH-1:0] probe_match;
     wire [BUFFER_DEPTH-1:0] newest;
-    wire [BUFFER_DEPTH-1:0] fresh;
     wire [BUFFER_DEPTH-1:0] probe_pick;
     wire [2:0]              pick_state;
     wire [2:0]              pick_class;
@@ -689,7 +688,6 @@ module lira_imc #(
         .probe_addr       (probe_addr),
         .probe_match      (probe_match),
         .newest           (newest),
-        .fresh            (fresh),
         .probe_pick       (probe_pick),
         .pick_state       (pick_state),
         .pick_class       (pick_class),
@@ -868,7 +866,6 @@ module lira_imc #(
         .spill_hit    (probe_spill_hit),
         .spill_loc    (probe_spill_loc),
         .newest       (newest),
-        .fresh        (fresh),
         .pick         (probe_pick),
         .pick_state   (pick_state),
         .pick_class   (pick_class),

@@ -234,7 +234,8 @@ module imc_buffer_ctrl #(
     end
 
     // Events of this cycle
-    wire [DEPTH-1:0] alloc_bit = decode(alloc_entry) & {DEPTH{alloc_take}};
+    reg  [DEPTH-1:0] alloc_hot;
+    wire [DEPTH-1:0] alloc_bit = alloc_hot & {DEPTH{alloc_take}};
     wire [DEPTH-1:0] commit_bit = decode(e1_entry) & {DEPTH{e1_new_valid}};
     wire [DEPTH-1:0] e4_bit = decode(e4_entry) & {DEPTH{e4_valid}};
     wire [DEPTH-1:0] replay_bit = rd_bits & {DEPTH{rd_replay & replay_taken}};
@@ -446,18 +447,21 @@ module imc_buffer_ctrl #(
     endgenerate
 
     // Allocation
-    // Both next entries are found ahead of the take, which comes late in the cycle.
+    // Both next entries are found ahead of the take, which comes late in the cycle,
+    // and the entry is also kept one-hot for the entry updates.
     wire [DEPTH-1:0] next_kept = lowest(is_free);
-    wire [DEPTH-1:0] next_taken = lowest(is_free & ~decode(alloc_entry));
+    wire [DEPTH-1:0] next_taken = lowest(is_free & ~alloc_hot);
 
     always @(posedge clk) begin
         if (rst) begin
             alloc_valid <= 1'b0;
             alloc_entry <= 6'd0;
+            alloc_hot <= {DEPTH{1'b0}};
             used_count <= 7'd0;
         end else begin
             alloc_valid <= alloc_take ? (|next_taken) : (|next_kept);
             alloc_entry <= alloc_take ? encode(next_taken) : encode(next_kept);
+            alloc_hot <= alloc_take ? next_taken : next_kept;
             used_count <= used_count + {6'd0, alloc_take} - {6'd0, free0_valid} - {6'd0, free1_valid};
         end
     end

@@ -161,6 +161,15 @@ module imc_spill (
     wire [17:0] ahead_wrapped = wptr_ext + double_size - rptr_ext;
     wire        ring_wrap = (wptr_ext + 18'd1) >= double_size;
 
+    // Next write pointer, registered
+    // It follows the pointer a cycle late, which is early enough since a spill
+    // waits three cycles after the last.
+    reg [16:0] wptr_step;
+
+    always @(posedge clk) begin
+        wptr_step <= ring_wrap ? 17'd0 : spill_wptr + 17'd1;
+    end
+
     // The row pick ignores this cycle's allocation, which keeps E3 off the priority
     // chain. It is not used before the row shows as valid, since a spill waits three
     // cycles after the last.
@@ -181,7 +190,7 @@ module imc_spill (
             table_room <= 1'b0;
         end else begin
             if (alloc) begin
-                spill_wptr <= ring_wrap ? 17'd0 : spill_wptr + 17'd1;
+                spill_wptr <= wptr_step;
             end
             pick_valid <= |free_rows;
             pick_row <= pick_next;

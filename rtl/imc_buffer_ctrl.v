@@ -215,24 +215,6 @@ module imc_buffer_ctrl #(
     reg              attach_valid_q;
     reg  [2:0]       attach_id_q;
 
-    // Write-through completion, registered
-    // mf_wb_ready arrives late in the cycle, so an entry sees its accepted
-    // write-through one cycle later.
-    reg       wt_done_q;
-    reg [5:0] wt_done_entry_q;
-
-    always @(posedge clk) begin
-        if (rst) begin
-            wt_done_q <= 1'b0;
-        end else begin
-            wt_done_q <= wt_done;
-        end
-    end
-
-    always @(posedge clk) begin
-        wt_done_entry_q <= wt_done_entry;
-    end
-
     // Events of this cycle
     reg  [DEPTH-1:0] alloc_hot;
     wire [DEPTH-1:0] alloc_bit = alloc_hot & {DEPTH{alloc_take}};
@@ -242,7 +224,7 @@ module imc_buffer_ctrl #(
     wire [DEPTH-1:0] loaded_bit = rd_bits & {DEPTH{rd_drain & drain_loaded}};
     wire [DEPTH-1:0] zero_bit;
     wire [DEPTH-1:0] dw_done_bit = decode(dw_done_entry) & {DEPTH{dw_done}};
-    wire [DEPTH-1:0] wt_done_bit = decode(wt_done_entry_q) & {DEPTH{wt_done_q}};
+    wire [DEPTH-1:0] wt_done_bit = decode(wt_done_entry) & {DEPTH{wt_done}};
     wire [DEPTH-1:0] attach_bit = attach_match_q & is_wait & ~attached & retry_entry & {DEPTH{attach_valid_q}};
 
     // Free ports
@@ -304,7 +286,12 @@ module imc_buffer_ctrl #(
                     end
 
                     // state
-                    if (alloc_bit[i] | replay_bit[i]) begin
+                    // An accepted write-through comes late in the cycle, so it is
+                    // tested first. It only meets an entry in the written state,
+                    // which no other event here touches.
+                    if (wt_done_bit[i]) begin
+                        state <= ST_DONE;
+                    end else if (alloc_bit[i] | replay_bit[i]) begin
                         state <= ST_PIPE;
                     end else if (e4_bit[i]) begin
                         state <= e4_wait ? ST_WAIT : ST_READY;
@@ -312,19 +299,15 @@ module imc_buffer_ctrl #(
                         state <= ST_OUT;
                     end else if (zero_bit[i] | dw_done_bit[i]) begin
                         state <= wt_pending ? ST_WRITTEN : ST_DONE;
-                    end else if (wt_done_bit[i]) begin
-                        state <= ST_DONE;
                     end else if (free_bit[i]) begin
                         state <= ST_FREE;
                     end
 
                     // write-through link
-                    if (alloc_bit[i]) begin
+                    if (wt_done_bit[i] | alloc_bit[i]) begin
                         wt_pending <= 1'b0;
                     end else if (e4_bit[i]) begin
                         wt_pending <= e4_wt;
-                    end else if (wt_done_bit[i]) begin
-                        wt_pending <= 1'b0;
                     end
 
                     // same-line order

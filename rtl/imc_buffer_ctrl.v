@@ -77,7 +77,6 @@ module imc_buffer_ctrl #(
     input  wire [39:0]      probe_addr,
     output wire [DEPTH-1:0] probe_match,
     output wire [DEPTH-1:0] newest,
-    output wire [DEPTH-1:0] fresh,
     input  wire [DEPTH-1:0] probe_pick,
     output wire [2:0]       pick_state,
     output wire [2:0]       pick_class,
@@ -217,7 +216,8 @@ module imc_buffer_ctrl #(
     reg  [2:0]       attach_id_q;
 
     // Events of this cycle
-    wire [DEPTH-1:0] alloc_bit = decode(alloc_entry) & {DEPTH{alloc_take}};
+    reg  [DEPTH-1:0] alloc_hot;
+    wire [DEPTH-1:0] alloc_bit = alloc_hot & {DEPTH{alloc_take}};
     wire [DEPTH-1:0] commit_bit = decode(e1_entry) & {DEPTH{e1_new_valid}};
     wire [DEPTH-1:0] e4_bit = decode(e4_entry) & {DEPTH{e4_valid}};
     wire [DEPTH-1:0] replay_bit = rd_bits & {DEPTH{rd_replay & replay_taken}};
@@ -286,7 +286,12 @@ module imc_buffer_ctrl #(
                     end
 
                     // state
-                    if (alloc_bit[i] | replay_bit[i]) begin
+                    // An accepted write-through comes late in the cycle, so it is
+                    // tested first. It only meets an entry in the written state,
+                    // which no other event here touches.
+                    if (wt_done_bit[i]) begin
+                        state <= ST_DONE;
+                    end else if (alloc_bit[i] | replay_bit[i]) begin
                         state <= ST_PIPE;
                     end else if (e4_bit[i]) begin
                         state <= e4_wait ? ST_WAIT : ST_READY;
@@ -294,19 +299,15 @@ module imc_buffer_ctrl #(
                         state <= ST_OUT;
                     end else if (zero_bit[i] | dw_done_bit[i]) begin
                         state <= wt_pending ? ST_WRITTEN : ST_DONE;
-                    end else if (wt_done_bit[i]) begin
-                        state <= ST_DONE;
                     end else if (free_bit[i]) begin
                         state <= ST_FREE;
                     end
 
                     // write-through link
-                    if (alloc_bit[i]) begin
+                    if (wt_done_bit[i] | alloc_bit[i]) begin
                         wt_pending <= 1'b0;
                     end else if (e4_bit[i]) begin
                         wt_pending <= e4_wt;
-                    end else if (wt_done_bit[i]) begin
-                        wt_pending <= 1'b0;
                     end
 
                     // same-line order
@@ -429,14 +430,21 @@ module imc_buffer_ctrl #(
     endgenerate
 
     // Allocation
+    // Both next entries are found ahead of the take, which comes late in the cycle,
+    // and the entry is also kept one-hot for the entry updates.
+    wire [DEPTH-1:0] next_kept = lowest(is_free);
+    wire [DEPTH-1:0] next_taken = lowest(is_free & ~alloc_hot);
+
     always @(posedge clk) begin
         if (rst) begin
             alloc_valid <= 1'b0;
             alloc_entry <= 6'd0;
+            alloc_hot <= {DEPTH{1'b0}};
             used_count <= 7'd0;
         end else begin
-            alloc_valid <= |(is_free & ~alloc_bit);
-            alloc_entry <= encode(lowest(is_free & ~alloc_bit));
+            alloc_valid <= alloc_take ? (|next_taken) : (|next_kept);
+            alloc_entry <= alloc_take ? encode(next_taken) : encode(next_kept);
+            alloc_hot <= alloc_take ? next_taken : next_kept;
             used_count <= used_count + {6'd0, alloc_take} - {6'd0, free0_valid} - {6'd0, free1_valid};
         end
     end
@@ -478,7 +486,6 @@ module imc_buffer_ctrl #(
     endgenerate
 
     assign newest = tail & ~is_free & ~is_done;
-    assign fresh = commit_bit;
 
     // Probe lookup of one entry
     reg [2:0]  pick_state_r;
@@ -520,7 +527,23 @@ module imc_buffer_ctrl #(
     assign pred_retry_spill = |(pred_bit & retry_spill);
     assign pred_retry_entry = |(pred_bit & retry_entry);
 
-    assign active_waiting = |(is_wait & of_active & {DEPTH{active_valid}});
+    // Lines of the active miss entry that wait, registered
+    // A line that goes back to waiting at E4 is added from the E4 write itself. One
+    // that has just replayed still counts for a cycle, which only delays the close.
+    reg active_held_q;
+    reg active_entering_q;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            active_held_q <= 1'b0;
+            active_entering_q <= 1'b0;
+        end else begin
+            active_held_q <= |(is_wait & of_active & {DEPTH{active_valid}});
+            active_entering_q <= active_valid & e4_valid & e4_wait & e4_attached & (e4_miss_id == active_id);
+        end
+    end
+
+    assign active_waiting = active_held_q | active_entering_q;
     assign unattached_any = |(is_wait & ~attached & retry_entry);
 
     // Candidates, registered with their any-flags

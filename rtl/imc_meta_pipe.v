@@ -31,7 +31,6 @@ module imc_meta_pipe (
     input  wire [255:0]  active_record,
     input  wire [107:0]  active_tags,
     output wire          fill_ok,
-    output wire          active_page_busy,
 
     // invalidate
     input  wire [33:0]   inval_page,
@@ -300,7 +299,8 @@ module imc_meta_pipe (
     wire e3_active = e3_op & (e3_addr[39:6] == active_page);
     wire e4_active = e4_op & (e4_addr[39:6] == active_page);
 
-    assign active_page_busy = e1_active | e2_active | e3_active | e4_active;
+    wire active_page_busy = e1_active | e2_active | e3_active | e4_active;
+
     assign fill_ok = active_valid & ~active_page_busy & (|way_free);
 
     assign inval_page_busy = (e1_op & (e1_addr[39:6] == inval_page))

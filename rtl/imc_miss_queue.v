@@ -1,9 +1,10 @@
 // Eight outstanding page misses. An entry opens at E4 for a missed page, sends
 // its record request, and stores the record when the fill arrives. Filled entries
-// are replayed one at a time: the active entry blocks new lines of its page, its
-// fill write rides on its oldest waiting line, and it closes once no line of it
-// waits and no operation of the page is left in E1 to E4. Each entry keeps the
-// set's two tag words, current with every tag write to the set.
+// are replayed one at a time, and the active entry's fill write rides on its
+// oldest waiting line. Once every line of it has been replayed, the active entry
+// steps aside to a closing slot for the four cycles its last replay needs to pass
+// E4, and the next filled entry becomes active. Each entry keeps the set's two tag
+// words, current with every tag write to the set.
 module imc_miss_queue (
     input  wire          clk,
     input  wire          rst,
@@ -50,14 +51,20 @@ module imc_miss_queue (
 
     // active entry
     output reg           active_valid,
+    output wire          active_offer,
     output reg  [2:0]    active_id,
     output reg           active_written,
     output reg  [33:0]   active_page,
     output reg  [255:0]  active_record,
     output reg  [107:0]  active_tags,
     input  wire          fill_launched,
+    input  wire          replay_read,
+    input  wire          replay_read_active,
+    input  wire          replay_read_taken,
+    output wire          replay_refuse,
     input  wire          active_waiting,
-    input  wire          active_page_busy,
+    input  wire          e4_wait_attached,
+    input  wire [2:0]    e4_wait_id,
     output wire          replay_phase,
     output wire          entry_free,
 
@@ -71,6 +78,7 @@ module imc_miss_queue (
     localparam S_SENT   = 3'd2;
     localparam S_FILLED = 3'd3;
     localparam S_ACTIVE = 3'd4;
+    localparam S_CLOSE  = 3'd5;
 
     integer e;
 
@@ -118,6 +126,10 @@ module imc_miss_queue (
     wire [7:0]   is_req;
     wire [7:0]   is_filled;
     wire [7:0]   is_active;
+    wire [7:0]   is_closing;
+    wire [7:0]   is_written;
+    wire [7:0]   set_clash;
+    wire [7:0]   set_owner;
     wire [7:0]   attach_pending;
     wire [7:0]   wt_wait;
 
@@ -129,9 +141,23 @@ module imc_miss_queue (
     wire       req_load = req_free & cand_live & ~req_page_queued;
     wire       req_blocked = cand_live & req_page_queued;
     wire [7:0] active_bit = {8{active_valid}} & (8'd1 << active_id);
-    wire       close = active_valid & active_written & ~active_waiting & ~active_page_busy;
-    wire [7:0] next_active_bit = lowest8(is_filled);
-    wire       activate = ~active_valid & (|is_filled);
+
+    // Hand-over from the active entry to the closing slot
+    // A line that goes back to waiting at E4 keeps its entry open: the active
+    // entry stays, and a closing entry returns to the filled ones, written.
+    reg        offer_turn;
+    reg        closing_valid;
+    reg  [2:0] closing_id;
+    reg  [1:0] closing_age;
+    reg  [7:0] clash_q;
+
+    wire [7:0] closing_bit = {8{closing_valid}} & (8'd1 << closing_id);
+    wire       reopen = closing_valid & e4_wait_attached & (e4_wait_id == closing_id);
+    wire       close = closing_valid & (closing_age == 2'd3) & ~reopen;
+    wire       active_held = e4_wait_attached & (e4_wait_id == active_id);
+    wire       handover = offer_turn & active_valid & active_written & ~active_waiting & ~active_held & (~closing_valid | close);
+    wire [7:0] next_active_bit = lowest8(is_filled & ~clash_q);
+    wire       activate = (~active_valid | handover) & (|next_active_bit);
 
     genvar i;
 
@@ -143,6 +169,7 @@ module imc_miss_queue (
             reg [107:0] tags;
             reg         attach_q;
             reg         wt_wait_q;
+            reg         written_q;
 
             wire fill_match = fill_valid_q & (state == S_SENT) & (page == fill_page_q);
             wire tag_match = tw_valid & (state != S_FREE) & (page[7:0] == tw_set);
@@ -152,6 +179,7 @@ module imc_miss_queue (
                     state <= S_FREE;
                     attach_q <= 1'b0;
                     wt_wait_q <= 1'b0;
+                    written_q <= 1'b0;
                 end else begin
                     if (open_bit[i]) begin
                         state <= S_REQ;
@@ -161,8 +189,18 @@ module imc_miss_queue (
                         state <= S_FILLED;
                     end else if (activate & next_active_bit[i]) begin
                         state <= S_ACTIVE;
-                    end else if (close & active_bit[i]) begin
+                    end else if (handover & active_bit[i]) begin
+                        state <= S_CLOSE;
+                    end else if (reopen & closing_bit[i]) begin
+                        state <= S_FILLED;
+                    end else if (close & closing_bit[i]) begin
                         state <= S_FREE;
+                    end
+
+                    if (open_bit[i]) begin
+                        written_q <= 1'b0;
+                    end else if (fill_launched & active_bit[i]) begin
+                        written_q <= 1'b1;
                     end
 
                     if (open_bit[i]) begin
@@ -230,10 +268,14 @@ module imc_miss_queue (
             assign is_req[i] = (state == S_REQ);
             assign is_filled[i] = (state == S_FILLED);
             assign is_active[i] = (state == S_ACTIVE);
+            assign is_closing[i] = (state == S_CLOSE);
+            assign is_written[i] = written_q;
             assign attach_pending[i] = attach_q;
             assign wt_wait[i] = wt_wait_q;
         end
     endgenerate
+
+    assign set_owner = is_active | is_closing | (is_filled & is_written);
 
     // Searches by page
     reg [7:0]   join_bits;
@@ -254,8 +296,8 @@ module imc_miss_queue (
         active_tags_r = 108'd0;
         for (e = 0; e < 8; e = e + 1) begin
             join_bits[e] = ~is_free[e] & (entry_page[e] == e3_page);
-            block0_bits[e] = (is_filled[e] | is_active[e]) & (entry_page[e] == slot0_page);
-            block1_bits[e] = (is_filled[e] | is_active[e]) & (entry_page[e] == slot1_page);
+            block0_bits[e] = (is_filled[e] | is_active[e] | is_closing[e]) & (entry_page[e] == slot0_page);
+            block1_bits[e] = (is_filled[e] | is_active[e] | is_closing[e]) & (entry_page[e] == slot1_page);
             inval_bits[e] = ~is_free[e] & (entry_page[e] == inval_page);
             attach_page_r = attach_page_r | ({34{attach_bit[e]}} & entry_page[e]);
             cand_page_r = cand_page_r | ({34{cand_bit[e]}} & entry_page[e]);
@@ -284,8 +326,68 @@ module imc_miss_queue (
         active_record <= active_record_r;
         active_tags <= active_tags_r;
     end
-    assign replay_phase = |(is_filled | is_active);
-    assign entry_free = open_avail;
+    assign replay_phase = |(is_filled | is_active | is_closing);
+
+    // Sets taken by replaying pages
+    // A filled entry is not activated while another entry that is active, closing
+    // or filled after its write holds a page of the same set, because its fill could
+    // take that page's way before the page's last replay. Registered, so it lags
+    // one activation, and activations are at least four cycles apart.
+
+    genvar c;
+
+    generate
+        for (c = 0; c < 8; c = c + 1) begin : clash
+            wire [7:0] same_set;
+            genvar d;
+            for (d = 0; d < 8; d = d + 1) begin : pair
+                assign same_set[d] = (c != d) & (entry_page[d][7:0] == entry_page[c][7:0]);
+            end
+            assign set_clash[c] = |(same_set & set_owner);
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        if (rst) begin
+            clash_q <= 8'd0;
+        end else begin
+            clash_q <= set_clash;
+        end
+    end
+
+    // Offers to the buffer's replay and retry selection
+    // Each kind is offered in every other cycle, the two kinds in turn. The buffer
+    // registers its candidates from these, and a candidate offered in two cycles
+    // running would be selected in the first and leave the second selection empty.
+    always @(posedge clk) begin
+        if (rst) begin
+            offer_turn <= 1'b0;
+        end else begin
+            offer_turn <= ~offer_turn;
+        end
+    end
+
+    assign active_offer = active_valid & offer_turn;
+    assign entry_free = open_avail & ~offer_turn;
+
+    // Replay order after a lost slot
+    // A replay read that does not get its E0 slot (an E4 write, no write-through
+    // room, no fill) may have younger lines of its entry read behind it, up to
+    // three cycles later. Those reads are dropped before E0, so the lost line,
+    // read again, still goes first and a younger line never carries the fill write.
+    reg [2:0] lost_q;
+
+    wire lost = replay_read & replay_read_active & ~replay_read_taken & ~replay_refuse;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            lost_q <= 3'b000;
+        end else begin
+            lost_q <= {lost_q[1:0], lost};
+        end
+    end
+
+    assign replay_refuse = |lost_q;
 
     // Request register
     always @(posedge clk) begin
@@ -315,6 +417,9 @@ module imc_miss_queue (
             active_valid <= 1'b0;
             active_id <= 3'd0;
             active_written <= 1'b0;
+            closing_valid <= 1'b0;
+            closing_id <= 3'd0;
+            closing_age <= 2'd0;
         end else begin
             cand_valid <= |cand_next;
             cand_id <= encode8(cand_next);
@@ -323,12 +428,21 @@ module imc_miss_queue (
             if (activate) begin
                 active_valid <= 1'b1;
                 active_id <= encode8(next_active_bit);
-                active_written <= 1'b0;
-            end else if (close) begin
+                active_written <= |(next_active_bit & is_written);
+            end else if (handover) begin
                 active_valid <= 1'b0;
                 active_written <= 1'b0;
             end else if (fill_launched) begin
                 active_written <= 1'b1;
+            end
+            if (handover) begin
+                closing_valid <= 1'b1;
+                closing_id <= active_id;
+                closing_age <= 2'd0;
+            end else if (close | reopen) begin
+                closing_valid <= 1'b0;
+            end else if (closing_valid) begin
+                closing_age <= closing_age + 2'd1;
             end
         end
     end

@@ -66,6 +66,8 @@ module lira_imc #(
     output wire [15:0]  scan_out
 );
 
+    localparam [6:0] HOLD_LEVEL = BUFFER_DEPTH - 12;
+
     // Scan chains are stitched after placement.
     assign scan_out = 16'd0;
 
@@ -226,7 +228,6 @@ module lira_imc #(
 
     // Metadata pipeline
     wire         fill_ok;
-    wire         active_page_busy;
     wire         inval_page_busy;
     wire [1:0]   lines_e1_e3;
     wire         e4_write_req;
@@ -336,8 +337,10 @@ module lira_imc #(
     wire [2:0]   attach_id;
     wire [33:0]  req_page_check;
     wire         active_valid;
+    wire         active_offer;
     wire [2:0]   active_id;
     wire         active_written;
+    wire         replay_refuse;
     wire [33:0]  active_page;
     wire [255:0] active_record;
     wire [107:0] active_tags;
@@ -357,6 +360,19 @@ module lira_imc #(
     wire [39:0]  probe_addr;
 
     assign core_idle = ~ctrl_enable & buffer_empty & queue_empty & ~inval_busy;
+
+    // New lines wait at E0 while the buffer is nearly full and a miss entry has
+    // lines to replay. A full buffer forces the drain ahead of replays, and the
+    // waiting lines would then keep it full.
+    reg admit_hold;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            admit_hold <= 1'b0;
+        end else begin
+            admit_hold <= (buffer_used >= HOLD_LEVEL) & replay_phase;
+        end
+    end
 
     // AHB slave and register file
     imc_regs u_regs (
@@ -485,14 +501,14 @@ module lira_imc #(
         .head_line         (head_line),
         .slot0_page        (slot0_page),
         .slot1_page        (slot1_page),
-        .slot0_blocked     (slot0_blocked),
-        .slot1_blocked     (slot1_blocked),
+        .slot0_blocked     (slot0_blocked | admit_hold),
+        .slot1_blocked     (slot1_blocked | admit_hold),
         .alloc_valid       (alloc_valid),
         .alloc_entry       (alloc_entry),
         .free_count        (free_count),
         .attach_busy       (attach_req),
         .alloc_take        (alloc_take),
-        .replay_valid      (rd_replay),
+        .replay_valid      (rd_replay & ~replay_refuse),
         .replay_fill       (rd_fill),
         .replay_active     (rd_active),
         .replay_addr       (rd_addr),
@@ -557,7 +573,6 @@ module lira_imc #(
         .active_record      (active_record),
         .active_tags        (active_tags),
         .fill_ok            (fill_ok),
-        .active_page_busy   (active_page_busy),
         .inval_page         (inval_page_held),
         .inval_page_busy    (inval_page_busy),
         .lines_e1_e3        (lines_e1_e3),
@@ -678,11 +693,11 @@ module lira_imc #(
         .wt_pushed        (wt_pushed),
         .wt_sent          (wt_sent),
         .e4_data          (e4_buf_data),
-        .active_valid     (active_valid),
+        .active_valid     (active_offer),
         .active_id        (active_id),
         .active_written   (active_written),
-        .retry_block      (replay_phase | inval_busy),
-        .can_spill        (can_spill),
+        .retry_block      (inval_busy),
+        .can_spill        (can_spill & ~replay_phase),
         .entry_free       (entry_free),
         .active_waiting   (active_waiting),
         .unattached_any   (unattached_any),
@@ -799,14 +814,20 @@ module lira_imc #(
         .slot0_blocked      (slot0_blocked),
         .slot1_blocked      (slot1_blocked),
         .active_valid       (active_valid),
+        .active_offer       (active_offer),
         .active_id          (active_id),
         .active_written     (active_written),
         .active_page        (active_page),
         .active_record      (active_record),
         .active_tags        (active_tags),
         .fill_launched      (e0_fill),
+        .replay_read        (rd_replay),
+        .replay_read_active (rd_active),
+        .replay_read_taken  (replay_taken),
+        .replay_refuse      (replay_refuse),
         .active_waiting     (active_waiting),
-        .active_page_busy   (active_page_busy),
+        .e4_wait_attached   (e4_buf_valid & e4_buf_wait & e4_buf_attached),
+        .e4_wait_id         (e4_buf_miss_id),
         .replay_phase       (replay_phase),
         .entry_free         (entry_free),
         .inval_page         (inval_page_held),

@@ -296,7 +296,9 @@ slot goes to the first of these requests:
 5. a new line from the input queue
 
 The address is chosen from registered requests only, so a replay that cannot
-take its slot leaves E0 idle in that cycle rather than passing it down.
+take its slot leaves E0 idle in that cycle rather than passing it down. A
+replay read that is dropped to keep the replay order (see Misses and replays)
+is not a request.
 
 A line, new or replayed, also needs room in the write-through queue (8
 entries, a 7-slot ring and its output register) for every update that may
@@ -309,6 +311,12 @@ early::
 initialized, no memory test runs, the two-entry input queue will not be full
 after this cycle, and the buffer will have more free entries than the queue
 holds lines.
+
+New lines also wait at E0 while ``BUFFER_DEPTH - 12`` (36) or more buffer
+entries are allocated and a miss entry is filled, replaying or closing. The
+check is registered. Without it the buffer fills up with new lines, the drain
+is forced ahead of the replays (see In-flight buffer), and the lines that wait
+for those replays keep the buffer full.
 
 The compressor is given slot class 7 for every operation that did not hit,
 so a line that waits is stored raw.
@@ -335,15 +343,32 @@ replaying entry's words are held in registers and refreshed in the same way.
 An entry's ``mf_req_`` is skipped while the write-through queue holds its
 page, until a write-through leaves, and other entries can request meanwhile.
 
-Filled entries replay one at a time, the lowest-numbered first. The
-replaying entry blocks new lines of its page at E0. Its fill write goes in
-the E0 slot of its oldest waiting line, which takes its record from the fill
-and reads nothing, and only when no operation of the page is in E1 to E4,
-at least one way of the set is not held, and no page invalidate is in
-flight or has finished in the last cycle. The other waiting lines replay on
-the following slots in acceptance order. The entry closes when none of its
-lines waits and no operation of its page is in E1 to E4, so a later line of
-the page is an ordinary hit.
+Filled entries replay one at a time, the lowest-numbered first. An entry is
+passed over while another entry of the same set is replaying, closing, or
+filled again after its fill write, so that its fill cannot take the way of a
+page whose lines still replay. New lines of a filled, replaying or closing
+entry's page wait at E0. The fill write goes in the E0 slot of the entry's
+oldest waiting line, which takes its record from the fill and reads nothing,
+and only when no operation of the page is in E1 to E4, at least one way of
+the set is not held, and no page invalidate is in flight or has finished in
+the last cycle. The other waiting lines replay on later slots in acceptance
+order.
+
+Once none of its lines waits, the replaying entry moves to the closing slot
+and the next filled entry starts to replay. The closing entry stays open for
+five cycles, by which time its last replay has left E4 (it needs four), and
+then closes, so a later line of the page is an ordinary hit. There is one closing slot, and a
+replaying entry whose lines are done waits while it is taken. A line that
+goes back to waiting at E4 on its own entry keeps a replaying entry replaying,
+and returns a closing entry to the filled ones, with its fill already
+written, so that it replays again without a second fill write.
+
+A replay reaches E0 through the buffer read port. A replay read that does not
+get its E0 slot (a record write from E4, no write-through room, or a fill
+write that cannot go) is read again later. Younger lines of its entry may
+have been read in the three cycles after it, and those reads are dropped
+before E0 and repeated too. The replays therefore keep acceptance order, and
+the fill write always rides on the oldest waiting line.
 
 A line that misses while all eight entries are open waits unattached. When
 an entry for its page opens, an attach search takes the eviction-side line
@@ -357,17 +382,25 @@ unattached miss     a miss entry is free
 spill wait          a spill is possible (a free row and room in the ring)
 ==================  =======================================================
 
-Neither kind is retried while any miss entry is filled or replaying or a
-page invalidate is pending. A lookup whose line has an older write still
+A spill wait is not retried while a miss entry is filled, replaying or
+closing, and neither kind while a page invalidate is pending. An unattached
+miss needs no such hold, because its page has no miss entry (the entry that
+opens for the page attaches it). A lookup whose line has an older write still
 waiting or being retried goes back to waiting with that write's flags, so
 the writes of one line are placed in acceptance order.
 
+Replays and retries are offered to the read-port selection in turns, each
+kind in every other cycle. The buffer registers its candidates from the
+offer, and a line offered in two cycles running would be selected in the
+first and leave the second selection empty.
+
 The victim is the lowest invalid way that is not held, otherwise the first
 way that is not held counting from a 16-bit LFSR. A way is held by an
-operation of its page in E1 to E4 and by a page with an open miss entry, and
-an operation in E1 holds every way of its set until its compare is
-registered. If every way is held, the fill waits. The cache is write-through,
-so a victim needs no write-back.
+operation of its page in E2 to E4 (in E4 only with a record update), and an
+operation in E1 holds every way of its set until its compare is registered.
+The page of a replaying or closing entry keeps its way because no other entry
+of its set fills meanwhile. If every way is held, the fill waits. The cache
+is write-through, so a victim needs no write-back.
 
 In-flight buffer
 ----------------
@@ -649,11 +682,10 @@ and a move or a move back costs one record write (0.05 per eviction)::
 Page invalidates and the tag init after a reset are rare and use part of the
 remaining 8%.
 
-This budget counts one slot per replay. As built, only one miss entry
-replays at a time and a fill waits until no operation of its page is in E1
-to E4, so a fill costs about 4.4 E0 cycles when every miss is on a new page
-and fills take 20 to 60 cycles. The testbench's workload run therefore
-reaches 0.603 evictions per cycle and misses the 0.8 goal.
+This budget counts one slot per replay. The testbench's workload run
+reaches 0.775 evictions per cycle (0.76 to 0.78 over nine seeds) and misses
+the 0.8 goal. It is limited by the buffer read port rather than by E0 (see
+below).
 
 Buffer read port
 ~~~~~~~~~~~~~~~~
@@ -661,6 +693,13 @@ Buffer read port
 At 0.8 evictions per cycle the port carries 0.80 drains and 0.08 replays per
 cycle, 0.88 in all, which leaves 0.12 reads per cycle for probes that are
 answered with a forward. Miss and location answers do not read the buffer.
+
+The selection step in front of the port makes one choice per cycle, and in
+the workload run it is busy in nearly every cycle. Per accepted eviction it
+makes about 1.0 drain selections (class-0 lines included), 0.14 replay
+selections, 0.04 drain selections lost to a probe that takes the port, and
+it idles for 0.06 while ``dw_ready`` is low, about 1.25 in all. That bounds
+the run near 0.8 evictions per cycle.
 
 One-cycle lookup
 ~~~~~~~~~~~~~~~~

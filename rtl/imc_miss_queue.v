@@ -2,9 +2,9 @@
 // its record request, and stores the record when the fill arrives. Filled entries
 // are replayed one at a time, and the active entry's fill write rides on its
 // oldest waiting line. Once every line of it has been replayed, the active entry
-// steps aside to a closing slot for the four cycles its last replay needs to pass
-// E4, and the next filled entry becomes active. Each entry keeps the set's two tag
-// words, current with every tag write to the set.
+// steps aside to a closing slot for five cycles, by which time its last replay has
+// left E4, and the next filled entry becomes active. Each entry keeps the set's
+// two tag words, current with every tag write to the set.
 module imc_miss_queue (
     input  wire          clk,
     input  wire          rst,
@@ -148,12 +148,12 @@ module imc_miss_queue (
     reg        offer_turn;
     reg        closing_valid;
     reg  [2:0] closing_id;
-    reg  [1:0] closing_age;
+    reg  [2:0] closing_age;
     reg  [7:0] clash_q;
 
     wire [7:0] closing_bit = {8{closing_valid}} & (8'd1 << closing_id);
     wire       reopen = closing_valid & e4_wait_attached & (e4_wait_id == closing_id);
-    wire       close = closing_valid & (closing_age == 2'd3) & ~reopen;
+    wire       close = closing_valid & (closing_age == 3'd4) & ~reopen;
     wire       active_held = e4_wait_attached & (e4_wait_id == active_id);
     wire       handover = offer_turn & active_valid & active_written & ~active_waiting & ~active_held & (~closing_valid | close);
     wire [7:0] next_active_bit = lowest8(is_filled & ~clash_q);
@@ -419,7 +419,7 @@ module imc_miss_queue (
             active_written <= 1'b0;
             closing_valid <= 1'b0;
             closing_id <= 3'd0;
-            closing_age <= 2'd0;
+            closing_age <= 3'd0;
         end else begin
             cand_valid <= |cand_next;
             cand_id <= encode8(cand_next);
@@ -438,11 +438,11 @@ module imc_miss_queue (
             if (handover) begin
                 closing_valid <= 1'b1;
                 closing_id <= active_id;
-                closing_age <= 2'd0;
+                closing_age <= 3'd0;
             end else if (close | reopen) begin
                 closing_valid <= 1'b0;
             end else if (closing_valid) begin
-                closing_age <= closing_age + 2'd1;
+                closing_age <= closing_age + 3'd1;
             end
         end
     end

@@ -68,7 +68,7 @@ type
     miss: MissId;
   end;
 
-  MissState: enum { M_FREE, M_OPEN, M_REQUESTED, M_FILLED, M_REPLAYING };
+  MissState: enum { M_FREE, M_OPEN, M_REQUESTED, M_FILLED, M_REPLAYING, M_CLOSING };
   MissEntry: record
     state: MissState;
     page: PageId;
@@ -150,8 +150,15 @@ end;
 function page_blocked(p: PageId): boolean;
 begin
   return BUG_NEW_LINES_FIRST = 0 & exists m: MissId do
-    (miss[m].state = M_FILLED | miss[m].state = M_REPLAYING) & miss[m].page = p
+    (miss[m].state = M_FILLED | miss[m].state = M_REPLAYING | miss[m].state = M_CLOSING)
+    & miss[m].page = p
   end;
+end;
+
+-- one entry replays at a time
+function replaying(): boolean;
+begin
+  return exists m: MissId do miss[m].state = M_REPLAYING end;
 end;
 
 function waiting_on(e: EntryId; m: MissId): boolean;
@@ -172,7 +179,7 @@ begin
 end;
 
 -- A way is held by an operation in E1 (every way of the set), by a hit in
--- E2 to E4, and by a page whose miss entry is replaying.
+-- E2 to E4, and by a page whose miss entry is replaying or closing.
 function way_held(w: WayId): boolean;
 begin
   if e1.valid then
@@ -185,13 +192,13 @@ begin
     end;
   end;
   return exists m: MissId do
-    miss[m].state = M_REPLAYING & tag_is(tags[w], miss[m].page)
+    (miss[m].state = M_REPLAYING | miss[m].state = M_CLOSING) & tag_is(tags[w], miss[m].page)
   end;
 end;
 
 function fill_ready(m: MissId): boolean;
 begin
-  return miss[m].state = M_FILLED & !page_in_pipe(miss[m].page)
+  return miss[m].state = M_FILLED & !replaying() & !page_in_pipe(miss[m].page)
     & exists w: WayId do !way_held(w) end;
 end;
 
@@ -283,6 +290,7 @@ begin
   found := false;
   for m: MissId do
     if !found & miss[m].state != M_FREE & miss[m].page = s.page then
+      assert miss[m].state != M_CLOSING "miss joined a closing entry";
       entry[s.entry].miss := m;
       found := true;
     end;
@@ -371,6 +379,14 @@ ruleset victim: WayId do
   begin
     clear_stage(next1);
 
+    -- A closing entry closes once its last replay has left E4
+    for m: MissId do
+      if miss[m].state = M_CLOSING & !page_in_pipe(miss[m].page) then
+        undefine miss[m];
+        miss[m].state := M_FREE;
+      end;
+    end;
+
     -- E0 arbitration
     slot := SLOT_NONE;
     if e4.valid & e4.update then
@@ -457,20 +473,19 @@ ruleset victim: WayId do
       undefine miss[filler].tags;
       undefine miss[filler].rec;
       if last_waiting_on(picked, filler) then
-        undefine miss[filler];
-        miss[filler].state := M_FREE;
+        miss[filler].state := M_CLOSING;
       else
         miss[filler].state := M_REPLAYING;
       end;
     end;
 
-    -- Replay: the entry closes when its last line takes the slot
+    -- Replay: the entry moves to closing when its last line takes the slot,
+    -- and the next filled entry may fill from the following cycle
     if slot = SLOT_REPLAY then
       next1.valid := true;
       next1.replay := true;
       if last_waiting_on(picked, entry[picked].miss) then
-        undefine miss[entry[picked].miss];
-        miss[entry[picked].miss].state := M_FREE;
+        miss[entry[picked].miss].state := M_CLOSING;
       end;
     end;
 
@@ -625,3 +640,5 @@ cover "replay beside a hit"
   e1.valid & e1.replay & e1.hit & ((e2.valid & e2.hit) | (e3.valid & e3.hit) | (e4.valid & e4.hit));
 cover "two misses open"
   forall m: MissId do miss[m].state != M_FREE end;
+cover "fill beside a closing entry"
+  e1.valid & e1.replay & exists m: MissId do miss[m].state = M_CLOSING & miss[m].page != e1.page end;

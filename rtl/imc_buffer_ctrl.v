@@ -65,6 +65,7 @@ module imc_buffer_ctrl #(
 
     // miss queue and spill state
     input  wire             active_valid,
+    input  wire             active_offer,
     input  wire [2:0]       active_id,
     input  wire             active_written,
     input  wire             retry_block,
@@ -530,26 +531,37 @@ module imc_buffer_ctrl #(
     // Lines of the active miss entry that wait, registered
     // A line that goes back to waiting at E4 is added from the E4 write itself. One
     // that has just replayed still counts for a cycle, which only delays the close.
-    reg active_held_q;
-    reg active_entering_q;
+    // The flags follow the active entry in every cycle, not only in its offer cycles,
+    // and count as waiting in the first cycle of a new active entry, whose lines they
+    // have not seen yet.
+    reg       active_held_q;
+    reg       active_entering_q;
+    reg       active_seen_q;
+    reg [2:0] active_seen_id_q;
 
     always @(posedge clk) begin
         if (rst) begin
             active_held_q <= 1'b0;
             active_entering_q <= 1'b0;
+            active_seen_q <= 1'b0;
+            active_seen_id_q <= 3'd0;
         end else begin
             active_held_q <= |(is_wait & of_active & {DEPTH{active_valid}});
             active_entering_q <= active_valid & e4_valid & e4_wait & e4_attached & (e4_miss_id == active_id);
+            active_seen_q <= active_valid;
+            active_seen_id_q <= active_id;
         end
     end
 
-    assign active_waiting = active_held_q | active_entering_q;
+    wire active_new = active_valid & ~(active_seen_q & (active_seen_id_q == active_id));
+
+    assign active_waiting = active_held_q | active_entering_q | active_new;
     assign unattached_any = |(is_wait & ~attached & retry_entry);
 
     // Candidates, registered with their any-flags
     wire [DEPTH-1:0] in_flight = sel_bits | rd_bits;
     wire [DEPTH-1:0] drain_next = is_ready & ~pred_valid & ~barrier & ~in_flight;
-    wire [DEPTH-1:0] replay_next = is_wait & of_active & {DEPTH{active_valid}} & ~in_flight;
+    wire [DEPTH-1:0] replay_next = is_wait & of_active & {DEPTH{active_offer}} & ~in_flight;
     wire [DEPTH-1:0] retry_next = is_wait & ~attached & ((retry_spill & {DEPTH{can_spill}}) | (retry_entry & {DEPTH{entry_free}}))
                                   & {DEPTH{~retry_block}} & ~in_flight;
     reg              any_drain_q;

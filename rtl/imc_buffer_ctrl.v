@@ -529,15 +529,19 @@ module imc_buffer_ctrl #(
     assign pred_retry_entry = |(pred_bit & retry_entry);
 
     // Lines of the active miss entry that wait, registered
-    // A line that goes back to waiting at E4 is added from the E4 write itself. One
-    // that has just replayed still counts for a cycle, which only delays the close.
-    // The flags follow the active entry in every cycle, not only in its offer cycles,
-    // and count as waiting in the first cycle of a new active entry, whose lines they
-    // have not seen yet.
+    // The flag shows the lines waiting after this cycle's events. A line that goes
+    // back to waiting at E4 is added from the E4 write itself, and the line taken by
+    // a replay this cycle is removed. The replay's E0 grant comes late, so it only
+    // picks one of two sums that are formed without it. A new active entry counts as
+    // waiting in its first cycle, since the flags still show the previous one.
     reg       active_held_q;
     reg       active_entering_q;
     reg       active_seen_q;
     reg [2:0] active_seen_id_q;
+
+    wire [DEPTH-1:0] active_wait_bits = is_wait & of_active & {DEPTH{active_valid}};
+    wire             active_wait_all = |active_wait_bits;
+    wire             active_wait_rest = |(active_wait_bits & ~(rd_bits & {DEPTH{rd_replay}}));
 
     always @(posedge clk) begin
         if (rst) begin
@@ -546,7 +550,7 @@ module imc_buffer_ctrl #(
             active_seen_q <= 1'b0;
             active_seen_id_q <= 3'd0;
         end else begin
-            active_held_q <= |(is_wait & of_active & {DEPTH{active_valid}});
+            active_held_q <= replay_taken ? active_wait_rest : active_wait_all;
             active_entering_q <= active_valid & e4_valid & e4_wait & e4_attached & (e4_miss_id == active_id);
             active_seen_q <= active_valid;
             active_seen_id_q <= active_id;

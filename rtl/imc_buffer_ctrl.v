@@ -32,13 +32,13 @@ module imc_buffer_ctrl #(
     output wire [5:0]       e1_pred,
     output wire             e1_pred_valid,
 
-    // predecessor state for E3
-    input  wire [5:0]       e3_pred,
-    output wire             pred_wait,
-    output wire             pred_attached,
-    output wire [2:0]       pred_miss_id,
-    output wire             pred_retry_spill,
-    output wire             pred_retry_entry,
+    // predecessor state for E3, looked up in E2
+    input  wire [5:0]       e2_pred,
+    output reg              pred_wait,
+    output reg              pred_attached,
+    output reg  [2:0]       pred_miss_id,
+    output reg              pred_retry_spill,
+    output reg              pred_retry_entry,
 
     // entries freed this cycle
     output wire             free0_valid,
@@ -512,7 +512,11 @@ module imc_buffer_ctrl #(
     assign pick_replay = |(probe_pick & (pipe_seen | replay_flight));
 
     // Predecessor lookup for E3
-    wire [DEPTH-1:0] pred_bit = decode(e3_pred);
+    // The flags are looked up in E2 and registered with this cycle's E4 write and
+    // attach applied, so E3 sees the entry as it is then. A replay of the entry
+    // taken this cycle leaves it waiting here, which E3 counts as behind anyway
+    // because the replay is then in E1.
+    wire [DEPTH-1:0] pred_bit = decode(e2_pred);
     reg  [2:0]       pred_miss_id_r;
 
     always @(*) begin
@@ -522,11 +526,26 @@ module imc_buffer_ctrl #(
         end
     end
 
-    assign pred_wait = |(pred_bit & is_wait);
-    assign pred_attached = |(pred_bit & attached);
-    assign pred_miss_id = pred_miss_id_r;
-    assign pred_retry_spill = |(pred_bit & retry_spill);
-    assign pred_retry_entry = |(pred_bit & retry_entry);
+    wire pred_at_e4 = e4_valid & (e4_entry == e2_pred);
+    wire pred_attach = |(pred_bit & attach_bit);
+    wire pred_replay = rd_replay & (|(pred_bit & rd_bits));
+    wire pred_attach_now = pred_attach & ~(pred_replay & replay_taken);
+
+    always @(posedge clk) begin
+        if (pred_at_e4) begin
+            pred_wait <= e4_wait;
+            pred_attached <= e4_wait & e4_attached;
+            pred_miss_id <= e4_miss_id;
+            pred_retry_spill <= e4_wait & e4_retry_spill;
+            pred_retry_entry <= e4_wait & e4_retry_entry;
+        end else begin
+            pred_wait <= |(pred_bit & is_wait);
+            pred_attached <= pred_attach_now | (|(pred_bit & attached));
+            pred_miss_id <= pred_attach_now ? attach_id_q : pred_miss_id_r;
+            pred_retry_spill <= |(pred_bit & retry_spill);
+            pred_retry_entry <= ~pred_attach_now & (|(pred_bit & retry_entry));
+        end
+    end
 
     // Lines of the active miss entry that wait, registered
     // The flag shows the lines waiting after this cycle's events. A line that goes

@@ -63,7 +63,7 @@ module imc_meta_pipe (
     output wire [5:0]    e1_entry_out,
     input  wire [5:0]    e1_pred,
     input  wire          e1_pred_valid,
-    output wire [5:0]    e3_pred_entry,
+    output wire [5:0]    e2_pred_entry,
     input  wire          pred_wait,
     input  wire          pred_attached,
     input  wire [2:0]    pred_miss_id,
@@ -609,7 +609,7 @@ module imc_meta_pipe (
 
     assign e3_spill_new = (decision == D_SPILL) & ~spill_hit;
     assign e3_spill_line = e3_addr;
-    assign e3_pred_entry = e3_pred;
+    assign e2_pred_entry = e2_pred;
 
     // E3 to E4
     always @(posedge clk) begin

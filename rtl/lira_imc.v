@@ -237,7 +237,7 @@ module lira_imc #(
     wire [53:0]  tw_word;
     wire         e1_new_valid;
     wire [5:0]   e1_entry;
-    wire [5:0]   e3_pred_entry;
+    wire [5:0]   e2_pred_entry;
     wire [2:0]   e3_slot_class;
     wire [39:0]  e2_search_line;
     wire         e3_spill_new;
@@ -594,7 +594,7 @@ module lira_imc #(
         .e1_entry_out       (e1_entry),
         .e1_pred            (e1_pred),
         .e1_pred_valid      (e1_pred_valid),
-        .e3_pred_entry      (e3_pred_entry),
+        .e2_pred_entry      (e2_pred_entry),
         .pred_wait          (pred_wait),
         .pred_attached      (pred_attached),
         .pred_miss_id       (pred_miss_id),
@@ -667,7 +667,7 @@ module lira_imc #(
         .e1_entry         (e1_entry),
         .e1_pred          (e1_pred),
         .e1_pred_valid    (e1_pred_valid),
-        .e3_pred          (e3_pred_entry),
+        .e2_pred          (e2_pred_entry),
         .pred_wait        (pred_wait),
         .pred_attached    (pred_attached),
         .pred_miss_id     (pred_miss_id),

@@ -28,6 +28,7 @@ module imc_meta_pipe (
     // active miss entry
     input  wire          active_valid,
     input  wire [33:0]   active_page,
+    input  wire [33:0]   active_page_next,
     input  wire [255:0]  active_record,
     input  wire [107:0]  active_tags,
     output wire          fill_ok,
@@ -249,10 +250,27 @@ module imc_meta_pipe (
     wire [3:0]  e2_way_bit = 4'b0001 << e2_way;
     wire [3:0]  e3_way_bit = 4'b0001 << e3_way;
     wire [3:0]  e4_way_bit = 4'b0001 << e4_way;
-    wire [3:0]  held = ({4{e1_op & (e1_set == fill_set)}})
-                     | ({4{e2_op & e2_hit & (e2_set == fill_set)}} & e2_way_bit)
-                     | ({4{e3_op & e3_hit & (e3_set == fill_set)}} & e3_way_bit)
-                     | ({4{e4_op & (e4_update | e4_inval_hit) & (e4_set == fill_set)}} & e4_way_bit);
+    // The page and set compares against the active entry are registered a cycle
+    // ahead, from the address each operation has now and the active page it will
+    // meet, to keep them out of the fill check in front of the E0 choice.
+    reg  [4:1]  active_page_at;
+    reg  [4:1]  active_set_at;
+
+    always @(posedge clk) begin
+        active_page_at[1] <= (e0_addr[39:6] == active_page_next);
+        active_page_at[2] <= (e1_addr[39:6] == active_page_next);
+        active_page_at[3] <= (e2_addr[39:6] == active_page_next);
+        active_page_at[4] <= (e3_addr[39:6] == active_page_next);
+        active_set_at[1] <= (e0_addr[13:6] == active_page_next[7:0]);
+        active_set_at[2] <= (e1_addr[13:6] == active_page_next[7:0]);
+        active_set_at[3] <= (e2_addr[13:6] == active_page_next[7:0]);
+        active_set_at[4] <= (e3_addr[13:6] == active_page_next[7:0]);
+    end
+
+    wire [3:0]  held = ({4{e1_op & active_set_at[1]}})
+                     | ({4{e2_op & e2_hit & active_set_at[2]}} & e2_way_bit)
+                     | ({4{e3_op & e3_hit & active_set_at[3]}} & e3_way_bit)
+                     | ({4{e4_op & (e4_update | e4_inval_hit) & active_set_at[4]}} & e4_way_bit);
     wire [3:0]  way_valid = {active_tags[107], active_tags[80], active_tags[53], active_tags[26]};
     wire [3:0]  way_free = ~held;
     wire [3:0]  way_empty = way_free & ~way_valid;
@@ -294,10 +312,10 @@ module imc_meta_pipe (
         end
     end
 
-    wire e1_active = e1_op & (e1_addr[39:6] == active_page);
-    wire e2_active = e2_op & (e2_addr[39:6] == active_page);
-    wire e3_active = e3_op & (e3_addr[39:6] == active_page);
-    wire e4_active = e4_op & (e4_addr[39:6] == active_page);
+    wire e1_active = e1_op & active_page_at[1];
+    wire e2_active = e2_op & active_page_at[2];
+    wire e3_active = e3_op & active_page_at[3];
+    wire e4_active = e4_op & active_page_at[4];
 
     wire active_page_busy = e1_active | e2_active | e3_active | e4_active;
 

@@ -55,6 +55,7 @@ module imc_miss_queue (
     output reg  [2:0]    active_id,
     output reg           active_written,
     output reg  [33:0]   active_page,
+    output wire [33:0]   active_page_next,
     output reg  [255:0]  active_record,
     output reg  [107:0]  active_tags,
     input  wire          fill_launched,
@@ -321,6 +322,8 @@ module imc_miss_queue (
     // The copy is a cycle behind the entry. Its fill write comes at least two
     // cycles after activation, and a tag write to its set (an invalidate) holds
     // fills off for the cycle after it, so the copy is current when it is used.
+    assign active_page_next = active_page_r;
+
     always @(posedge clk) begin
         active_page <= active_page_r;
         active_record <= active_record_r;

@@ -341,6 +341,7 @@ module lira_imc #(
     wire         active_written;
     wire         replay_refuse;
     wire [33:0]  active_page;
+    wire [33:0]  active_page_next;
     wire [255:0] active_record;
     wire [107:0] active_tags;
     wire         replay_phase;
@@ -569,6 +570,7 @@ module lira_imc #(
         .replay_read_entry  (rd_entry),
         .active_valid       (active_valid),
         .active_page        (active_page),
+        .active_page_next   (active_page_next),
         .active_record      (active_record),
         .active_tags        (active_tags),
         .fill_ok            (fill_ok),
@@ -817,6 +819,7 @@ module lira_imc #(
         .active_id          (active_id),
         .active_written     (active_written),
         .active_page        (active_page),
+        .active_page_next   (active_page_next),
         .active_record      (active_record),
         .active_tags        (active_tags),
         .fill_launched      (e0_fill),

@@ -345,12 +345,15 @@ module imc_buffer_ctrl #(
             end
 
             // Address and stored form load through their own clock gates.
+            // The address loads whenever the entry is the next to allocate, since
+            // the take comes too late for a gate enable. The entry is free until
+            // then, and no search looks at a free entry's address.
             wire clk_addr;
             wire clk_form;
 
             imc_clock_gate u_gate_addr (
                 .clk         (clk),
-                .enable      (alloc_bit[i]),
+                .enable      (alloc_hot[i]),
                 .test_enable (test_mode),
                 .gated_clk   (clk_addr)
             );

@@ -105,6 +105,7 @@ module imc_ingress (
         .clk        (clk),
         .rst        (rst),
         .test_mode  (test_mode),
+        .push_ready (ev_ready),
         .push       (push),
         .push_data  ({ev_data, ev_addr}),
         .pop        (pop),

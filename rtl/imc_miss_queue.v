@@ -25,6 +25,7 @@ module imc_miss_queue (
     input  wire [7:0]    tw_set,
     input  wire          tw_macro,
     input  wire [53:0]   tw_word,
+    input  wire          e4_write_req,
 
     // attach of waiting lines without an entry
     input  wire          unattached_any,
@@ -175,6 +176,11 @@ module imc_miss_queue (
             wire fill_match = fill_valid_q & (state == S_SENT) & (page == fill_page_q);
             wire tag_match = tw_valid & (state != S_FREE) & (page[7:0] == tw_set);
 
+            // Tag writes come from the E0 choice, too late for a gate enable, so
+            // the gate opens for every cycle in which one may reach this set: a fill
+            // of the active entry's set or a write from E4.
+            wire tag_write_near = (state != S_FREE) & (e4_write_req | (page[7:0] == active_page[7:0]));
+
             always @(posedge clk) begin
                 if (rst) begin
                     state <= S_FREE;
@@ -238,7 +244,7 @@ module imc_miss_queue (
 
             imc_clock_gate u_gate_tags (
                 .clk         (clk),
-                .enable      (open_bit[i] | tag_match),
+                .enable      (open_bit[i] | tag_write_near),
                 .test_enable (test_mode),
                 .gated_clk   (clk_tags)
             );
@@ -255,9 +261,9 @@ module imc_miss_queue (
             always @(posedge clk_tags) begin
                 if (open_bit[i]) begin
                     tags <= e4_open_tags;
-                end else if (tw_macro) begin
+                end else if (tag_match & tw_macro) begin
                     tags[107:54] <= tw_word;
-                end else begin
+                end else if (tag_match) begin
                     tags[53:0] <= tw_word;
                 end
             end

@@ -5,6 +5,7 @@ module imc_queue2 #(
     input  wire             clk,
     input  wire             rst,
     input  wire             test_mode,
+    input  wire             push_ready,
     input  wire             push,
     input  wire [WIDTH-1:0] push_data,
     input  wire             pop,
@@ -27,6 +28,11 @@ module imc_queue2 #(
     wire [1:0] write = {2{push}} & (tail ? 2'b10 : 2'b01);
     wire [1:0] read = {2{pop}} & (head ? 2'b10 : 2'b01);
 
+    // The tail slot loads whenever a push may come, because the push itself is
+    // too late for a gate enable. The caller raises push_ready, a register, only
+    // while the tail slot is free, so nothing that is held gets overwritten.
+    wire [1:0] open_slot = {2{push_ready}} & (tail ? 2'b10 : 2'b01);
+
     always @(posedge clk) begin
         if (rst) begin
             head <= 1'b0;
@@ -48,14 +54,14 @@ module imc_queue2 #(
 
     imc_clock_gate u_gate0 (
         .clk         (clk),
-        .enable      (write[0]),
+        .enable      (open_slot[0]),
         .test_enable (test_mode),
         .gated_clk   (clk_slot0)
     );
 
     imc_clock_gate u_gate1 (
         .clk         (clk),
-        .enable      (write[1]),
+        .enable      (open_slot[1]),
         .test_enable (test_mode),
         .gated_clk   (clk_slot1)
     );

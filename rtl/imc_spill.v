@@ -44,14 +44,14 @@ module imc_spill (
 
     // Row to take next, registered
     reg        pick_valid;
-    reg [3:0]  pick_row;
+    reg [15:0] pick_hot;
     reg        alloc_q1;
     reg        alloc_q2;
 
     wire [15:0] row_is_valid;
     wire [39:0] row_line [0:15];
     wire [36:0] row_slot_loc [0:15];
-    wire [15:0] alloc_bit = {16{alloc}} & (16'd1 << pick_row);
+    wire [15:0] alloc_bit = {16{alloc}} & pick_hot;
 
     // Ring arithmetic, registered
     // The slot, its location and the room left are registers that follow the write
@@ -85,11 +85,14 @@ module imc_spill (
                 end
             end
 
+            // The row loads while it is free and picked, because the allocation
+            // comes from the E3 decision, too late for a gate enable. A free row's
+            // line and location are never looked at.
             wire clk_row;
 
             imc_clock_gate u_gate_row (
                 .clk         (clk),
-                .enable      (alloc_bit[i]),
+                .enable      (pick_hot[i] & ~valid),
                 .test_enable (test_mode),
                 .gated_clk   (clk_row)
             );
@@ -122,7 +125,6 @@ module imc_spill (
     reg        probe_hit_r;
     reg [4:0]  used_r;
     reg [15:0] free_rows;
-    reg [3:0]  pick_next;
 
     always @(*) begin
         e2_loc_r = 37'd0;
@@ -138,12 +140,6 @@ module imc_spill (
             used_r = used_r + {4'd0, row_is_valid[r]};
         end
         free_rows = ~row_is_valid;
-        pick_next = 4'd0;
-        for (r = 15; r >= 0; r = r - 1) begin
-            if (free_rows[r]) begin
-                pick_next = r[3:0];
-            end
-        end
     end
 
     assign e2_hit = e2_hit_r;
@@ -181,7 +177,7 @@ module imc_spill (
         if (rst) begin
             spill_wptr <= 17'd0;
             pick_valid <= 1'b0;
-            pick_row <= 4'd0;
+            pick_hot <= 16'd0;
             alloc_q1 <= 1'b0;
             alloc_q2 <= 1'b0;
             alloc_q3 <= 1'b0;
@@ -193,7 +189,7 @@ module imc_spill (
                 spill_wptr <= wptr_step;
             end
             pick_valid <= |free_rows;
-            pick_row <= pick_next;
+            pick_hot <= free_rows & ~(free_rows - 16'd1);
             alloc_q1 <= alloc;
             alloc_q2 <= alloc_q1;
             alloc_q3 <= alloc_q2;

@@ -84,20 +84,24 @@ module imc_write_out (
         end
     end
 
+    // The gate opens for every drain read, and dw_ready only selects the load,
+    // because a port input is too late for a gate enable.
     wire clk_dw;
 
     imc_clock_gate u_gate_dw (
         .clk         (clk),
-        .enable      (drain_loaded),
+        .enable      (drain_valid),
         .test_enable (test_mode),
         .gated_clk   (clk_dw)
     );
 
     always @(posedge clk_dw) begin
-        dw_loc <= drain_loc;
-        dw_class <= drain_class;
-        dw_data <= buffer_rdata;
-        dw_entry <= drain_entry;
+        if (dw_free) begin
+            dw_loc <= drain_loc;
+            dw_class <= drain_class;
+            dw_data <= buffer_rdata;
+            dw_entry <= drain_entry;
+        end
     end
 
     // Write-through queue
@@ -143,7 +147,8 @@ module imc_write_out (
     wire [RING-1:0] head_bit = {{(RING-1){1'b0}}, 1'b1} << ring_head;
     wire [RING-1:0] tail_bit = {{(RING-1){1'b0}}, 1'b1} << ring_tail;
     wire            out_free = ~out_valid | wt_take;
-    wire            move = out_free & (|(ring_valid & head_bit));
+    wire            head_valid = |(ring_valid & head_bit);
+    wire            move = out_free & head_valid;
     wire [RING-1:0] push_slot = tail_bit & {RING{wt_push}};
     wire [RING-1:0] move_slot = head_bit & {RING{move}};
     wire            out_valid_next = move | (out_valid & ~wt_take);
@@ -223,19 +228,23 @@ module imc_write_out (
         end
     endgenerate
 
+    // As for the DRAM write register, the gate opens while the ring holds an
+    // entry, and the late mf_wb_ready only selects the load.
     wire clk_out;
 
     imc_clock_gate u_gate_out (
         .clk         (clk),
-        .enable      (move),
+        .enable      (head_valid),
         .test_enable (test_mode),
         .gated_clk   (clk_out)
     );
 
     always @(posedge clk_out) begin
-        out_page <= head_page;
-        out_record <= head_record;
-        out_entry <= head_entry;
+        if (out_free) begin
+            out_page <= head_page;
+            out_record <= head_record;
+            out_entry <= head_entry;
+        end
     end
 
     // Page searches for E4, a metadata request and an invalidate

@@ -797,6 +797,7 @@ module lira_imc #(
         .tw_set             (tw_set),
         .tw_macro           (tw_macro),
         .tw_word            (tw_word),
+        .e4_write_req       (e4_write_req),
         .unattached_any     (unattached_any),
         .attach_req         (attach_req),
         .attach_page        (attach_page),

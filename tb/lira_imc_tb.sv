@@ -2222,8 +2222,14 @@ module lira_imc_tb;
     wait_cycles(4);
   endtask
 
+  // A line with nothing to store leaves no write to wait for, so a page never fetched
+  // is waited on until its request has been made.
   task automatic warm_page(Page page);
+    int earlier = page.requests;
     void'(board.offer_eviction(at(page, board.find_line(page, 0, 0, 7, '{})), FIT));
+    if (earlier == 0) begin
+      wait_request(page, 1);
+    end
     wait_page(page);
   endtask
 
@@ -2591,6 +2597,7 @@ module lira_imc_tb;
     // no invalidate created or repeated: x is fetched once, then hits
     earlier = x.requests;
     evict_now(at(x, 1), FIT);
+    wait_request(x, earlier + 1);
     wait_page(x);
     expect_requests(x, earlier + 1, "first line after the core reset");
     traffic(50, 20, 300, 900);
@@ -2600,6 +2607,7 @@ module lira_imc_tb;
     expect_requests(x, earlier + 1, "page invalidate repeated after the core reset");
     invalidate(x.number);
     evict_now(at(x, 3), FIT);
+    wait_request(x, earlier + 2);
     wait_page(x);
     evict_now(at(x, 4), FIT);
     wait_page(x);
@@ -2657,6 +2665,7 @@ module lira_imc_tb;
     // one invalidate acts once
     invalidate(y.number);
     evict_now(at(y, 3), FIT);
+    wait_request(y, earlier + 1);
     wait_page(y);
     evict_now(at(y, 4), FIT);
     wait_page(y);
@@ -2732,6 +2741,7 @@ module lira_imc_tb;
     // the tags were rewritten, so a page cached before misses
     earlier = board.hot[0].requests;
     evict_now(at(board.hot[0], board.find_line(board.hot[0], 0, 0, 7, '{})), FIT);
+    wait_request(board.hot[0], earlier + 1);
     wait_page(board.hot[0]);
     expect_requests(board.hot[0], earlier + 1, "page cached before the march test");
     traffic(50, 30, 300, 900);
@@ -2870,6 +2880,7 @@ module lira_imc_tb;
       void'(board.offer_eviction(at(two, 6), FIT));
       void'(board.offer_eviction(at(first, 3), FIT));
       wait_offers();
+      wait_request(first, counts[0] + 1);
       wait_quiet(4000, "R4 with an invalidate");
       expect_requests(second, counts[1], "R4 hit after an invalidate");
       expect_requests(one, counts[2], "R4 hit after an invalidate");
@@ -2896,9 +2907,11 @@ module lira_imc_tb;
       expect_requests(page, 1, "lines of an open miss placed before its invalidate");
       earlier = page.requests;
       evict_now(at(page, 4), FIT);
+      wait_request(page, earlier + 1);
       wait_page(page);
       expect_requests(page, earlier + 1, "line after an invalidate that waited for the open miss");
     end
+
     final_checks();
   endtask
 
@@ -3174,6 +3187,7 @@ module lira_imc_tb;
     Page second;
     Page third;
     Page full[$];
+    int burst[$];
     logic [31:0] value;
     int a;
     int b;
@@ -3272,12 +3286,24 @@ module lira_imc_tb;
       full.push_back(board.new_page(120 + j, FULL));
       warm_page(full[j]);
     end
+    // The spills of one burst may take ring slots out of order, and the bench binds
+    // each spill write to its line by the data, so no two lines carry the same data.
     for (int j = 0; j < 4 + keep_rolled; j++) begin
       int used[$];
       for (int k = 0; k < 4 + keep_rolled; k++) begin
         int line = board.find_line(full[j], 0, 0, 6, used);
+        int index;
+        bit repeated;
+        do begin
+          index = board.pick_above(board.slot_class(full[j].record, line));
+          repeated = 0;
+          foreach (burst[n]) begin
+            repeated |= board.pool_data(burst[n]) == board.pool_data(index);
+          end
+        end while (repeated);
+        burst.push_back(index);
         used.push_back(line);
-        void'(board.offer_eviction(at(full[j], line), GROW));
+        void'(board.offer_eviction(at(full[j], line), GIVEN, index));
       end
     end
     wait_offers();

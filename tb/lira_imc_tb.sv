@@ -224,6 +224,8 @@ module lira_imc_tb;
     bit busy;
     int requests;
     bit requested;
+    longint requested_at;
+    longint written_at;
     Line lines[64];
   endclass
 
@@ -1101,6 +1103,7 @@ module lira_imc_tb;
         fail($sformatf("write-through of page %h sent before its data write", number));
       end
       page.memory_record = record;
+      page.written_at = cycle;
       page.pending--;
       updates_pending--;
     endfunction
@@ -1132,6 +1135,7 @@ module lira_imc_tb;
         fail("more than eight record requests outstanding");
       end
       page.requested = 1;
+      page.requested_at = cycle;
       page.requests++;
       requests++;
       fill = new;
@@ -2831,6 +2835,36 @@ module lira_imc_tb;
       wait_quiet(6000, "R3");
     end
 
+    // a fill into a set whose other pages move lines out of their slots and back
+    // The record writes leave gaps in which the fill can go while lookups of the other
+    // pages are still in E2 and E3, so their ways must not be taken as the victim.
+    for (int trial = 0; trial < 24 + keep_rolled; trial++) begin
+      Page group[$];
+      Page incoming;
+      int moving[4];
+      for (int j = 0; j < 4 + keep_rolled; j++) begin
+        group.push_back(board.new_page(140 + trial, PLAIN));
+        warm_page(group[j]);
+        moving[j] = board.find_line(group[j], 0, 0, 6, '{});
+      end
+      incoming = board.new_page(140 + trial, PLAIN);
+      board.fill_latency = 20 + 5 * trial;
+      wait_cycles(board.random(8));
+      void'(board.offer_eviction(at(incoming, 0), FIT));
+      for (int k = 0; k < 96; k++) begin
+        void'(board.offer_eviction(at(group[k % 4], moving[k % 4]), ((k / 4) % 2 == 0) ? GROW : FIT));
+      end
+      wait_request(incoming, 1);
+      board.fill_latency = -1;
+      wait_offers();
+      wait_quiet(6000, "fill beside moves");
+      for (int i = 1; i < 9 + keep_rolled; i++) begin
+        void'(board.offer_eviction(at(incoming, i), FIT));
+      end
+      wait_offers();
+      wait_quiet(6000, "fill beside moves");
+    end
+
     // two fills into one set whose victims share a tag word, then hits to all four pages
     for (int trial = 0; trial < 6 + keep_rolled; trial++) begin
       Page first = board.new_page(70 + trial, PLAIN);
@@ -2912,6 +2946,57 @@ module lira_imc_tb;
       expect_requests(page, earlier + 1, "line after an invalidate that waited for the open miss");
     end
 
+    // An invalidate issued while a write-through of its page is held waits until the page
+    // has been clear for five cycles, counted from the write-through's acceptance, so a
+    // line held behind it is requested a fixed time later however long the hold was.
+    begin
+      int first_latency = -1;
+      board.force_dw = 1;
+      board.force_req = 1;
+      for (int hold = 0; hold < 8 + keep_rolled; hold++) begin
+        Page page = board.new_page(170 + hold, PLAIN);
+        int a;
+        int b;
+        int earlier;
+        int latency;
+        int waited = 0;
+        warm_page(page);
+        a = board.find_line(page, 0, 0, 6, '{});
+        b = board.find_line(page, 0, 1, 7, '{a});
+        earlier = page.requests;
+        board.force_wb = 0;
+        evict_now(at(page, a), GROW);
+        while (board.writes_pending > 0 && waited < 2000) begin
+          @(posedge clk);
+          waited++;
+        end
+        reg_write(INVAL_PAGE_LO, page.number[31:0]);
+        reg_write(INVAL_PAGE_HI, {30'd0, page.number[33:32]});
+        void'(board.offer_eviction(at(page, b), FIT));
+        wait_cycles(40 + hold);
+        expect_requests(page, earlier, "line held behind an invalidate");
+        board.force_wb = 1;
+        wait_request(page, earlier + 1);
+        latency = int'(page.requested_at - page.written_at);
+        $display("invalidate after a held write-through: hold %0d, request %0d cycles after the write-through",
+                 hold, latency);
+        if (first_latency < 0) begin
+          first_latency = latency;
+        end else if (latency != first_latency) begin
+          board.fail($sformatf("request %0d cycles after the page's last write-through, %0d with a shorter hold",
+                               latency, first_latency));
+        end
+        if (latency < 10) begin
+          board.fail($sformatf("request %0d cycles after the page's last write-through, before five clear cycles",
+                               latency));
+        end
+        board.force_wb = -1;
+        wait_quiet(4000, "invalidate after a held write-through");
+        poll_status(2, 0, 20, "invalidate after a held write-through");
+      end
+      board.force_dw = -1;
+      board.force_req = -1;
+    end
     final_checks();
   endtask
 

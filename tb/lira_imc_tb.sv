@@ -224,6 +224,8 @@ module lira_imc_tb;
     bit busy;
     int requests;
     bit requested;
+    longint requested_at;
+    longint written_at;
     Line lines[64];
   endclass
 
@@ -1101,6 +1103,7 @@ module lira_imc_tb;
         fail($sformatf("write-through of page %h sent before its data write", number));
       end
       page.memory_record = record;
+      page.written_at = cycle;
       page.pending--;
       updates_pending--;
     endfunction
@@ -1132,6 +1135,7 @@ module lira_imc_tb;
         fail("more than eight record requests outstanding");
       end
       page.requested = 1;
+      page.requested_at = cycle;
       page.requests++;
       requests++;
       fill = new;
@@ -2222,8 +2226,14 @@ module lira_imc_tb;
     wait_cycles(4);
   endtask
 
+  // A line with nothing to store leaves no write to wait for, so a page never fetched
+  // is waited on until its request has been made.
   task automatic warm_page(Page page);
+    int earlier = page.requests;
     void'(board.offer_eviction(at(page, board.find_line(page, 0, 0, 7, '{})), FIT));
+    if (earlier == 0) begin
+      wait_request(page, 1);
+    end
     wait_page(page);
   endtask
 
@@ -2591,6 +2601,7 @@ module lira_imc_tb;
     // no invalidate created or repeated: x is fetched once, then hits
     earlier = x.requests;
     evict_now(at(x, 1), FIT);
+    wait_request(x, earlier + 1);
     wait_page(x);
     expect_requests(x, earlier + 1, "first line after the core reset");
     traffic(50, 20, 300, 900);
@@ -2600,6 +2611,7 @@ module lira_imc_tb;
     expect_requests(x, earlier + 1, "page invalidate repeated after the core reset");
     invalidate(x.number);
     evict_now(at(x, 3), FIT);
+    wait_request(x, earlier + 2);
     wait_page(x);
     evict_now(at(x, 4), FIT);
     wait_page(x);
@@ -2657,6 +2669,7 @@ module lira_imc_tb;
     // one invalidate acts once
     invalidate(y.number);
     evict_now(at(y, 3), FIT);
+    wait_request(y, earlier + 1);
     wait_page(y);
     evict_now(at(y, 4), FIT);
     wait_page(y);
@@ -2732,6 +2745,7 @@ module lira_imc_tb;
     // the tags were rewritten, so a page cached before misses
     earlier = board.hot[0].requests;
     evict_now(at(board.hot[0], board.find_line(board.hot[0], 0, 0, 7, '{})), FIT);
+    wait_request(board.hot[0], earlier + 1);
     wait_page(board.hot[0]);
     expect_requests(board.hot[0], earlier + 1, "page cached before the march test");
     traffic(50, 30, 300, 900);
@@ -2821,6 +2835,36 @@ module lira_imc_tb;
       wait_quiet(6000, "R3");
     end
 
+    // a fill into a set whose other pages move lines out of their slots and back
+    // The record writes leave gaps in which the fill can go while lookups of the other
+    // pages are still in E2 and E3, so their ways must not be taken as the victim.
+    for (int trial = 0; trial < 24 + keep_rolled; trial++) begin
+      Page group[$];
+      Page incoming;
+      int moving[4];
+      for (int j = 0; j < 4 + keep_rolled; j++) begin
+        group.push_back(board.new_page(140 + trial, PLAIN));
+        warm_page(group[j]);
+        moving[j] = board.find_line(group[j], 0, 0, 6, '{});
+      end
+      incoming = board.new_page(140 + trial, PLAIN);
+      board.fill_latency = 20 + 5 * trial;
+      wait_cycles(board.random(8));
+      void'(board.offer_eviction(at(incoming, 0), FIT));
+      for (int k = 0; k < 96; k++) begin
+        void'(board.offer_eviction(at(group[k % 4], moving[k % 4]), ((k / 4) % 2 == 0) ? GROW : FIT));
+      end
+      wait_request(incoming, 1);
+      board.fill_latency = -1;
+      wait_offers();
+      wait_quiet(6000, "fill beside moves");
+      for (int i = 1; i < 9 + keep_rolled; i++) begin
+        void'(board.offer_eviction(at(incoming, i), FIT));
+      end
+      wait_offers();
+      wait_quiet(6000, "fill beside moves");
+    end
+
     // two fills into one set whose victims share a tag word, then hits to all four pages
     for (int trial = 0; trial < 6 + keep_rolled; trial++) begin
       Page first = board.new_page(70 + trial, PLAIN);
@@ -2870,6 +2914,7 @@ module lira_imc_tb;
       void'(board.offer_eviction(at(two, 6), FIT));
       void'(board.offer_eviction(at(first, 3), FIT));
       wait_offers();
+      wait_request(first, counts[0] + 1);
       wait_quiet(4000, "R4 with an invalidate");
       expect_requests(second, counts[1], "R4 hit after an invalidate");
       expect_requests(one, counts[2], "R4 hit after an invalidate");
@@ -2896,8 +2941,61 @@ module lira_imc_tb;
       expect_requests(page, 1, "lines of an open miss placed before its invalidate");
       earlier = page.requests;
       evict_now(at(page, 4), FIT);
+      wait_request(page, earlier + 1);
       wait_page(page);
       expect_requests(page, earlier + 1, "line after an invalidate that waited for the open miss");
+    end
+
+    // An invalidate issued while a write-through of its page is held waits until the page
+    // has been clear for five cycles, counted from the write-through's acceptance, so a
+    // line held behind it is requested a fixed time later however long the hold was.
+    begin
+      int first_latency = -1;
+      board.force_dw = 1;
+      board.force_req = 1;
+      for (int hold = 0; hold < 8 + keep_rolled; hold++) begin
+        Page page = board.new_page(170 + hold, PLAIN);
+        int a;
+        int b;
+        int earlier;
+        int latency;
+        int waited = 0;
+        warm_page(page);
+        a = board.find_line(page, 0, 0, 6, '{});
+        b = board.find_line(page, 0, 1, 7, '{a});
+        earlier = page.requests;
+        board.force_wb = 0;
+        evict_now(at(page, a), GROW);
+        while (board.writes_pending > 0 && waited < 2000) begin
+          @(posedge clk);
+          waited++;
+        end
+        reg_write(INVAL_PAGE_LO, page.number[31:0]);
+        reg_write(INVAL_PAGE_HI, {30'd0, page.number[33:32]});
+        void'(board.offer_eviction(at(page, b), FIT));
+        wait_cycles(40 + hold);
+        expect_requests(page, earlier, "line held behind an invalidate");
+        board.force_wb = 1;
+        wait_request(page, earlier + 1);
+        latency = int'(page.requested_at - page.written_at);
+        $display("invalidate after a held write-through: hold %0d, request %0d cycles after the write-through",
+                 hold, latency);
+        if (first_latency < 0) begin
+          first_latency = latency;
+        end else if (latency != first_latency) begin
+          board.fail($sformatf("request %0d cycles after the page's last write-through, %0d with a shorter hold",
+                               latency, first_latency));
+        end
+        if (latency < 10) begin
+          board.fail($sformatf("request %0d cycles after the page's last write-through, before five clear cycles",
+                               latency));
+        end
+        board.force_wb = -1;
+        wait_quiet(4000, "invalidate after a held write-through");
+        poll_status(2, 0, 20, "invalidate after a held write-through");
+      end
+      board.force_dw = -1;
+      board.force_req = -1;
     end
     final_checks();
   endtask
@@ -3174,6 +3272,7 @@ module lira_imc_tb;
     Page second;
     Page third;
     Page full[$];
+    int burst[$];
     logic [31:0] value;
     int a;
     int b;
@@ -3272,12 +3371,24 @@ module lira_imc_tb;
       full.push_back(board.new_page(120 + j, FULL));
       warm_page(full[j]);
     end
+    // The spills of one burst may take ring slots out of order, and the bench binds
+    // each spill write to its line by the data, so no two lines carry the same data.
     for (int j = 0; j < 4 + keep_rolled; j++) begin
       int used[$];
       for (int k = 0; k < 4 + keep_rolled; k++) begin
         int line = board.find_line(full[j], 0, 0, 6, used);
+        int index;
+        bit repeated;
+        do begin
+          index = board.pick_above(board.slot_class(full[j].record, line));
+          repeated = 0;
+          foreach (burst[n]) begin
+            repeated |= board.pool_data(burst[n]) == board.pool_data(index);
+          end
+        end while (repeated);
+        burst.push_back(index);
         used.push_back(line);
-        void'(board.offer_eviction(at(full[j], line), GROW));
+        void'(board.offer_eviction(at(full[j], line), GIVEN, index));
       end
     end
     wait_offers();

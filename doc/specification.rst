@@ -438,9 +438,13 @@ The buffer read port serves the drain, replays and retries, and forwarding
 probes. A read takes three steps: the candidates of each kind are
 registered, the oldest of one kind is picked, and its read is issued. The
 drain is forced when ``BUFFER_DEPTH - 8`` entries (40 of 48) or more are
-allocated, or after 16 cycles without a drain while one is possible. A
-forced drain comes first, then replays, then retries, then probes, and last
-the drain. A probe takes the port from a drain that was not forced.
+allocated, or after 16 cycles without a drain while one is possible, that
+is, while some ready entry may be taken by the drain. These cycles are
+counted also while ``dw_ready`` keeps the DRAM write register full, so a
+drain that waited for ``dw_ready`` is forced as soon as the register is
+free. A forced drain comes first, then replays, then retries, then probes,
+and last the drain. A probe takes the port from a drain that was not
+forced.
 
 Probes
 ------

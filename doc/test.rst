@@ -59,6 +59,14 @@ The test overwrites the tags, so the core writes every tag row invalid again
 when the test ends. The cached records are lost with them, which is harmless
 because the cache is write-through.
 
+The top-level testbench runs the test from the AHB port on fault-free SRAMs.
+A second testbench top (``mbist_fault_tb``) makes single bits of the SRAM
+simulation models stuck: a tag bit first, then a record bit and a buffer bit
+with G1 left out. It expects exactly those macros' fail bits and group bits,
+and all bits clear after a start with the faults removed. Because it writes
+into the models, this bench counts in the RTL coverage and mutation checks
+only, and not in the gate-level simulation or at a release.
+
 Scan
 ----
 

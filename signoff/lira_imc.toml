@@ -40,3 +40,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched after synthesis"
+
+[[extra_bench]]
+top = "mbist_fault_tb"
+files = ["tests/mbist_fault_tb.sv"]
+plusargs = ["+test=stuck_bits"]

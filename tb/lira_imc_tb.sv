@@ -409,6 +409,7 @@ module lira_imc_tb;
     bit window_open = 0;
     longint window_cycles = 0;
     int drain_latency_max = 0;
+    longint dw_transfers = 0;
     logic [39:0] watch_address = '1;
     logic [33:0] trace_page = '1;
 
@@ -1430,6 +1431,7 @@ module lira_imc_tb;
           end
         end
         if (s_dw_valid && dw_ready) begin
+          dw_transfers++;
           dram_write_seen(longint'(s_dw_loc), int'(s_dw_class), s_dw_data);
         end
         if (s_mf_wb_valid && mf_wb_ready) begin
@@ -3149,6 +3151,57 @@ module lira_imc_tb;
       stop_traffic();
       wait_quiet(6000, "R7");
       board.watch_address = '1;
+    end
+
+    // A drain held back by dw_ready for much longer than 16 cycles is forced, so it goes ahead of
+    // a stream of forwarding probes as soon as the DRAM write register is free. The hold lengths
+    // step through the phases of a wait counter that would wrap around instead of saturating.
+    begin
+      Page page = board.hot[6];
+      warm_page(page);
+      for (int trial = 0; trial < 9 + keep_rolled; trial++) begin
+        int lines[$];
+        longint writes;
+        longint freed = -1;
+        int gap = -1;
+        int k = 0;
+        board.force_dw = 0;
+        for (int j = 0; j < 6; j++) begin
+          lines.push_back(board.find_line(page, 0, 1, 7, lines));
+          void'(board.offer_eviction(at(page, lines[j]), FIT));
+        end
+        wait_offers();
+        wait_cycles(10);
+        writes = board.dw_transfers;
+
+        // the two oldest lines drain first, so only the others are probed
+        for (int elapsed = 0; elapsed < 300 && gap < 0; elapsed++) begin
+          if (board.pr_offers.size() < 2) begin
+            void'(board.offer_probe(at(page, lines[2 + k % 4])));
+            k++;
+          end
+          if (elapsed == 40 + 4 * trial) begin
+            board.force_dw = 1;
+          end
+          @(posedge clk);
+          if (board.dw_transfers > writes) begin
+            if (freed < 0) begin
+              freed = board.cycle;
+            end else begin
+              gap = int'(board.cycle - freed);
+            end
+            writes = board.dw_transfers;
+          end
+        end
+        $display("held drain: dw_ready low for %0d cycles, the next write %0d cycles after the held one",
+                 40 + 4 * trial, gap);
+        if (gap < 0 || gap > 8) begin
+          board.fail($sformatf("after dw_ready was low for %0d cycles the next drain took %0d cycles",
+                               40 + 4 * trial, gap));
+        end
+        board.force_dw = -1;
+        wait_quiet(4000, "held drain");
+      end
     end
 
     // a blocked drain fills the buffer, and ev_ready holds the other lines back

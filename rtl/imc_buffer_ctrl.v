@@ -32,13 +32,13 @@ module imc_buffer_ctrl #(
     output wire [5:0]       e1_pred,
     output wire             e1_pred_valid,
 
-    // predecessor state for E3
-    input  wire [5:0]       e3_pred,
-    output wire             pred_wait,
-    output wire             pred_attached,
-    output wire [2:0]       pred_miss_id,
-    output wire             pred_retry_spill,
-    output wire             pred_retry_entry,
+    // predecessor state for E3, looked up in E2
+    input  wire [5:0]       e2_pred,
+    output reg              pred_wait,
+    output reg              pred_attached,
+    output reg  [2:0]       pred_miss_id,
+    output reg              pred_retry_spill,
+    output reg              pred_retry_entry,
 
     // entries freed this cycle
     output wire             free0_valid,
@@ -65,6 +65,7 @@ module imc_buffer_ctrl #(
 
     // miss queue and spill state
     input  wire             active_valid,
+    input  wire             active_offer,
     input  wire [2:0]       active_id,
     input  wire             active_written,
     input  wire             retry_block,
@@ -77,7 +78,6 @@ module imc_buffer_ctrl #(
     input  wire [39:0]      probe_addr,
     output wire [DEPTH-1:0] probe_match,
     output wire [DEPTH-1:0] newest,
-    output wire [DEPTH-1:0] fresh,
     input  wire [DEPTH-1:0] probe_pick,
     output wire [2:0]       pick_state,
     output wire [2:0]       pick_class,
@@ -217,7 +217,8 @@ module imc_buffer_ctrl #(
     reg  [2:0]       attach_id_q;
 
     // Events of this cycle
-    wire [DEPTH-1:0] alloc_bit = decode(alloc_entry) & {DEPTH{alloc_take}};
+    reg  [DEPTH-1:0] alloc_hot;
+    wire [DEPTH-1:0] alloc_bit = alloc_hot & {DEPTH{alloc_take}};
     wire [DEPTH-1:0] commit_bit = decode(e1_entry) & {DEPTH{e1_new_valid}};
     wire [DEPTH-1:0] e4_bit = decode(e4_entry) & {DEPTH{e4_valid}};
     wire [DEPTH-1:0] replay_bit = rd_bits & {DEPTH{rd_replay & replay_taken}};
@@ -286,7 +287,12 @@ module imc_buffer_ctrl #(
                     end
 
                     // state
-                    if (alloc_bit[i] | replay_bit[i]) begin
+                    // An accepted write-through comes late in the cycle, so it is
+                    // tested first. It only meets an entry in the written state,
+                    // which no other event here touches.
+                    if (wt_done_bit[i]) begin
+                        state <= ST_DONE;
+                    end else if (alloc_bit[i] | replay_bit[i]) begin
                         state <= ST_PIPE;
                     end else if (e4_bit[i]) begin
                         state <= e4_wait ? ST_WAIT : ST_READY;
@@ -294,19 +300,15 @@ module imc_buffer_ctrl #(
                         state <= ST_OUT;
                     end else if (zero_bit[i] | dw_done_bit[i]) begin
                         state <= wt_pending ? ST_WRITTEN : ST_DONE;
-                    end else if (wt_done_bit[i]) begin
-                        state <= ST_DONE;
                     end else if (free_bit[i]) begin
                         state <= ST_FREE;
                     end
 
                     // write-through link
-                    if (alloc_bit[i]) begin
+                    if (wt_done_bit[i] | alloc_bit[i]) begin
                         wt_pending <= 1'b0;
                     end else if (e4_bit[i]) begin
                         wt_pending <= e4_wt;
-                    end else if (wt_done_bit[i]) begin
-                        wt_pending <= 1'b0;
                     end
 
                     // same-line order
@@ -343,12 +345,15 @@ module imc_buffer_ctrl #(
             end
 
             // Address and stored form load through their own clock gates.
+            // The address loads whenever the entry is the next to allocate, since
+            // the take comes too late for a gate enable. The entry is free until
+            // then, and no search looks at a free entry's address.
             wire clk_addr;
             wire clk_form;
 
             imc_clock_gate u_gate_addr (
                 .clk         (clk),
-                .enable      (alloc_bit[i]),
+                .enable      (alloc_hot[i]),
                 .test_enable (test_mode),
                 .gated_clk   (clk_addr)
             );
@@ -429,14 +434,21 @@ module imc_buffer_ctrl #(
     endgenerate
 
     // Allocation
+    // Both next entries are found ahead of the take, which comes late in the cycle,
+    // and the entry is also kept one-hot for the entry updates.
+    wire [DEPTH-1:0] next_kept = lowest(is_free);
+    wire [DEPTH-1:0] next_taken = lowest(is_free & ~alloc_hot);
+
     always @(posedge clk) begin
         if (rst) begin
             alloc_valid <= 1'b0;
             alloc_entry <= 6'd0;
+            alloc_hot <= {DEPTH{1'b0}};
             used_count <= 7'd0;
         end else begin
-            alloc_valid <= |(is_free & ~alloc_bit);
-            alloc_entry <= encode(lowest(is_free & ~alloc_bit));
+            alloc_valid <= alloc_take ? (|next_taken) : (|next_kept);
+            alloc_entry <= alloc_take ? encode(next_taken) : encode(next_kept);
+            alloc_hot <= alloc_take ? next_taken : next_kept;
             used_count <= used_count + {6'd0, alloc_take} - {6'd0, free0_valid} - {6'd0, free1_valid};
         end
     end
@@ -478,7 +490,6 @@ module imc_buffer_ctrl #(
     endgenerate
 
     assign newest = tail & ~is_free & ~is_done;
-    assign fresh = commit_bit;
 
     // Probe lookup of one entry
     reg [2:0]  pick_state_r;
@@ -504,7 +515,11 @@ module imc_buffer_ctrl #(
     assign pick_replay = |(probe_pick & (pipe_seen | replay_flight));
 
     // Predecessor lookup for E3
-    wire [DEPTH-1:0] pred_bit = decode(e3_pred);
+    // The flags are looked up in E2 and registered with this cycle's E4 write and
+    // attach applied, so E3 sees the entry as it is then. A replay of the entry
+    // taken this cycle leaves it waiting here, which E3 counts as behind anyway
+    // because the replay is then in E1.
+    wire [DEPTH-1:0] pred_bit = decode(e2_pred);
     reg  [2:0]       pred_miss_id_r;
 
     always @(*) begin
@@ -514,19 +529,65 @@ module imc_buffer_ctrl #(
         end
     end
 
-    assign pred_wait = |(pred_bit & is_wait);
-    assign pred_attached = |(pred_bit & attached);
-    assign pred_miss_id = pred_miss_id_r;
-    assign pred_retry_spill = |(pred_bit & retry_spill);
-    assign pred_retry_entry = |(pred_bit & retry_entry);
+    wire pred_at_e4 = e4_valid & (e4_entry == e2_pred);
+    wire pred_attach = |(pred_bit & attach_bit);
+    wire pred_replay = rd_replay & (|(pred_bit & rd_bits));
+    wire pred_attach_now = pred_attach & ~(pred_replay & replay_taken);
 
-    assign active_waiting = |(is_wait & of_active & {DEPTH{active_valid}});
+    always @(posedge clk) begin
+        if (pred_at_e4) begin
+            pred_wait <= e4_wait;
+            pred_attached <= e4_wait & e4_attached;
+            pred_miss_id <= e4_miss_id;
+            pred_retry_spill <= e4_wait & e4_retry_spill;
+            pred_retry_entry <= e4_wait & e4_retry_entry;
+        end else begin
+            pred_wait <= |(pred_bit & is_wait);
+            pred_attached <= pred_attach_now | (|(pred_bit & attached));
+            pred_miss_id <= pred_attach_now ? attach_id_q : pred_miss_id_r;
+            pred_retry_spill <= |(pred_bit & retry_spill);
+            pred_retry_entry <= ~pred_attach_now & (|(pred_bit & retry_entry));
+        end
+    end
+
+    // Lines of the active miss entry that wait, registered
+    // The flag shows the lines waiting after this cycle's events. A line that goes
+    // back to waiting at E4 is added from the E4 write itself, and the line taken by
+    // a replay this cycle is removed. The replay's E0 grant comes late, so it only
+    // picks one of two sums that are formed without it. A new active entry counts as
+    // waiting in its first cycle, since the flags still show the previous one.
+    reg       active_held_q;
+    reg       active_entering_q;
+    reg       active_seen_q;
+    reg [2:0] active_seen_id_q;
+
+    wire [DEPTH-1:0] active_wait_bits = is_wait & of_active & {DEPTH{active_valid}};
+    wire             active_wait_all = |active_wait_bits;
+    wire             active_wait_rest = |(active_wait_bits & ~(rd_bits & {DEPTH{rd_replay}}));
+
+    always @(posedge clk) begin
+        if (rst) begin
+            active_held_q <= 1'b0;
+            active_entering_q <= 1'b0;
+            active_seen_q <= 1'b0;
+            active_seen_id_q <= 3'd0;
+        end else begin
+            active_held_q <= replay_taken ? active_wait_rest : active_wait_all;
+            active_entering_q <= active_valid & e4_valid & e4_wait & e4_attached & (e4_miss_id == active_id);
+            active_seen_q <= active_valid;
+            active_seen_id_q <= active_id;
+        end
+    end
+
+    wire active_new = active_valid & ~(active_seen_q & (active_seen_id_q == active_id));
+
+    assign active_waiting = active_held_q | active_entering_q | active_new;
     assign unattached_any = |(is_wait & ~attached & retry_entry);
 
     // Candidates, registered with their any-flags
     wire [DEPTH-1:0] in_flight = sel_bits | rd_bits;
     wire [DEPTH-1:0] drain_next = is_ready & ~pred_valid & ~barrier & ~in_flight;
-    wire [DEPTH-1:0] replay_next = is_wait & of_active & {DEPTH{active_valid}} & ~in_flight;
+    wire [DEPTH-1:0] replay_next = is_wait & of_active & {DEPTH{active_offer}} & ~in_flight;
     wire [DEPTH-1:0] retry_next = is_wait & ~attached & ((retry_spill & {DEPTH{can_spill}}) | (retry_entry & {DEPTH{entry_free}}))
                                   & {DEPTH{~retry_block}} & ~in_flight;
     reg              any_drain_q;

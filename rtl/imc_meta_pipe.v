@@ -28,10 +28,10 @@ module imc_meta_pipe (
     // active miss entry
     input  wire          active_valid,
     input  wire [33:0]   active_page,
+    input  wire [33:0]   active_page_next,
     input  wire [255:0]  active_record,
     input  wire [107:0]  active_tags,
     output wire          fill_ok,
-    output wire          active_page_busy,
 
     // invalidate
     input  wire [33:0]   inval_page,
@@ -64,7 +64,7 @@ module imc_meta_pipe (
     output wire [5:0]    e1_entry_out,
     input  wire [5:0]    e1_pred,
     input  wire          e1_pred_valid,
-    output wire [5:0]    e3_pred_entry,
+    output wire [5:0]    e2_pred_entry,
     input  wire          pred_wait,
     input  wire          pred_attached,
     input  wire [2:0]    pred_miss_id,
@@ -250,10 +250,27 @@ module imc_meta_pipe (
     wire [3:0]  e2_way_bit = 4'b0001 << e2_way;
     wire [3:0]  e3_way_bit = 4'b0001 << e3_way;
     wire [3:0]  e4_way_bit = 4'b0001 << e4_way;
-    wire [3:0]  held = ({4{e1_op & (e1_set == fill_set)}})
-                     | ({4{e2_op & e2_hit & (e2_set == fill_set)}} & e2_way_bit)
-                     | ({4{e3_op & e3_hit & (e3_set == fill_set)}} & e3_way_bit)
-                     | ({4{e4_op & (e4_update | e4_inval_hit) & (e4_set == fill_set)}} & e4_way_bit);
+    // The page and set compares against the active entry are registered a cycle
+    // ahead, from the address each operation has now and the active page it will
+    // meet, to keep them out of the fill check in front of the E0 choice.
+    reg  [4:1]  active_page_at;
+    reg  [4:1]  active_set_at;
+
+    always @(posedge clk) begin
+        active_page_at[1] <= (e0_addr[39:6] == active_page_next);
+        active_page_at[2] <= (e1_addr[39:6] == active_page_next);
+        active_page_at[3] <= (e2_addr[39:6] == active_page_next);
+        active_page_at[4] <= (e3_addr[39:6] == active_page_next);
+        active_set_at[1] <= (e0_addr[13:6] == active_page_next[7:0]);
+        active_set_at[2] <= (e1_addr[13:6] == active_page_next[7:0]);
+        active_set_at[3] <= (e2_addr[13:6] == active_page_next[7:0]);
+        active_set_at[4] <= (e3_addr[13:6] == active_page_next[7:0]);
+    end
+
+    wire [3:0]  held = ({4{e1_op & active_set_at[1]}})
+                     | ({4{e2_op & e2_hit & active_set_at[2]}} & e2_way_bit)
+                     | ({4{e3_op & e3_hit & active_set_at[3]}} & e3_way_bit)
+                     | ({4{e4_op & (e4_update | e4_inval_hit) & active_set_at[4]}} & e4_way_bit);
     wire [3:0]  way_valid = {active_tags[107], active_tags[80], active_tags[53], active_tags[26]};
     wire [3:0]  way_free = ~held;
     wire [3:0]  way_empty = way_free & ~way_valid;
@@ -295,12 +312,13 @@ module imc_meta_pipe (
         end
     end
 
-    wire e1_active = e1_op & (e1_addr[39:6] == active_page);
-    wire e2_active = e2_op & (e2_addr[39:6] == active_page);
-    wire e3_active = e3_op & (e3_addr[39:6] == active_page);
-    wire e4_active = e4_op & (e4_addr[39:6] == active_page);
+    wire e1_active = e1_op & active_page_at[1];
+    wire e2_active = e2_op & active_page_at[2];
+    wire e3_active = e3_op & active_page_at[3];
+    wire e4_active = e4_op & active_page_at[4];
 
-    assign active_page_busy = e1_active | e2_active | e3_active | e4_active;
+    wire active_page_busy = e1_active | e2_active | e3_active | e4_active;
+
     assign fill_ok = active_valid & ~active_page_busy & (|way_free);
 
     assign inval_page_busy = (e1_op & (e1_addr[39:6] == inval_page))
@@ -609,7 +627,7 @@ module imc_meta_pipe (
 
     assign e3_spill_new = (decision == D_SPILL) & ~spill_hit;
     assign e3_spill_line = e3_addr;
-    assign e3_pred_entry = e3_pred;
+    assign e2_pred_entry = e2_pred;
 
     // E3 to E4
     always @(posedge clk) begin

@@ -145,7 +145,7 @@ while the probe is in flight may or may not be reflected. A forward can
 therefore be given for a line whose writes have just completed, and its data
 is then the same as in memory.
 
-Answers come in request order. Without contention an answer comes five
+Answers come in request order. Without contention an answer comes six
 ``clk`` cycles after the edge that accepted the probe. Contention
 means that the probe waits for a buffer write of its line, that a forward
 waits for the buffer read port, or that an earlier answer is late.
@@ -189,7 +189,7 @@ Requests that meet
        Otherwise replays come first, then probes, then the drain. Only
        forward answers read the port. At 0.8 evictions per cycle about 0.12
        forwards per cycle are left, and a forward beyond that can take
-       longer than five cycles.
+       longer than six cycles.
    * - a spill and a page invalidate
      - The invalidate takes an E0 slot like a line. A line of the page that
        took its slot earlier is placed on the old cached record and the old

@@ -453,10 +453,15 @@ A probe waits in a three-slot request queue. ``pr_ready`` ignores a probe
 leaving the queue in the same cycle, which keeps the port path short, and
 the third slot makes up for it. From the head of the queue a probe searches
 the buffer, the input queue and the spill table, and an eviction accepted on
-the same edge as the probe is already seen. The newest entry of the line
-answers. A probe that finds its line in the input queue or between E0 and
+the same edge as the probe is already seen. The search registers the raw
+match vector, and the newest matching entry is picked in the next cycle, so
+the E1 commit of a new line never reaches the pick. An entry allocated after
+the search was accepted after the probe and may be missed, and an entry that
+completes or is freed before the pick drops out, which leaves the record in
+memory or the spill table current. Once picked, an entry is locked against
+reuse until the probe has read it. The newest entry of the line answers. A probe that finds its line in the input queue or between E0 and
 E4 waits until the buffer write, so it is ordered behind any pending move of
-that line. Answers come in request order, five cycles after the probe is
+that line. Answers come in request order, six cycles after the probe is
 accepted when nothing else holds the read port.
 
 ====  ========  ==================================================================

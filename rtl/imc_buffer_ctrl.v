@@ -48,6 +48,8 @@ module imc_buffer_ctrl #(
 
     // replay launch and E4 write
     input  wire             replay_taken,
+    input  wire             e3_valid,
+    input  wire [5:0]       e3_entry,
     input  wire             e4_valid,
     input  wire [5:0]       e4_entry,
     input  wire             e4_wait,
@@ -220,13 +222,23 @@ module imc_buffer_ctrl #(
     reg  [DEPTH-1:0] alloc_hot;
     wire [DEPTH-1:0] alloc_bit = alloc_hot & {DEPTH{alloc_take}};
     wire [DEPTH-1:0] commit_bit = decode(e1_entry) & {DEPTH{e1_new_valid}};
-    wire [DEPTH-1:0] e4_bit = decode(e4_entry) & {DEPTH{e4_valid}};
+    reg  [DEPTH-1:0] e4_bit;
     wire [DEPTH-1:0] replay_bit = rd_bits & {DEPTH{rd_replay & replay_taken}};
     wire [DEPTH-1:0] loaded_bit = rd_bits & {DEPTH{rd_drain & drain_loaded}};
     wire [DEPTH-1:0] zero_bit;
     wire [DEPTH-1:0] dw_done_bit = decode(dw_done_entry) & {DEPTH{dw_done}};
     wire [DEPTH-1:0] wt_done_bit = decode(wt_done_entry) & {DEPTH{wt_done}};
     wire [DEPTH-1:0] attach_bit = attach_match_q & is_wait & ~attached & retry_entry & {DEPTH{attach_valid_q}};
+
+    // The E4 entry is decoded a cycle ahead, so that the stored-form gates take
+    // their enables straight from a register.
+    always @(posedge clk) begin
+        if (rst) begin
+            e4_bit <= {DEPTH{1'b0}};
+        end else begin
+            e4_bit <= decode(e3_entry) & {DEPTH{e3_valid}};
+        end
+    end
 
     // Free ports
     wire [DEPTH-1:0] freeable = is_done & ~probe_lock;

@@ -102,7 +102,9 @@ module imc_meta_pipe (
     output wire [33:0]   e4_open_page,
     output wire [107:0]  e4_open_tags,
 
-    // buffer entry at E4
+    // buffer entry at E4, and the one that reaches E4 next
+    output wire          e3_buf_valid,
+    output wire [5:0]    e3_buf_entry,
     output wire          e4_buf_valid,
     output wire [5:0]    e4_buf_entry,
     output wire          e4_buf_wait,
@@ -700,6 +702,8 @@ module imc_meta_pipe (
     assign e4_open_tags = e4_tags_now;
 
     // E4: buffer entry
+    assign e3_buf_valid = e3_line;
+    assign e3_buf_entry = e3_entry;
     assign e4_buf_valid = e4_line;
     assign e4_buf_entry = e4_entry;
     assign e4_buf_wait = e4_wait;

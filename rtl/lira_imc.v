@@ -248,6 +248,8 @@ module lira_imc #(
     wire         e4_open;
     wire [33:0]  e4_open_page;
     wire [107:0] e4_open_tags;
+    wire         e3_buf_valid;
+    wire [5:0]   e3_buf_entry;
     wire         e4_buf_valid;
     wire [5:0]   e4_buf_entry;
     wire         e4_buf_wait;
@@ -627,6 +629,8 @@ module lira_imc #(
         .e4_open            (e4_open),
         .e4_open_page       (e4_open_page),
         .e4_open_tags       (e4_open_tags),
+        .e3_buf_valid       (e3_buf_valid),
+        .e3_buf_entry       (e3_buf_entry),
         .e4_buf_valid       (e4_buf_valid),
         .e4_buf_entry       (e4_buf_entry),
         .e4_buf_wait        (e4_buf_wait),
@@ -680,6 +684,8 @@ module lira_imc #(
         .free1_valid      (free1_valid),
         .free1_entry      (free1_entry),
         .replay_taken     (replay_taken),
+        .e3_valid         (e3_buf_valid),
+        .e3_entry         (e3_buf_entry),
         .e4_valid         (e4_buf_valid),
         .e4_entry         (e4_buf_entry),
         .e4_wait          (e4_buf_wait),

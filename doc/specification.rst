@@ -590,6 +590,14 @@ a late SRAM clock would cost setup time in the lookup and hold margin at the
 inputs. Clock-pin slew is at most 60 ps at the typical corner. ``hclk`` has a
 small tree of its own in the west column.
 
+A clock gate sits at the top of its gated subtree, so its clock pin is reached
+200 to 280 ps before the flops it feeds, and its enable has that much less
+time than a flop's data. Every gate's enable therefore comes from a register,
+or from a few gates after one. Where the true load condition is late (a port
+ready, the E0 grant, the E3 decision), the gate opens on a registered superset
+of it, and the late signal selects the load behind the gate or is not needed
+because the target is free.
+
 Power
 ~~~~~
 

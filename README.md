@@ -11,40 +11,69 @@ OpenROAD-flow-scripts at a 1.0 GHz core clock.
 
 ![placed lira_imc](runs/place.png)
 
-The design is **not signed off**. The RTL, the bench, the models and the flow
-through global placement are in; setup timing at placement is far from the
-1.0 GHz target, and nothing has been routed yet. The table says where each
-target stands.
+The design is **not signed off**. The RTL is frozen (see below), and the
+flow runs from RTL to GDS with its own floorplan, power grid, clock-tree,
+scan and repair hooks. The first full pass on the trial netlist reached the
+clock tree and global routing (route 1); its second start is in detailed
+routing, so no GDS and no full `signoff run` exist yet. The table says where
+each target stands.
 
 ## Targets and results
 
-Figures come from the bench on commit fb1522f with the bench of this commit
-(`signoff run --only design,bench`), and from placement 3 (`runs/place-3.rst`),
-which is global placement with ideal clocks and no timing repair yet.
+Bench figures come from `signoff run --only lock,design,bench,coverage,mutants`
+on commit 9d8a07a (the frozen RTL). Placement figures come from placement 6
+(`runs/place-6.rst`, commit 6f1fa8f, the same RTL but the stored-form clock
+gate), global placement with ideal clocks and no repair. Clock-tree figures
+come from route 1 (`runs/route-1.rst`), on the trial netlist of placement 3.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock at SS, 5% OCV | 1.0 GHz, setup met | -211.6 ps WNS, -62.6 ns TNS at global placement (func) | place-3 |
-| fabric clock | 500 MHz | all `hclk` paths met at global placement | place-3 |
-| scan shift | 100 MHz | +297 ps WNS at global placement | place-1 |
-| hold (SS and FF) | met | +0.14 ps at global placement, ideal clocks | place-3 |
-| modes | func, mbist, shift | one SDC each; `signoff --early` passes lock, placement, sdc, constrained and exceptions | place-3 |
-| starting utilization | 52% | 51.2% at synthesis (outline 386.10 x 154.44 um) | place-3 |
-| SLVT share | at most 35% of cells | 13.3% at global placement | place-1 |
-| static IR drop | 3% per rail | not run | -- |
-| scan chains | 16, balanced within 2% | 16 chains of 1,405 to 1,406 flops | place-3 |
-| march test from AHB | passes in simulation | passes on all 18 SRAMs (`+test=mbist`) | bench |
-| sustained workload | 0.8 evictions per cycle | **0.603** (missed) | bench `+test=workload` |
-| peak throughput | one eviction and one probe per cycle | 1.000 and 0.997 | bench `+test=peak` |
-| probe answer without contention | at most 6 cycles | 5 cycles | bench `+test=latency` |
-| size | about 50,000 cells (estimate) | 108,797 cells at synthesis, 22,488 flops | place-3 |
-| coverage | 90% of lines and branches | passes | `signoff --only coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 14 of 20 | `signoff --only mutants` |
+| core clock at SS, 5% OCV | 1.0 GHz, setup met | -44.3 ps WNS, -5.7 ns TNS at global placement (func); -253.2 ps after the tree on the trial netlist, before setup repair | place-6, route-1 |
+| fabric clock | 500 MHz | all `hclk` paths met at global placement | place-6 |
+| scan shift | 100 MHz | +275 ps WNS at global placement | place-6 |
+| hold (SS and FF) | met | +9.3 ps after hold repair on the trial netlist (12,194 buffers), scan links left out | route-1 |
+| modes | func, mbist, shift | one SDC each; `signoff --early` passes lock, placement, sdc, constrained and exceptions | place-6 |
+| starting utilization | 52% | 51.2% at the first synthesis (outline 386.10 x 154.44 um); 55.8% of the core at placement 6 | place-3, place-6 |
+| SLVT share | at most 35% of cells | 14.1% of cells at global placement | place-6 (`make check-design`) |
+| static IR drop | 3% per rail | not run (needs the routed database) | -- |
+| scan chains | 16, balanced within 2% | 16 chains of 1,419 to 1,420 flops (0.07%); shift simulation passes on placement 3 | place-6, `make check-scan-shift` |
+| control outputs after reset | never unknown (four-state) | none unknown in Icarus | `make check-xcheck` |
+| march test from AHB | passes, and finds a failing SRAM | passes on all 18 SRAMs; stuck bits in three macros are reported in the right fail bits | bench `+test=mbist`, `tests/mbist_fault_tb.sv` |
+| sustained workload | 0.8 evictions per cycle | **0.780** (missed) | bench `+test=workload` |
+| peak throughput | one eviction and one probe per cycle | 1.000 and 0.998 | bench `+test=peak` |
+| probe answer without contention | at most 6 cycles | 6 cycles | bench `+test=latency` |
+| size | about 50,000 cells (estimate) | 112,434 cells and 22,709 flops at placement 6; 108,797 cells at the first synthesis | place-6, place-3 |
+| coverage | 90% of lines and branches | 99.3% of lines, 99.1% of branches | `signoff --only coverage` |
+| mutants | 26 of 30, 14 of 20 in control | see the closing run in `runs/runs.rst` | `signoff --only mutants` |
 
 Open items stand in `signoff/pending`: the sustained-throughput goal, and
-every check that needs the clock tree, routing and GDS, which have not been
-run. The second review's cases A and B (spill handling) and the loss of the
-spill table at a core reset are open in `doc/design_review.rst`.
+every check that needs the routed database and GDS. The second review's
+cases A and B (spill handling) and the loss of the spill table at a core
+reset are open in `doc/design_review.rst`.
+
+## RTL freeze
+
+The RTL is frozen at commit 9d8a07a. The die outline is the one the 52%
+starting utilization gave at the first synthesis: 386.10 um wide and
+154.44 um high, 59,629 um2 (core 383.94 x 150.66 um). A later RTL change
+needs a reason from a report, a review or a failing test, named in its
+commit. Those already known are in `runs/place-6.rst`: a skid register
+ahead of the DRAM write register (`dw_ready` selects 560 muxes, -44.3 ps),
+the miss-queue entry state behind `e4_open` (-30.4 ps), and the stored-form
+clock gates' new enable, which has not been placed yet.
+
+## Project checks
+
+`signoff` is the project's sign-off, and only its SIGNOFF PASS counts. These
+scripts cover the targets that it does not measure. Each fails on a missing
+input, and each target also runs a bad case that must fail.
+
+| target | checks | bad case |
+|---|---|---|
+| `make check-floorplan` | outline, utilization, keep-outs, pin sides and order, macro orientation, chains, routing layers | one pin moved |
+| `make check-design` | utilization, SLVT share, chain balance; with a built tree, skew and insertion delay at the port registers and SRAM pins at each corner, and clock-pin slew at the typical corner (before the tree that part prints NOT RUN and is not judged) | cells swapped to SLVT |
+| `make check-scan-shift` | a flush and a pattern through every chain of the gate netlist, chain length and balance | one chain cut |
+| `make check-xcheck` | four-state Icarus run: no control output unknown after reset, no data output unknown while its valid is high | write-out stage without reset |
 
 ## Layout of the repository
 
@@ -53,9 +82,9 @@ spill table at a core reset are open in `doc/design_review.rst`.
 | rtl/ | hand-written Verilog, one module per file; `rtl/models/` holds the simulation model of the register file macro |
 | tb/ | the self-checking top-level bench |
 | model/ | the reference model (`lira_model.py`), its case generator and the Murphi models of the ordering protocol |
-| tests/ | project checks and their inputs; `tests/cases/` holds generated vectors and a bad floorplan case |
+| tests/ | project checks and their inputs, the MBIST fault bench; `tests/cases/` holds generated vectors and the bad cases |
 | constraints/ | one SDC per mode (`func`, `mbist`, `shift`) over shared clock and interface files |
-| flow/ | ORFS settings and hook scripts: outline, pins, macros, power grid, scan |
+| flow/ | ORFS settings and hook scripts: outline, pins, macros, power grid, scan, clock tree, repair |
 | signoff/ | sign-off configuration, the locked limits and the pending list |
 | doc/ | specification, interface, integration notes, test page, design review |
 | runs/ | the run table and the records of runs that decided something |
@@ -84,10 +113,14 @@ The test command, which CI runs with the flow through global placement:
 |---|---|
 | `make test` | the test command above |
 | `make place` | synthesis, floorplan and global placement in `build/flow/` |
-| `make check-floorplan` | holds the placed design to the floorplan and scan targets, and shows the check failing on a bad case |
+| `make final` (or `make`) | on through the clock tree, routing, fill and GDS |
+| `make signoff` | every `signoff` check on the routed design |
 | `make early` | `signoff run --early` on the placed database |
-| `make ci` | all of the above, as `.ci/run` does |
+| `make check-floorplan`, `check-design`, `check-scan-shift`, `check-xcheck` | the project checks above, on the placed database |
+| `make checks-final` | `check-design` and `check-scan-shift` on the routed database |
+| `make ci` | the test command, the four project checks and the early check, as `.ci/run` does |
 | `make model` | the two Murphi models (outside CI) |
 
 `build/` is not committed; every stage reruns when the content of its inputs
-changes.
+or its settings change. The thread count is one of the settings
+(`FLOW_THREADS`, 8 in CI), since results can depend on it.

@@ -31,3 +31,14 @@ place-3; its clock-tree line is after hold repair with the scan links left
 out and no setup repair, and its global routing stopped on 72 overflows.
 The records: ``place-1.rst``, ``place-2.rst``, ``place-3.rst``,
 ``place-5.rst``, ``place-6.rst``, ``route-1.rst`` and ``buffer-depth.rst``.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 9d8a07a, with the outline that the 52% starting
+utilization gave at the first synthesis: 386.10 x 154.44 um, 59,629 um2 (core
+383.94 x 150.66 um). At that commit the bench passes 14 of 14 (workload 0.780
+evictions per cycle, peak 1.000 and 0.998, probe latency 6), coverage is
+99.3% of lines and 99.1% of branches, and mutants are caught 27 of 30 and 16
+of 20. A later RTL change needs a reason from a report, a review or a
+failing test. The known ones are listed in ``place-6.rst``.

@@ -38,13 +38,13 @@ come from route 1 (`runs/route-1.rst`), on the trial netlist of placement 3.
 | static IR drop | 3% per rail | not run (needs the routed database) | -- |
 | scan chains | 16, balanced within 2% | 16 chains of 1,419 to 1,420 flops (0.07%); shift simulation passes on placement 3 | place-6, `make check-scan-shift` |
 | control outputs after reset | never unknown (four-state) | none unknown in Icarus | `make check-xcheck` |
-| march test from AHB | passes, and finds a failing SRAM | passes on all 18 SRAMs; stuck bits in three macros are reported in the right fail bits | bench `+test=mbist`, `tests/mbist_fault_tb.sv` |
+| march test from AHB | passes, and finds a failing SRAM | passes on all 18 SRAMs; stuck bits in three macros are reported in the right fail bits | bench `+test=mbist`, `tests/mbist_fault_tb.sv` (a second bench top, which counts for coverage and mutants but not for gatesim or a release) |
 | sustained workload | 0.8 evictions per cycle | **0.780** (missed) | bench `+test=workload` |
 | peak throughput | one eviction and one probe per cycle | 1.000 and 0.998 | bench `+test=peak` |
 | probe answer without contention | at most 6 cycles | 6 cycles | bench `+test=latency` |
 | size | about 50,000 cells (estimate) | 112,434 cells and 22,709 flops at placement 6; 108,797 cells at the first synthesis | place-6, place-3 |
 | coverage | 90% of lines and branches | 99.3% of lines, 99.1% of branches | `signoff --only coverage` |
-| mutants | 26 of 30, 14 of 20 in control | see the closing run in `runs/runs.rst` | `signoff --only mutants` |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30 (26 by the main bench alone), 16 of 20 | `signoff --only mutants` |
 
 Open items stand in `signoff/pending`: the sustained-throughput goal, and
 every check that needs the routed database and GDS. The second review's

@@ -11,3 +11,9 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 puts "Non-default rules removed from $cleared nets"
+
+# Track capacity
+# The platform keeps 25% of every layer's tracks in reserve. With the rules
+# off, 120 overflows were left over the buffer macros, and the router's own
+# advice (GRT-0704) was a reserve of 9%; it is set to 10%.
+set_global_routing_layer_adjustment M2-M7 0.10

@@ -96,6 +96,33 @@ The 72 overflows lay in a few global cells over the buffer macros, at
 x = 136 to 144 um and y = 98 to 114 um, on horizontal layers. Global routing
 now stops after five rounds and keeps its result for the detailed router.
 
+Second and third start of global routing
+----------------------------------------
+
+The second start (commit 97b63e0 with ed9a670's settings) built the tree
+again with the scan chains reordered before repair::
+
+    Scan reorder: 16 chains of 1405 to 1406 flops (22488 in all), spread 0.07%, 18149 -> 2325 links across leaves, ...
+    [INFO RSZ-0046] Found 5736 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 12172 hold buffers.
+    worst slack max -263.95
+    worst slack min 8.73
+
+Hold repair now covered the scan links and needed only 118 more endpoints
+than with the links left out. Global routing, allowed to keep congestion,
+then dropped the double-spacing rule of one clock root net every five rounds
+(``GRT-0273``, six nets in 40 minutes) and was stopped. The third start
+(05a734a, on the same clock-tree database) took the 326 non-default rules off
+first. It ended five rounds with 120 overflows, mostly on M4 and M2, and the
+flow's incremental route after power recovery then stopped on them::
+
+    Total          7297305       2811356           38.53%             7 /  1 / 120
+    [WARNING GRT-0704] Try reduce the layer adjustment from 25% to 9%
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+The platform reserves 25% of the tracks of every layer. The reserve is now
+10% (``flow/scripts/grt_pre.tcl``, 20607f1), which has not been run yet.
+
 What this run decided
 ---------------------
 
@@ -104,4 +131,5 @@ What this run decided
 - Setup closes in the RTL, not in repair. The clock gates' enables need to
   come from registers, since the gate's clock is 200 to 280 ps early.
 - The scan chains are reordered along the tree before hold repair.
-- Global routing keeps a result with a few overflows.
+- Global routing keeps a result with a few overflows, without the clock
+  nets' non-default rules, and with a 10% track reserve.

@@ -21,6 +21,7 @@ place-5    4e3f11f     global pl.   -63.3        -3,040          +0.29     --   
 place-6    6f1fa8f     global pl.   -44.3        -5,677          -0.04     --         --     --            4
 route-1    cb52089     clock tree   -253.2       -164,926        +9.30     --         --     --            8
 route-1    cb52089     global rt.   --           --              --        72         --     --            8
+route-1    05a734a     global rt.   --           --              --        120        --     --            8
 =========  ==========  ===========  ===========  ==============  ========  =========  =====  ============  =======
 
 place-1 ran on the core RTL as first written, before its first commit (0909ff4).

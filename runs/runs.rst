@@ -19,6 +19,7 @@ place-3    fb1522f     global pl.   -211.6       -62,594         +0.14     --   
 place-4    a022d6d     global pl.   -27.9        -1,133          +0.06     --         --     --            4
 place-5    4e3f11f     global pl.   -63.3        -3,040          +0.29     --         --     --            4
 place-6    6f1fa8f     global pl.   -44.3        -5,677          -0.04     --         --     --            4
+place-7    845e329     global pl.   -3.47        -20.3           -0.04     --         --     --            8
 route-1    cb52089     clock tree   -253.2       -164,926        +9.30     --         --     --            8
 route-1    cb52089     global rt.   --           --              --        72         --     --            8
 route-1    05a734a     global rt.   --           --              --        120        --     --            8
@@ -31,7 +32,8 @@ record is ``place-5.rst``). route-1 started from the placed database of
 place-3; its clock-tree line is after hold repair with the scan links left
 out and no setup repair, and its global routing stopped on 72 overflows.
 The records: ``place-1.rst``, ``place-2.rst``, ``place-3.rst``,
-``place-5.rst``, ``place-6.rst``, ``route-1.rst`` and ``buffer-depth.rst``.
+``place-5.rst``, ``place-6.rst``, ``place-7.rst`` (the frozen RTL, from a CI
+rehearsal), ``route-1.rst`` and ``buffer-depth.rst``.
 
 RTL freeze
 ----------

@@ -21,28 +21,28 @@ each target stands.
 ## Targets and results
 
 Bench figures come from `signoff run --only lock,design,bench,coverage,mutants`
-on commit 9d8a07a (the frozen RTL). Placement figures come from placement 6
-(`runs/place-6.rst`, commit 6f1fa8f, the same RTL but the stored-form clock
-gate), global placement with ideal clocks and no repair. Clock-tree figures
-come from route 1 (`runs/route-1.rst`), on the trial netlist of placement 3.
+on commit 9d8a07a (the frozen RTL). Placement figures come from placement 7
+(`runs/place-7.rst`, the frozen RTL placed by a CI rehearsal on 8 threads),
+global placement with ideal clocks and no repair. Clock-tree figures come
+from route 1 (`runs/route-1.rst`), on the trial netlist of placement 3.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock at SS, 5% OCV | 1.0 GHz, setup met | -44.3 ps WNS, -5.7 ns TNS at global placement (func); -253.2 ps after the tree on the trial netlist, before setup repair | place-6, route-1 |
-| fabric clock | 500 MHz | all `hclk` paths met at global placement | place-6 |
-| scan shift | 100 MHz | +275 ps WNS at global placement | place-6 |
+| core clock at SS, 5% OCV | 1.0 GHz, setup met | -3.47 ps WNS, -20.3 ps TNS at global placement (func); -253.2 ps after the tree on the trial netlist, before setup repair | place-7, route-1 |
+| fabric clock | 500 MHz | all `hclk` paths met at global placement | place-7 |
+| scan shift | 100 MHz | +264.4 ps WNS at global placement | place-7 |
 | hold (SS and FF) | met | +9.3 ps after hold repair on the trial netlist (12,194 buffers), scan links left out | route-1 |
-| modes | func, mbist, shift | one SDC each; `signoff --early` passes lock, placement, sdc, constrained and exceptions | place-6 |
-| starting utilization | 52% | 51.2% at the first synthesis (outline 386.10 x 154.44 um); 55.8% of the core at placement 6 | place-3, place-6 |
-| SLVT share | at most 35% of cells | 14.1% of cells at global placement | place-6 (`make check-design`) |
+| modes | func, mbist, shift | one SDC each; `signoff --early` passes placement, sdc, constrained and exceptions | place-7 |
+| starting utilization | 52% | 51.2% at the first synthesis (outline 386.10 x 154.44 um), 52.4% with the frozen RTL; 55.9% of the core at placement | place-3, place-7 |
+| SLVT share | at most 35% of cells | 14.3% of cells at global placement | place-7 (`make check-design`) |
 | static IR drop | 3% per rail | not run (needs the routed database) | -- |
-| scan chains | 16, balanced within 2% | 16 chains of 1,419 to 1,420 flops (0.07%); shift simulation passes on placement 3 | place-6, `make check-scan-shift` |
+| scan chains | 16, balanced within 2% | 16 chains of 1,422 to 1,423 flops (0.07%); the shift simulation passes through all of them | place-7, `make check-scan-shift` |
 | control outputs after reset | never unknown (four-state) | none unknown in Icarus | `make check-xcheck` |
 | march test from AHB | passes, and finds a failing SRAM | passes on all 18 SRAMs; stuck bits in three macros are reported in the right fail bits | bench `+test=mbist`, `tests/mbist_fault_tb.sv` (a second bench top, which counts for coverage and mutants but not for gatesim or a release) |
 | sustained workload | 0.8 evictions per cycle | **0.780** (missed) | bench `+test=workload` |
 | peak throughput | one eviction and one probe per cycle | 1.000 and 0.998 | bench `+test=peak` |
 | probe answer without contention | at most 6 cycles | 6 cycles | bench `+test=latency` |
-| size | about 50,000 cells (estimate) | 112,434 cells and 22,709 flops at placement 6; 108,797 cells at the first synthesis | place-6, place-3 |
+| size | about 50,000 cells (estimate) | 110,773 cells and 22,757 flops at synthesis (108,797 at the first synthesis) | place-7, place-3 |
 | coverage | 90% of lines and branches | 99.3% of lines, 99.1% of branches | `signoff --only coverage` |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30 (26 by the main bench alone), 16 of 20 | `signoff --only mutants` |
 

@@ -57,10 +57,11 @@ The RTL is frozen at commit 9d8a07a. The die outline is the one the 52%
 starting utilization gave at the first synthesis: 386.10 um wide and
 154.44 um high, 59,629 um2 (core 383.94 x 150.66 um). A later RTL change
 needs a reason from a report, a review or a failing test, named in its
-commit. Those already known are in `runs/place-6.rst`: a skid register
-ahead of the DRAM write register (`dw_ready` selects 560 muxes, -44.3 ps),
-the miss-queue entry state behind `e4_open` (-30.4 ps), and the stored-form
-clock gates' new enable, which has not been placed yet.
+commit. Those already known are in `runs/place-6.rst` and
+`runs/place-7.rst`: a skid register ahead of the DRAM write register
+(`dw_ready` selects 560 muxes, -44.3 ps at placement 6), the miss-queue entry
+state behind `e4_open` (-30.4 ps at placement 6), and the buffer's age bits
+and allocation register (-3.5 ps at placement 7).
 
 ## Project checks
 

@@ -22,6 +22,7 @@ place-6    6f1fa8f     global pl.   -44.3        -5,677          -0.04     --   
 place-7    845e329     global pl.   -3.47        -20.3           -0.04     --         --     --            8
 route-1    cb52089     clock tree   -253.2       -164,926        +9.30     --         --     --            8
 route-1    cb52089     global rt.   --           --              --        72         --     --            8
+route-3    4a0f82b     clock tree   -136.3       -54,882         +9.43     --         --     --            8
 route-1    05a734a     global rt.   --           --              --        120        --     --            8
 =========  ==========  ===========  ===========  ==============  ========  =========  =====  ============  =======
 
@@ -33,7 +34,8 @@ place-3; its clock-tree line is after hold repair with the scan links left
 out and no setup repair, and its global routing stopped on 72 overflows.
 The records: ``place-1.rst``, ``place-2.rst``, ``place-3.rst``,
 ``place-5.rst``, ``place-6.rst``, ``place-7.rst`` (the frozen RTL, from a CI
-rehearsal), ``route-1.rst`` and ``buffer-depth.rst``.
+rehearsal), ``route-1.rst``, ``route-3.rst`` (the frozen RTL through the clock
+tree) and ``buffer-depth.rst``.
 
 RTL freeze
 ----------

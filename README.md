@@ -13,10 +13,10 @@ OpenROAD-flow-scripts at a 1.0 GHz core clock.
 
 The design is **not signed off**. The RTL is frozen (see below), and the
 flow runs from RTL to GDS with its own floorplan, power grid, clock-tree,
-scan and repair hooks. The first full pass on the trial netlist reached the
-clock tree and global routing (route 1); its second start is in detailed
-routing, so no GDS and no full `signoff run` exist yet. The table says where
-each target stands.
+scan and repair hooks. The first pass on the trial netlist stopped in global
+routing on congestion three times (route 1), and the frozen RTL has reached
+the clock tree (route 3). No GDS and no full `signoff run` exist yet. The
+table says where each target stands.
 
 ## Targets and results
 
@@ -24,14 +24,14 @@ Bench figures come from `signoff run --only lock,design,bench,coverage,mutants`
 on commit 9d8a07a (the frozen RTL). Placement figures come from placement 7
 (`runs/place-7.rst`, the frozen RTL placed by a CI rehearsal on 8 threads),
 global placement with ideal clocks and no repair. Clock-tree figures come
-from route 1 (`runs/route-1.rst`), on the trial netlist of placement 3.
+from route 3 (`runs/route-3.rst`), the frozen RTL through the clock tree.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock at SS, 5% OCV | 1.0 GHz, setup met | -3.47 ps WNS, -20.3 ps TNS at global placement (func); -253.2 ps after the tree on the trial netlist, before setup repair | place-7, route-1 |
+| core clock at SS, 5% OCV | 1.0 GHz, setup met | -3.47 ps WNS, -20.3 ps TNS at global placement (func); -136.3 ps WNS, -54.9 ns TNS after the tree, before setup repair | place-7, route-3 |
 | fabric clock | 500 MHz | all `hclk` paths met at global placement | place-7 |
 | scan shift | 100 MHz | +264.4 ps WNS at global placement | place-7 |
-| hold (SS and FF) | met | +9.3 ps after hold repair on the trial netlist (12,194 buffers), scan links left out | route-1 |
+| hold (SS and FF) | met | +9.43 ps after hold repair (6,918 buffers), in the flow's own view with scan_en free | route-3 |
 | modes | func, mbist, shift | one SDC each; `signoff --early` passes placement, sdc, constrained and exceptions | place-7 |
 | starting utilization | 52% | 51.2% at the first synthesis (outline 386.10 x 154.44 um), 52.4% with the frozen RTL; 55.9% of the core at placement | place-3, place-7 |
 | SLVT share | at most 35% of cells | 14.3% of cells at global placement | place-7 (`make check-design`) |

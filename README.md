@@ -9,7 +9,7 @@ channel controller accepts the write. Read probes search the same buffer. The
 block is one flat ASAP7 level, `lira_imc`, with 18 SRAMs, MBIST and scan, on
 OpenROAD-flow-scripts at a 1.0 GHz core clock.
 
-![placed lira_imc](runs/place.png)
+![placement 7 of the frozen RTL: the 18 SRAMs in the north row, the logic in the south band and the west column, the M5 to M9 grid over all](runs/place.png)
 
 The design is **not signed off**. The RTL is frozen (see below), and the
 flow runs from RTL to GDS with its own floorplan, power grid, clock-tree,

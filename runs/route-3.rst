@@ -2,7 +2,7 @@ Route 3: the frozen RTL through the clock tree
 ==============================================
 
 Run: ``make final FLOW_THREADS=8`` on commit 4a0f82b (RTL of 9d8a07a),
-started at 02:33 and cut by the end of the session in global routing.
+started at 02:33 and cut by the end of the session in detailed routing.
 Synthesis and floorplan were the ones built for it at 01:36. The placed
 database had the same hash (c5163a5e) as the one of placement 7, which a CI
 rehearsal made from a clean clone on the same thread count.
@@ -48,6 +48,17 @@ clock gate's enable now passes after the tree, the worst by unit being
 Hold in this read was -341 ps, on the scan links between the two clocks,
 which the flow leaves to the shift mode and which the func mode reads as the
 same synchronous crossing.
+
+Global routing
+--------------
+
+With the clock nets' non-default rules taken off and a 10% track reserve,
+global routing of the frozen RTL left no overflow after 2.6 minutes (pin
+access took about 13 minutes before it)::
+
+    Total          8726748       2703419           30.98%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1822461 um
+    [INFO GRT-0014] Routed nets: 125768
 
 What is next: keep each chain's ends near its ports in the reorder, bound
 the scan links between clocks in the func and mbist modes (scan_en is held at

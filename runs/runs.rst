@@ -23,6 +23,7 @@ place-7    845e329     global pl.   -3.47        -20.3           -0.04     --   
 route-1    cb52089     clock tree   -253.2       -164,926        +9.30     --         --     --            8
 route-1    cb52089     global rt.   --           --              --        72         --     --            8
 route-3    4a0f82b     clock tree   -136.3       -54,882         +9.43     --         --     --            8
+route-3    4a0f82b     global rt.   --           --              --        0          --     --            8
 route-1    05a734a     global rt.   --           --              --        120        --     --            8
 =========  ==========  ===========  ===========  ==============  ========  =========  =====  ============  =======
 

@@ -14,8 +14,9 @@ OpenROAD-flow-scripts at a 1.0 GHz core clock.
 The design is **not signed off**. The RTL is frozen (see below), and the
 flow runs from RTL to GDS with its own floorplan, power grid, clock-tree,
 scan and repair hooks. The first pass on the trial netlist stopped in global
-routing on congestion three times (route 1), and the frozen RTL has reached
-the clock tree (route 3). No GDS and no full `signoff run` exist yet. The
+routing on congestion three times (route 1). The frozen RTL has passed the
+clock tree and global routing with no overflow (route 3). No detailed
+routing, GDS or full `signoff run` exists yet. The
 table says where each target stands.
 
 ## Targets and results

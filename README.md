@@ -48,7 +48,10 @@ from route 3 (`runs/route-3.rst`), the frozen RTL through the clock tree.
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30 (26 by the main bench alone), 16 of 20 | `signoff --only mutants` |
 
 Open items stand in `signoff/pending`: the sustained-throughput goal, and
-every check that needs the routed database and GDS. The second review's
+every check that needs the routed database and GDS. After the tree, the func
+mode also times the scan links between the two clocks and a scan output
+whose chain now ends far from its port (`runs/route-3.rst`); neither has a
+bound yet. The second review's
 cases A and B (spill handling) and the loss of the spill table at a core
 reset are open in `doc/design_review.rst`.
 

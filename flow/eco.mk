@@ -8,7 +8,7 @@ ECO_LOGS      = $(subst /results/,/logs/,$(ECO_RESULTS))
 ECO_BASE_DRC ?= $(subst /results/,/reports/,$(FLOW_RESULTS))/5_route_drc.rpt
 ECO_REPORTS   = $(subst /results/,/reports/,$(ECO_RESULTS))
 
-ECO_INPUTS = flow/eco.mk flow/scripts/eco.tcl flow/route.mk flow/scripts/supply_rc.tcl
+ECO_INPUTS = flow/eco.mk flow/scripts/eco.tcl flow/route.mk flow/scripts/supply_rc.tcl flow/scripts/drt_pre.tcl
 
 # Each step is a session of its own, run through the flow's own environment
 # (libraries per corner, fill cells, routing settings) with make run.

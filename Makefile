@@ -3,10 +3,10 @@
 SIGNOFF_CONFIG = signoff/lira_imc.toml
 PLACED_ODB     = build/flow/results/asap7/lira_imc/base/3_3_place_gp.odb
 
-include flow/Makefile flow/views.mk flow/eco.mk
+include flow/Makefile flow/eco.mk flow/eco2.mk flow/views.mk
 
 .PHONY: all test ci model early signoff
-all: eco
+all: $(LAYOUT_STAGE)
 
 # The README's test command
 test:
@@ -21,14 +21,14 @@ early: place
 
 ci: test check-floorplan early check-xcheck check-design check-scan-shift
 
-# Every check on the routed design after its ECO; its report lands in build/signoff/lira_imc
-signoff: eco
+# Every check on the routed design after its ECO rounds; its report lands in build/signoff/lira_imc
+signoff: $(LAYOUT_STAGE)
 	signoff run $(SIGNOFF_CONFIG)
 
-# Picture of the routed design after its ECO
+# Picture of the routed design after its ECO rounds
 .PHONY: route-picture
-route-picture: eco
-	klayout -zz -r flow/scripts/picture.py -rd source=$(ECO_RESULTS)/6_final.def -rd lefs="$(PICTURE_LEFS)" \
+route-picture: $(LAYOUT_STAGE)
+	klayout -zz -r flow/scripts/picture.py -rd source=$(LAYOUT_RESULTS)/6_final.def -rd lefs="$(PICTURE_LEFS)" \
 		-rd image=$(FLOW_WORK)/route.png
 
 # Project checks of the targets that signoff does not measure
@@ -79,6 +79,6 @@ check-design: $(DESIGN_STAGE)
 	fi
 
 # The same checks on the routed design after its ECO
-checks-final: eco
-	$(MAKE) check-design DESIGN_STAGE=eco DESIGN_ODB=$(ECO_RESULTS)/6_final.odb CHECK_WORK=build/checks-final
-	$(MAKE) check-scan-shift SCAN_STAGE=eco SCAN_ODB=$(ECO_RESULTS)/6_final.odb CHECK_WORK=build/checks-final
+checks-final: $(LAYOUT_STAGE)
+	$(MAKE) check-design DESIGN_STAGE=$(LAYOUT_STAGE) DESIGN_ODB=$(LAYOUT_RESULTS)/6_final.odb CHECK_WORK=build/checks-final
+	$(MAKE) check-scan-shift SCAN_STAGE=$(LAYOUT_STAGE) SCAN_ODB=$(LAYOUT_RESULTS)/6_final.odb CHECK_WORK=build/checks-final

@@ -2,9 +2,9 @@
 # (included by the top Makefile after flow/Makefile)
 
 VIEWS_WORK    ?= build/views
-VIEWS_STAGE   ?= eco
-VIEWS_ODB     ?= $(ECO_RESULTS)/6_final.odb
-VIEWS_GDS     ?= $(ECO_RESULTS)/6_final.gds
+VIEWS_STAGE   ?= $(LAYOUT_STAGE)
+VIEWS_ODB     ?= $(LAYOUT_RESULTS)/6_final.odb
+VIEWS_GDS     ?= $(LAYOUT_RESULTS)/6_final.gds
 VIEWS_MODES    = func mbist shift
 VIEWS_CORNERS  = slow fast
 VIEWS_LOGS     = $(VIEWS_WORK)/logs

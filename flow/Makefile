@@ -3,7 +3,7 @@
 
 FLOW_HOME    ?= /opt/orfs/flow
 FLOW_WORK    ?= build/flow
-FLOW_THREADS ?= 4
+FLOW_THREADS ?= 8
 FLOW_STAMPS   = $(FLOW_WORK)/stamps
 FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/lira_imc/base
 

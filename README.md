@@ -13,57 +13,66 @@ OpenROAD-flow-scripts at a 1.0 GHz core clock.
 
 The design is **not signed off**. The RTL is frozen (see below), and the
 flow runs from RTL to GDS with its own floorplan, power grid, clock-tree,
-scan and repair hooks, and an ECO stage on the routed database. Route 5
-took the frozen RTL to a routed database and GDS (`runs/route-5.rst`). Its
-detailed router converged with the layer reserves of global routing and
-left one violation. A sign-off run of that layout passed placement, macros,
-grid, antenna, corners, lvs and drc, and missed setup by 45.4 ps, hold by
-up to 16.2 ps and the slew limit on 141 pins at SS. The netlist checks could
-not read its netlist, because a lockup latch and its net share a name. The
-ECO stage (`make eco`) renames those nets, repairs slew, setup and hold, and
-routes the changed nets again. Its repair reached +5.11 ps setup and +10.0 ps
-hold in the flow's view, but its router twice stopped on a scan-enable pin
-without an access point (DRT-1231) and has not finished, so no ECO result
-exists yet. The table says where each target stands.
+scan and repair hooks, and two ECO rounds on the routed database. Route 5
+took the frozen RTL to a routed database (`runs/route-5.rst`); the ECO
+rounds then repaired slew, setup and hold and routed the whole block again
+(`runs/route-5-eco.rst`). A recorded `signoff run` of the second round's
+layout and GDS meets timing in every mode and corner, and passes lvs, drc,
+placement, grid, corners, bench, coverage and mutants. It misses four things:
+the final netlist differs from the synthesized one in four registers,
+because the scan reorder at the clock tree moved the input of a functional
+buffer (fixed in `flow/scripts/scan_reorder.tcl`, not yet run through the
+flow), so the bench fails on the final netlist and power and IR have no
+workload; 95 registers differ from the RTL, 44 of them in the AHB slave,
+whose cause is not yet found; 14 pins exceed the slew limit; and one router
+violation stays at the foot of a stacked SRAM, which the floorplan causes.
+The table says where each target stands.
 
 ## Targets and results
 
 Bench figures come from `signoff run --only
 lock,design,bench,coverage,mutants,size --record` on commit 392013c (RTL of
-9d8a07a, `runs/signoff.csv`). Placement figures come from placement 7
-(`runs/place-7.rst`, the frozen RTL placed by a CI rehearsal on 8 threads),
-global placement with ideal clocks and no repair. Clock-tree and
-global-routing figures come from route 5 (`runs/route-5.rst`), in the flow's
-own view (func constraints with scan_en free, slow and fast corners,
-placement or global-route parasitics). Routed figures come from
-`signoff run signoff/lira_imc.toml -j 8` on route 5's routed database
-before its ECO, a run that was not recorded.
+9d8a07a, `runs/signoff.csv`) unless they name a later run. Placement figures
+come from placement 7 (`runs/place-7.rst`, the frozen RTL placed by a CI
+rehearsal on 8 threads), global placement with ideal clocks and no repair.
+Clock-tree and global-routing figures come from route 5
+(`runs/route-5.rst`), in the flow's own view. Routed figures come from the
+recorded `signoff run signoff/lira_imc.toml --record -j 12` on the second
+ECO round's layout (flow of fd13250, `runs/route-5-eco.rst`), called
+"sign-off on eco2" below.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock at SS, 5% OCV | 1.0 GHz, setup met | -11.7 ps WNS after the tree and its repair; +2.76 ps after repair on global-route parasitics; **-45.4 ps** (504 endpoints) routed, in sign-off's func and mbist timing | route-5 |
-| fabric clock | 500 MHz | all `hclk` paths met at global placement | place-7 |
-| scan shift | 100 MHz | +264.4 ps WNS at global placement | place-7 |
-| hold (SS and FF) | met | +10.0 ps after repair on global-route parasitics (8,160 hold buffers in all); **-11.2 ps** at SS and **-16.2 ps** at FF routed, from `scan_in` and `ev_data` inputs | route-5 |
+| core clock at SS, 5% OCV | 1.0 GHz, setup met | **+3.4 ps** WNS at SS in func and mbist, +117.7 ps at TT, +166.9 ps at FF; -45.4 ps on route 5 before the ECO rounds | sign-off on eco2 |
+| fabric clock | 500 MHz | met: sign-off's slack check passes every `hclk` path in every mode and corner | sign-off on eco2 |
+| scan shift | 100 MHz | met: sign-off's shift mode passes setup and hold at every corner (+7.5 ps hold at FF) | sign-off on eco2 |
+| hold (SS and FF) | met | +12.1 ps at SS, +15.3 ps at TT, +7.5 ps at FF in every mode | sign-off on eco2 |
 | modes | func, mbist, shift | one SDC each; `signoff --early` on route 4's placed database passes placement, exceptions, constrained and sdc with the constraints of 392013c | route-4 |
-| starting utilization | 52% | 51.2% at the first synthesis (outline 386.10 x 154.44 um), 52.4% with the frozen RTL; 55.9% of the core at placement, 58.3% routed | place-3, place-7, route-5 |
-| SLVT share | at most 35% of cells | 14.3% of cells at global placement; 13.9% routed | place-7, route-5 (`make check-design`) |
-| static IR drop | 3% per rail | sign-off's check could not run (no readable final netlist for the workload's activity); the flow's own analysis, slow corner, default activity: 10.5% worst, 2.5% average | route-5 |
-| clock tree | port registers within 50 ps of their mean, clock-pin slew 60 ps at typical | **50.1 ps** at slow (43.9 typical, 40.8 fast); clock-pin slew **65.8 ps** at typical | route-5 (`make check-design` on the routed database) |
-| scan chains | 16, balanced within 2% | 16 chains of 1,422 to 1,423 flops (0.07%); the shift simulation passes through all of them | place-7, `make check-scan-shift` |
+| starting utilization | 52% | 51.2% at the first synthesis (outline 386.10 x 154.44 um), 52.4% with the frozen RTL; 55.9% of the core at placement, 58.6% routed after the ECO rounds | place-3, place-7, eco2 (`make checks-final`) |
+| SLVT share | at most 35% of cells | 14.3% of cells at global placement; 13.9% routed (9.5% of area) | place-7, eco2 (`make checks-final`) |
+| static IR drop | 3% per rail | sign-off's check could not run: the workload fails on the final netlist (see the netlist row); the flow's own analysis on route 5, slow corner, default activity: 10.5% worst, 2.5% average | sign-off on eco2, route-5 |
+| clock tree | port registers within 50 ps of their mean, clock-pin slew 60 ps at typical | **50.1 ps** at slow (43.9 typical, 40.8 fast); clock-pin slew **65.8 ps** at typical | eco2 (`make checks-final`) |
+| scan chains | 16, balanced within 2% | 16 chains of 1,422 to 1,423 flops (0.07%); the shift simulation passes through all of them on the routed netlist | eco2 (`make checks-final`) |
 | control outputs after reset | never unknown (four-state) | none unknown in Icarus | `make check-xcheck` |
 | march test from AHB | passes, and finds a failing SRAM | passes on all 18 SRAMs; stuck bits in three macros are reported in the right fail bits | bench `+test=mbist`, `tests/mbist_fault_tb.sv` (a second bench top, which counts for coverage and mutants but not for gatesim or a release) |
 | sustained workload | 0.8 evictions per cycle | **0.780** (missed) | bench `+test=workload` |
 | peak throughput | one eviction and one probe per cycle | 1.000 and 0.998 | bench `+test=peak` |
 | probe answer without contention | at most 6 cycles | 6 cycles | bench `+test=latency` |
 | size | about 50,000 cells (estimate); signoff counts at most 1.5 times 100,000 | 110,755 cells and 22,761 flops at synthesis; 101,656 without buffers and ties (signoff `size` passes) | `signoff --only size` |
-| coverage | 90% of lines and branches | 99.3% of lines, 99.1% of branches | `signoff --only coverage` |
-| mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30) and 100% (20 of 20) by the main bench alone; 27 of 30 with the MBIST fault bench | route 5's sign-off run (bench of fdf582a); 16 of 20 in control before, in `runs/signoff.csv` |
+| coverage | 90% of lines and branches | 99.3% of lines, 99.1% of branches | sign-off on eco2 |
+| mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30) and 100% (20 of 20) by the main bench alone; 27 of 30 with the MBIST fault bench | sign-off on eco2 |
+| final netlist | the same logic as the RTL and the synthesized netlist | **4 registers** differ from the synthesized netlist (the scan reorder moved the input of a functional buffer, see below) and **95** from the RTL, 44 of them in the AHB slave (cause not found); the bench fails six runs on the final netlist | sign-off on eco2 |
+| slew | 320 ps at every corner | **14 pins** over at SS (worst 340 ps at `u_buffer_ctrl/_49623_/A2`), 14 at TT, 15 at FF; 141 on route 5 before the ECO rounds | sign-off on eco2 |
+| layout | clean routing, drc and lvs | lvs passes, drc passes on 125 of 624 windows; the router leaves **one** M4 spacing violation at the foot of `u_tag_0`, which stands on `u_tag_1` with its lowest pin 48 nm above the lower macro's obstruction | sign-off on eco2, eco2's router |
 
-Open items stand in `signoff/pending`: the sustained-throughput goal, and
-every check that needs the routed database and GDS. The second review's
-cases A and B (spill handling) and the loss of the spill table at a core
-reset are open in `doc/design_review.rst`.
+Open items stand in `signoff/pending`, each with its figure and cause: the
+sustained-throughput goal, the final netlist's logic (equiv, rtl, gatesim,
+and power and ir, which need the workload on that netlist), structure and
+crossings (the first readable final netlist named lockup latches, unread AHB
+inputs and the register handshake's crossings, now listed in
+`signoff/lira_imc.toml`), routing, slew, and the clock-tree targets. The
+second review's cases A and B (spill handling) and the loss of the spill
+table at a core reset are open in `doc/design_review.rst`.
 
 ## RTL freeze
 
@@ -129,7 +138,7 @@ The test command, which CI runs with the flow through global placement:
 | `make test` | the test command above |
 | `make place` | synthesis, floorplan and global placement in `build/flow/` |
 | `make final` | on through the clock tree, routing, fill and GDS |
-| `make eco` (or `make`) | the ECO stage on the routed database: names, slew, setup and hold repair, the changed nets routed again, the flow's final report and GDS in `build/flow/results/asap7/lira_imc/eco/` |
+| `make eco`, `make eco2` (or `make`) | the two ECO rounds on the routed database: names, slew, setup and hold repair, every signal net routed again from the guides, the flow's final report and GDS in `build/flow/results/asap7/lira_imc/eco/` and `eco2/` |
 | `make signoff` | every `signoff` check on the routed design |
 | `make views` | the hand-off views in `build/views/`: GDS, abstract LEF, netlist, SPEF, Liberty for the slow and fast corners, and the SDC of each mode written resolved on the routed database |
 | `make early` | `signoff run --early` on the placed database |
@@ -138,16 +147,19 @@ The test command, which CI runs with the flow through global placement:
 | `make ci` | the test command, the four project checks and the early check, as `.ci/run` does |
 | `make model` | the two Murphi models (outside CI) |
 
-`make views` has run on the clock-tree database, where every view but the
-SPEF (which needs routed wires) was written, and not yet on a routed one.
+`make views` has run on the second ECO round's routed database and wrote
+every view (GDS, LEF, netlist, SPEF, slow and fast Liberty, the three SDCs);
+the views themselves were not checked against the layout.
 Each Liberty view is written in an OpenROAD session of its own corner, since
 with both corners loaded the fast view took the slow clock-to-output (660 ps
 against 435 ps at one south output).
 
 The detailed router peaks at about 47 GB on this block, in the full route and
-in the ECO stage's route alike, so `make final` and `make eco` need a
-machine of 48 GB with 24 GB of swap, or more memory, and nothing else large
-running beside them.
+in each ECO round's route alike, so `make final`, `make eco` and `make eco2`
+need a machine of 48 GB with 24 GB of swap, or more memory, and nothing else
+large running beside them. From an empty build folder, `make` takes about
+3.3 hours to route 5's database and 1.8 hours for each ECO round on this
+machine (route 5 and its ECO rounds).
 
 `build/` is not committed; every stage reruns when the content of its inputs
 or its settings change. The thread count is one of the settings

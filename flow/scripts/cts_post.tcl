@@ -83,8 +83,11 @@ dict for {name pins} $macros {
         }
     }
 
-    set buffer [odb::dbInst_create $block $buffer_master "sram_clkbuf_$name"]
-    set net [odb::dbNet_create $block "sram_clk_$name"]
+    # No '/' in the names: SPEF readers take it as a hierarchy divider and
+    # drop the net's parasitics
+    set flat [string map {/ _} $name]
+    set buffer [odb::dbInst_create $block $buffer_master "sram_clkbuf_$flat"]
+    set net [odb::dbNet_create $block "sram_clk_$flat"]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $best
     [$buffer findITerm Y] connect $net

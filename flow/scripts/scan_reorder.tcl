@@ -56,6 +56,44 @@ proc scan_successors {net} {
     return $found
 }
 
+# The pin that takes a chain's new last flop: the input of the buffers in
+# front of the scan_out port that lead to the port alone, or the port
+# itself. The first pin on the old last flop's net can belong to a
+# functional buffer that also drives the port's buffer, and moving that pin
+# rewired the logic behind it (route 5: place27279, the buffer of
+# u_buffer_ctrl/age_row[20].age_bit[44].earlier, moved to
+# u_buffer_ctrl/entry[4].loc[1], which sign-off's equiv found).
+proc port_tail {bterm} {
+    set tail $bterm
+    set net [$bterm getNet]
+    set loads_allowed 0
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]] != ($loads_allowed == 0 ? 1 : 0)} {
+            break
+        }
+        set driver ""
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        if {$loads != $loads_allowed || $driver eq ""} {
+            break
+        }
+        set inst [$driver getInst]
+        if {![is_repeater [[$inst getMaster] getName]]} {
+            break
+        }
+        set tail [$inst findITerm A]
+        set net [$tail getNet]
+        set loads_allowed 1
+    }
+    return $tail
+}
+
 proc scan_output {inst} {
     foreach pin {QN Q} {
         set iterm [$inst findITerm $pin]
@@ -150,7 +188,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
             if {[$object getName] ne "scan_out\[$chain\]"} {
                 error "chain $chain ends at [$object getName]"
             }
-            lappend tails $first
+            lappend tails [port_tail $object]
             break
         }
         if {[dict exists $chained $object]} {
@@ -338,6 +376,21 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         set order [concat [lrange $core 0 [expr {$at - 1}]] $fabric [lrange $core $at end]]
     }
 
+    # Keep a synchronizer's first stage off a change of clock: a lockup latch
+    # there would be a second load on the stage, which the crossing rules
+    # forbid (route 5: u_regs/u_irq_sync/stage1 ahead of scan_lockup_14_1).
+    # The stage trades places with the flop before it on the same clock.
+    for {set index 1} {$index < [llength $order] - 1} {incr index} {
+        set here [lindex $order $index]
+        set before [lindex $order [expr {$index - 1}]]
+        if {[lindex $here 3] ne [lindex $order [expr {$index + 1}] 3]
+                && [string match *stage1* [[lindex $here 0] getName]]
+                && [lindex $before 3] eq [lindex $here 3]
+                && ![string match *stage1* [[lindex $before 0] getName]]} {
+            set order [lreplace $order [expr {$index - 1}] $index $here $before]
+        }
+    }
+
     # Keep a synchronizer's first stage off the end of the chain
     set index [llength $order]
     while {[incr index -1] > 0} {
@@ -407,17 +460,18 @@ for {set chain 0} {$chain < $chains} {incr chain} {
             # A latch open while the launching clock is low holds the bit
             # across the skew between the two clocks.
             set name "scan_lockup_${chain}_$lockups"
-            set stale [$block findNet $name]
+            # The latch's output net takes a suffix, as in scan_stitch.tcl
+            set stale [$block findNet ${name}_q]
             if {$stale ne "NULL"} {
                 if {[llength [$stale getITerms]] > 0 || [llength [$stale getBTerms]] > 0} {
-                    error "net $name is still in use"
+                    error "net ${name}_q is still in use"
                 }
                 odb::dbNet_destroy $stale
             }
             set latch [odb::dbInst_create $block $latch_master $name]
             [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
             [$latch findITerm D] connect $source
-            set source [odb::dbNet_create $block $name]
+            set source [odb::dbNet_create $block ${name}_q]
             [$latch findITerm Q] connect $source
             $latch setLocation {*}[place_of $previous]
             $latch setPlacementStatus PLACED

@@ -133,7 +133,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
             set latch [odb::dbInst_create $block $latch_master "scan_lockup_${chain}_$lockups"]
             [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
             [$latch findITerm D] connect $source
-            set source [odb::dbNet_create $block "scan_lockup_${chain}_$lockups"]
+            # The latch's output net takes a suffix: a netlist reader refuses a
+            # cell and a net of one name.
+            set source [odb::dbNet_create $block "scan_lockup_${chain}_${lockups}_q"]
             [$latch findITerm Q] connect $source
             $latch setLocation {*}[center $previous]
             $latch setPlacementStatus PLACED

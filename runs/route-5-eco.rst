@@ -115,4 +115,74 @@ view.
 Sign-off run
 ------------
 
-SIGNOFF
+``signoff run signoff/lira_imc.toml --record -j 12`` on the second round's
+``eco2/6_final.odb`` and GDS (flow of fd13250). It reported 23 checks; the
+constraint audits of sdc, constrained and exceptions then ran for more than
+an hour at SS in each mode (single-threaded, 60,000 of the design's pins
+listed after 50 minutes), and the run was stopped before they ended, so the
+run is not recorded. A second run, ``--only`` every other check, with the
+``[[allow]]`` and ``[[crossing]]`` entries added and ``--record``
+(``--out`` of its own), follows below.
+
+First run, by check:
+
+- pass: lock, size, placement, design, bench (14 of 14), grid, coverage
+  (99.3% lines, 99.1% branches), lvs, corners, mutants (86.7% all, 100%
+  control), drc (125 of 624 windows; 60,201 markers in 16 rules that stock
+  blocks break too, not judged).
+- slack: every one of its 54 items passes; the check fails only because the
+  pending row ``lira_imc:slack`` had nothing left to hold.
+
+  ======  ==========  ==========  ==========
+  mode    corner      setup       hold
+  ======  ==========  ==========  ==========
+  func    SS          +3.4 ps     +12.1 ps
+  func    TT          +117.7 ps   +15.3 ps
+  func    FF          +166.9 ps   +7.5 ps
+  mbist   SS/TT/FF    as func     as func
+  shift   SS          +160.5 ps   +12.1 ps
+  ======  ==========  ==========  ==========
+
+- electrical: 14 pins over the 320 ps slew limit at SS (worst 340 ps at
+  ``u_buffer_ctrl/_49623_/A2``), 14 at TT, 15 at FF.
+- structure: two lockup latches and 32 unread AHB inputs (``ahb_haddr[31:8]``,
+  ``ahb_hburst``, ``ahb_hprot``, ``ahb_htrans[0]``) were not listed.
+- crossings: 1,206 crossings between ``clk`` and ``hclk`` had no entry.
+- equiv: 4 of 22,757 registers differ from the synthesized netlist:
+  ``u_buffer_ctrl`` ``age_row[20].age_bit[44].earlier``, ``sel_bits[20]``,
+  ``sel_bits[44]`` and ``sel_zero``.
+- rtl: 95 of 22,708 registers differ from the RTL; of the bits listed, 44
+  are in the AHB slave ``u_regs`` (``hrdata_r``, ``addr_r``, ``state``,
+  ``write_r``, ``req_r``, ``hresp_r``, ``hreadyout_r``) and the rest are the
+  four of equiv. Since equiv finds ``u_regs`` of the final netlist equal to
+  the synthesized one, that part lies between the RTL and synthesis, and
+  its cause is not yet found.
+- gatesim: the final netlist fails six runs (workload, resets, mbist,
+  review2, random seeds 1 and 2) from all four starts, with ``request for
+  unknown page`` and ``dw_ transfer of class 0``; power and ir have no
+  activity, since the workload fails on that netlist.
+
+The rewired buffer
+------------------
+
+signoff's equiv was run (``--only equiv``, each with its own ``--out`` and a
+scratch configuration) on copies of earlier databases, with the lockup and
+SRAM clock names mended in the copy: route 5's ``3_3_place_gp.odb`` and
+``3_place.odb`` pass, its ``4_cts.odb`` and the first round's layout fail
+on the same four registers. Between ``3_place.odb`` and ``4_cts.odb`` the
+input of the buffer ``place27279`` moved from ``u_buffer_ctrl/older[2132]``
+(the QN of ``age_row[20].age_bit[44].earlier``) to ``u_buffer_ctrl/_02147_``
+(the QN of ``entry[4].loc[1]``). That buffer drives three gates and the
+buffer of ``scan_out[9]``, so the first pin on the old chain end's net, which
+``flow/scripts/scan_reorder.tcl`` took as the chain's tail, was the
+functional buffer's input, and moving the tail to the new last flop rewired
+the logic. The script now takes the input of the buffers in front of the
+port that lead to the port alone. A scratch run of the clock-tree stage from
+route 5's placed database with the mended script kept ``place27279`` on
+``older[2132]``, moved ``output3013`` (the ``scan_out[9]`` buffer) instead,
+and its ``4_cts.odb`` passed equiv.
+
+Second run
+----------
+
+SIGNOFF2

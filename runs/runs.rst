@@ -32,6 +32,8 @@ route-4    0959f3a     detail rt.   --           --              --        --   
 route-5    4b0657b     clock tree   -11.7        -13.0           +9.43     --         --      --            8
 route-5    4b0657b     global rt.   +2.76        0.0             +10.0     0          --      --            8
 route-5    4b0657b     detail rt.   -45.4        -6,227          -16.2     --         1       --            10
+route-5    c99071d     ECO round 1  -46.06       -780            +0.49     --         1       --            10
+route-5    fd13250     ECO round 2  +3.4         0.0             +7.5      --         1       --            10
 =========  ==========  ===========  ===========  ==============  ========  =========  ======  ============  =======
 
 place-1 ran on the core RTL as first written, before its first commit (0909ff4).
@@ -48,6 +50,10 @@ count after three passes, when the run ended unfinished.
 Route 5 ran from an empty build folder on a new machine; its
 detailed-routing line is sign-off's timing of the routed database (SS setup,
 FF hold), and its DRC figure is the router's count after 64 passes.
+The ECO rounds (``runs/route-5-eco.rst``) ran on route 5's routed database
+on this machine; round 1's line is the flow's own view of its routed layout
+(slow setup, fast hold), round 2's is sign-off's (SS setup, FF hold), and
+the DRC figures are the router's counts after 49 passes each.
 The records: ``place-1.rst``, ``place-2.rst``, ``place-3.rst``,
 ``place-5.rst``, ``place-6.rst``, ``place-7.rst`` (the frozen RTL, from a CI
 rehearsal), ``route-1.rst``, ``route-3.rst`` (the frozen RTL through the clock

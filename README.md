@@ -16,17 +16,30 @@ flow runs from RTL to GDS with its own floorplan, power grid, clock-tree,
 scan and repair hooks, and two ECO rounds on the routed database. Route 5
 took the frozen RTL to a routed database (`runs/route-5.rst`); the ECO
 rounds then repaired slew, setup and hold and routed the whole block again
-(`runs/route-5-eco.rst`). A recorded `signoff run` of the second round's
-layout and GDS meets timing in every mode and corner, and passes lvs, drc,
-placement, grid, corners, bench, coverage and mutants. It misses four things:
-the final netlist differs from the synthesized one in four registers,
-because the scan reorder at the clock tree moved the input of a functional
-buffer (fixed in `flow/scripts/scan_reorder.tcl`, not yet run through the
-flow), so the bench fails on the final netlist and power and IR have no
-workload; 95 registers differ from the RTL, 44 of them in the AHB slave,
-whose cause is not yet found; 14 pins exceed the slew limit; and one router
-violation stays at the foot of a stacked SRAM, which the floorplan causes.
-The table says where each target stands.
+(`runs/route-5-eco.rst`). Sign-off on the second round's layout and GDS
+meets timing in every mode and corner, and passes lvs, drc, placement,
+macros, grid, parasitics, corners, structure, bench, coverage and mutants.
+It misses these:
+
+- The final netlist differs from the synthesized one in four registers,
+  because the scan reorder at the clock tree moved the input of a
+  functional buffer, so the bench fails on the final netlist and power and
+  IR have no workload. `flow/scripts/scan_reorder.tcl` is mended (722a234),
+  and a scratch run of the clock-tree stage with it passes equiv, structure,
+  crossings and the shift simulation; the flow has not routed it yet.
+- 95 registers differ from the RTL, 44 of them in the AHB slave, where the
+  final netlist equals the synthesized one; the cause is not yet found.
+- One crossing: the interrupt synchronizer's first stage feeds a lockup
+  latch (mended in the same commit, not yet routed).
+- 14 pins exceed the slew limit, and one router violation stays at the foot
+  of a stacked SRAM, which the floorplan causes.
+- The clock-tree targets of the project's own check (50.1 ps port-register
+  spread at slow, 65.8 ps clock-pin slew at typical).
+
+The clocks, sdc, constrained and exceptions checks did not run to their end
+on the routed layout: their constraint audit ran for over an hour at SS in
+each mode and was stopped, so the recorded run leaves them out. The table
+says where each target stands.
 
 ## Targets and results
 
@@ -37,9 +50,10 @@ come from placement 7 (`runs/place-7.rst`, the frozen RTL placed by a CI
 rehearsal on 8 threads), global placement with ideal clocks and no repair.
 Clock-tree and global-routing figures come from route 5
 (`runs/route-5.rst`), in the flow's own view. Routed figures come from the
-recorded `signoff run signoff/lira_imc.toml --record -j 12` on the second
-ECO round's layout (flow of fd13250, `runs/route-5-eco.rst`), called
-"sign-off on eco2" below.
+`signoff run` on the second ECO round's layout (flow of fd13250,
+`runs/route-5-eco.rst`), called "sign-off on eco2" below: the recorded run
+with every check but clocks, sdc, constrained and exceptions, and, for the
+timing figures, a first full run that was stopped in those audits.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -67,11 +81,12 @@ ECO round's layout (flow of fd13250, `runs/route-5-eco.rst`), called
 
 Open items stand in `signoff/pending`, each with its figure and cause: the
 sustained-throughput goal, the final netlist's logic (equiv, rtl, gatesim,
-and power and ir, which need the workload on that netlist), structure and
-crossings (the first readable final netlist named lockup latches, unread AHB
-inputs and the register handshake's crossings, now listed in
-`signoff/lira_imc.toml`), routing, slew, and the clock-tree targets. The
-second review's cases A and B (spill handling) and the loss of the spill
+and power and ir, which need the workload on that netlist), crossings,
+routing, slew, the clocks check that did not finish, and the clock-tree
+targets of the project's own check. The first readable final netlist named
+two lockup latches, 32 unread AHB inputs and the register handshake's
+crossings; they are listed in `signoff/lira_imc.toml` with their reasons.
+The second review's cases A and B (spill handling) and the loss of the spill
 table at a core reset are open in `doc/design_review.rst`.
 
 ## RTL freeze

@@ -185,4 +185,28 @@ and its ``4_cts.odb`` passed equiv.
 Second run
 ----------
 
-SIGNOFF2
+``signoff run signoff/lira_imc.toml --only`` every check but clocks, sdc,
+constrained and exceptions, ``--record -j 10``, with the entries above
+added to ``signoff/lira_imc.toml`` (the configuration of 0245d54, its own
+``--out``). A first try that kept clocks in stopped in the same audit.
+
+- pass: lock, size, design, placement, structure (two latches and 32 unread
+  inputs listed), bench, grid, coverage, lvs, macros (15 of 15),
+  parasitics (3 of 3), corners, slack (54 of 54), mutants, drc.
+- crossings: 8 of 9; the one left is the interrupt synchronizer's first
+  stage feeding the lockup latch ``scan_lockup_14_1`` (mended in 722a234).
+- electrical: 14 pins over the slew limit at SS and TT, 15 at FF, as
+  before.
+- gatesim 14 of 20, power and ir: the bench fails on the final netlist, as
+  before.
+- routing: 5 of 6; one rule fails, the M4 spacing at u_tag_0's foot that
+  the router also left (``inst:u_tag_1/u_macro and tag_rdata[0] at 281.892
+  111.384 um``).
+- rtl: 5 of 6, the 95 registers as before. equiv was left out of this run
+  by mistake; its figure is the first run's.
+
+The run ended SIGNOFF PARTIAL (15 passed; open gatesim, rtl, crossings,
+routing, power, ir, electrical) and wrote 13 figures to
+``runs/signoff.csv``, among them setup slack 0.00337 ns, hold slack
+0.007542 ns, 1,584,970 um of wire and 19,385 um2 of cell area. It took 35
+minutes.

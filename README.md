@@ -52,8 +52,9 @@ Clock-tree and global-routing figures come from route 5
 (`runs/route-5.rst`), in the flow's own view. Routed figures come from the
 `signoff run` on the second ECO round's layout (flow of fd13250,
 `runs/route-5-eco.rst`), called "sign-off on eco2" below: the recorded run
-with every check but clocks, sdc, constrained and exceptions, and, for the
-timing figures, a first full run that was stopped in those audits.
+with every check but clocks, sdc, constrained, exceptions and equiv
+(SIGNOFF PARTIAL, figures in `runs/signoff.csv`), and, for equiv and the
+timing per corner, a first full run that was stopped in those audits.
 
 | target | required | measured | run |
 |---|---|---|---|

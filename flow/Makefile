@@ -35,7 +35,7 @@ FLOORPLAN_INPUTS = flow/floorplan.mk $(PIN_ORDER_FILE) flow/scripts/pins.tcl flo
 PLACE_INPUTS     = flow/place.mk flow/scripts/scan_stitch.tcl
 CTS_INPUTS       = flow/route.mk flow/scripts/drop_blockages.tcl flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl \
 	flow/scripts/scan_reorder.tcl
-ROUTE_INPUTS     = flow/route.mk flow/scripts/grt_pre.tcl flow/scripts/drt_pre.tcl
+ROUTE_INPUTS     = flow/route.mk flow/scripts/grt_pre.tcl flow/scripts/grt_post.tcl flow/scripts/drt_pre.tcl
 FINAL_INPUTS     = flow/route.mk flow/scripts/supply_rc.tcl
 
 # A stage runs again when the content of its inputs, its settings or the

@@ -37,4 +37,5 @@ export SKIP_REPORT_METRICS     = 1
 # few spots over the buffer macros. The detailed router takes those, so
 # global routing stops after five rounds and keeps its result.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -allow_congestion -verbose
-export PRE_GLOBAL_ROUTE_TCL = flow/scripts/grt_pre.tcl
+export PRE_GLOBAL_ROUTE_TCL  = flow/scripts/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/scripts/grt_post.tcl

@@ -152,6 +152,7 @@ if {!$failing && ![llength $drc_nets] && !$slew_violations} {
     # The global router watches every net that changes from here on
     remove_fillers
     source_env_var_if_exists FASTROUTE_TCL
+    set ::grt_keep_budgets 1
     source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
     global_route -start_incremental
     set before [instance_records $block]

@@ -48,3 +48,45 @@ set ::env(SLEW_MARGIN) 30
 set ::env(CAP_MARGIN) 30
 puts "Global-route repair margins: setup $::env(SETUP_SLACK_MARGIN) ps,\
     hold $::env(HOLD_SLACK_MARGIN) ps, slew $::env(SLEW_MARGIN)%, capacitance $::env(CAP_MARGIN)%"
+
+# Input-port hold margin
+# Route 6's repair here reached +15.0 ps of hold on the estimate, and sign-off
+# read -4.8 ps at FF on 23 endpoints, every one a path from an ev_data port
+# into u_ingress/u_queue (runs/route-6.rst). A 20 ps margin on every endpoint
+# cost 2.7 hours on route 7. So only the input ports' hold budgets are
+# tightened for this repair: each minimum input delay of the constraints
+# that the stage read is lowered by 10 ps, which puts those
+# paths 25 ps above zero hold on the estimate and leaves the other endpoints
+# at 15 ps. flow/scripts/grt_post.tcl restores the budgets before the stage
+# writes its SDC. Budgets and reference pins come from the stage's SDC as
+# written by the flow (one port a line, "-min -add_delay").
+#
+# The ECO stage sources this file too (flow/scripts/eco.tcl), with
+# ::grt_keep_budgets set: its repair reads extracted wires and keeps the
+# constraints' budgets.
+if {[info exists ::grt_keep_budgets]} {
+    puts "Input-port hold budgets kept as the constraints give them"
+} else {
+    set grt_input_hold_margin 10
+    set ::grt_input_hold_lines {}
+    set grt_sdc_file $::env(RESULTS_DIR)/4_cts.sdc
+    set grt_sdc [open $grt_sdc_file]
+    set tightened 0
+    while {[gets $grt_sdc line] >= 0} {
+        if {![string match "set_input_delay *" $line] || ![string match "* -min -add_delay *" $line]} {
+            continue
+        }
+        if {![regexp {^set_input_delay (\S+) (.*)$} $line -> budget rest]} {
+            error "grt_pre.tcl: unparsed input delay in $grt_sdc_file: $line"
+        }
+        set rest [string map {" -add_delay" ""} $rest]
+        lappend ::grt_input_hold_lines "set_input_delay $budget $rest"
+        eval "set_input_delay [expr {$budget - $grt_input_hold_margin}] $rest"
+        incr tightened
+    }
+    close $grt_sdc
+    if {$tightened == 0} {
+        error "grt_pre.tcl: no minimum input delay found in $grt_sdc_file"
+    }
+    puts "Input-port hold budgets lowered by $grt_input_hold_margin ps on $tightened constraint lines"
+}

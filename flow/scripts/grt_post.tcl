@@ -1,0 +1,11 @@
+# After global-route repair: the input ports' hold budgets back to the
+# constraints' own values (flow/scripts/grt_pre.tcl tightened them for the
+# repair), so that the SDC that the stage writes, and the routing, final and
+# ECO stages read, is the constraints' own.
+if {![info exists ::grt_input_hold_lines]} {
+    error "grt_post.tcl: grt_pre.tcl kept no input-port hold budgets to restore"
+}
+foreach line $::grt_input_hold_lines {
+    eval $line
+}
+puts "Input-port hold budgets restored on [llength $::grt_input_hold_lines] constraint lines"

@@ -35,7 +35,8 @@ FLOORPLAN_INPUTS = flow/floorplan.mk $(PIN_ORDER_FILE) flow/scripts/pins.tcl flo
 PLACE_INPUTS     = flow/place.mk flow/scripts/scan_stitch.tcl
 CTS_INPUTS       = flow/route.mk flow/scripts/drop_blockages.tcl flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl \
 	flow/scripts/scan_reorder.tcl
-ROUTE_INPUTS     = flow/route.mk flow/scripts/grt_pre.tcl flow/scripts/grt_post.tcl flow/scripts/drt_pre.tcl
+GRT_INPUTS       = flow/route.mk flow/scripts/grt_pre.tcl flow/scripts/grt_post.tcl
+ROUTE_INPUTS     = flow/route.mk flow/scripts/drt_pre.tcl
 FINAL_INPUTS     = flow/route.mk flow/scripts/supply_rc.tcl
 
 # A stage runs again when the content of its inputs, its settings or the
@@ -59,7 +60,11 @@ $(eval $(call flow_stage,synth,,$(SYNTH_INPUTS),clean_synth synth))
 $(eval $(call flow_stage,floorplan,synth,$(FLOORPLAN_INPUTS),clean_floorplan do-floorplan))
 $(eval $(call flow_stage,place,floorplan,$(PLACE_INPUTS),clean_place do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp))
 $(eval $(call flow_stage,cts,place,$(CTS_INPUTS),clean_cts do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-4_1_cts do-4_cts,ORFS_LATE))
-$(eval $(call flow_stage,route,cts,$(ROUTE_INPUTS),clean_route do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,ORFS_ROUTE))
+# Global routing with its repair, and detailed routing, are stages of their
+# own, so that a detailed route that stops (route 8's was killed for want of
+# memory at 49 GB) starts again from the repaired global route.
+$(eval $(call flow_stage,grt,cts,$(GRT_INPUTS),clean_route do-5_1_grt,ORFS_LATE))
+$(eval $(call flow_stage,route,grt,$(ROUTE_INPUTS),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,ORFS_ROUTE))
 $(eval $(call flow_stage,final,route,$(FINAL_INPUTS),clean_finish do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,ORFS_LATE))
 
 # The pin order is a deliverable, generated from the top's port list

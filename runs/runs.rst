@@ -39,6 +39,8 @@ route-6    9604531     global rt.   +41.2        --              +15.0     0    
 route-6    9604531     detail rt.   -32.2        -632            -4.8      --         0       --            12
 route-7    e255dfa     clock tree   +0.50        0.0             +8.93     --         --      --            8
 route-7    e255dfa     global rt.   +61.8        --              (*)       0          --      --            8
+route-8    36d5a98     clock tree   +0.50        0.0             +8.93     --         --      --            8
+route-8    36d5a98     global rt.   +61.8        --              +15.0     0          --      --            8
 =========  ==========  ===========  ===========  ==============  ========  =========  ======  ============  =======
 
 place-1 ran on the core RTL as first written, before its first commit (0909ff4).
@@ -70,7 +72,8 @@ rehearsal), ``route-1.rst``, ``route-3.rst`` (the frozen RTL through the clock
 tree), ``route-4.rst`` (the frozen RTL with setup repair after the tree),
 ``route-5.rst`` (the frozen RTL routed, and its ECO stage),
 ``route-5-eco.rst`` (its two ECO rounds), ``route-6.rst`` (the RTL after the
-sign-off fixes, routed and signed off without an ECO round) and
+sign-off fixes, routed and signed off without an ECO round), ``route-7.rst``
+and ``route-8.rst`` (the buffer group's power grid) and
 ``buffer-depth.rst``.
 
 RTL freeze
@@ -95,3 +98,10 @@ its own table; whether that column counts the margin was not read, so no
 hold figure is given. Its
 detailed router was still in its first pass when the session stopped
 (``runs/route-7.rst``).
+Route 8 ran from an empty build folder on the same RTL and grid as route 7,
+with the global-route hold margin at 15 ps and the input ports' hold paths
+repaired to 25 ps (36d5a98); its global-route hold figure is the repair's
+own, read with the input budgets lowered. Its detailed router was killed
+for want of memory as its first optimization pass began, and was started
+again from the repaired global route once routing had become two stages
+(``runs/route-8.rst``).

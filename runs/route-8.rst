@@ -1,0 +1,101 @@
+Route 8: the buffer group's power grid, routed
+===============================================
+
+Route 8 is ``make eco FLOW_THREADS=8`` from an empty build folder, on the
+RTL of b38f8d1 (as routes 6 and 7) and the flow of 36d5a98: route 7's power
+grid and global-route margins (80 ps setup, 30% slew and capacitance), the
+hold margin back at 15 ps (6bd1d15), and one new change:
+
+- Input-port hold margin (36d5a98). Route 6's only hold misses at sign-off
+  were 23 paths from ``ev_data`` ports into ``u_ingress/u_queue`` (-4.8 ps at
+  FF), where the flow's repair had read +15.0 ps. For the global-route
+  repair, ``flow/scripts/grt_pre.tcl`` lowers each minimum input delay of
+  the stage's SDC by 10 ps, so that those paths are repaired to 25 ps while
+  the other endpoints stay at 15 ps, and ``flow/scripts/grt_post.tcl``
+  restores the budgets before the stage writes its SDC::
+
+      Input-port hold budgets lowered by 10 ps on 991 constraint lines
+      ...
+      Input-port hold budgets restored on 991 constraint lines
+
+Stages
+------
+
+=================================  ========  ===========
+step (flow logs)                   elapsed   peak memory
+=================================  ========  ===========
+synthesis (1_2_yosys)              4.7 min   0.5 GB
+floorplan (2_1 to 2_4)             3.9 min   1.2 GB
+global placement (3_1 to 3_3)      18.9 min  2.3 GB
+legalization (3_4, 3_5)            2.9 min   1.4 GB
+clock tree and repair (4_1)        21.8 min  3.4 GB
+global route and repair (5_1)      130 min   5.7 GB
+=================================  ========  ===========
+
+The tree stage overlapped a sign-off trial (``signoff run --only ir`` on
+a copy of the placed database, four cores), and the first 50 minutes of
+global routing the ``make ci`` rehearsal in a clean clone (eight cores), so
+those steps' times say little of the flow. The trial showed that sign-off's
+ir check needs the routed layout: it ended ``error run: extraction found no
+routed net``, so the new grid can be judged only after detailed routing.
+The CI rehearsal (empty HOME, ``bash .ci/run`` on 36d5a98, beside the
+global-route repair) printed ``ci: 6 passed, 0 failed`` in 48.5 minutes;
+its lock check was not applicable there, since the clone's folder had no
+lock beside it to compare.
+
+Global routing before repair gave the same wire length as route 7
+(1,840,824 um, no overflow), and the tree stage the same slack (+0.50 ps
+setup, +8.93 ps hold), as the same inputs should.
+
+Global-route repair
+-------------------
+
+``repair_design`` (30% slew and capacitance margins) resized 11 cells and
+added 265 buffers in 144 nets. The setup repair, aiming at 80 ps, found
+4,157 endpoints under the margin and ended as route 7's did, at +61.8 ps
+(546 endpoints still under it; 995 cells resized, 103 buffers). The hold
+repair found 4,268 endpoints under its margins and reached them all::
+
+    [INFO RSZ-0046] Found 4268 endpoints with hold violations.
+        final |       0 |    1503 |            0 |    +1.1% |  15.006 |   0.000 | u_miss_queue/active_record[247]$_DFF_P_/D
+    [INFO RSZ-0032] Inserted 1503 hold buffers.
+    Took 6264 seconds: repair_timing -setup_margin 80 -hold_margin 15 -repair_tns 20 -skip_last_gasp -verbose
+
+The setup and hold repair took 104 minutes together (route 6: 48 minutes;
+route 7: 41 minutes of setup repair and 2.7 hours of hold repair). For
+most of the hold pass the table's worst slack stood at -11.3 ps, then at
+-4.8 ps (a scan-in pin, ``u_compressor/e4_raw_data[352]$_DFF_P_/SI``, then
+``u_compressor/e2_line[461]$_DFF_P_/D``), and the last hundred rows took it
+to +15.006 ps, the margin. That figure was read with the input budgets
+lowered, so the input-port paths (among the worst when the pass began,
+``u_ingress/u_queue/slot0[*]`` at -14.9 to -18.7 ps) stand at 25 ps or more
+on the estimate. The antenna check after the repair found no net or pin
+violation.
+
+Detailed routing
+----------------
+
+The first attempt (twelve threads, as route 6) was killed by the kernel's
+out-of-memory handler as the router began its first optimization pass::
+
+    [INFO DRT-0199]   Number of violations = 56187.
+    [INFO DRT-0267] cpu time = 07:46:11, elapsed time = 00:41:56, memory = 44728.20 (MB), peak = 46966.86 (MB)
+    [INFO DRT-0195] Start 1st optimization iteration.
+    Command terminated by signal 9
+    Elapsed time: 54:41.48[h:]min:sec. CPU time: user 35244.29 sys 781.74 (1097%). Peak memory: 49011944KB.
+
+The machine has 47 GB and, this time, no swap; route 6's router peaked at
+48.9 GB on a machine with swap. The first pass left 56,187 violations
+(route 6: 52,510), most of them eolKeepOut, Recheck and Short on M2 to M4,
+as before; the buffer group's denser M6 and M7 straps add 77 V6 spacing
+and 561 M6 short violations to that pass, which later passes must clear.
+
+The flow's routing stage held global and detailed routing together, so a
+second attempt would have repeated the global-route repair. They are now
+two stages, ``grt`` and ``route`` (4f711c8). Since the global route that
+had run came from exactly the committed inputs of the new ``grt`` stage,
+its stamp was written with the hash that the stage computes, and
+``make grt`` then reported ``inputs unchanged``. A 24 GB swap file was
+added on the machine (outside the repository), and the detailed router
+started again from the repaired global route at about 22:27, on the same
+twelve threads.

@@ -28,10 +28,10 @@ bench run, and has no unsafe crossing. These targets are still missed:
   local to the eight buffer register files (at most 2.4% elsewhere). The
   grid now gives those macros their own M6 and M7 straps and the core M8
   straps at half the M9 pitch; the flow's own grid analysis puts their
-  worst pin at 8.3 mV against 56.4 mV on the same placement. Route 7, the
-  first run with this grid, passed global routing with no overflow and was
-  still in detailed routing when its session stopped (`runs/route-7.rst`),
-  so sign-off has not judged the new grid.
+  worst pin at 8.3 mV against 56.4 mV on the same placement. Routes 7 and
+  8, the first runs with this grid, passed global routing with no overflow
+  (`runs/route-7.rst`, `runs/route-8.rst`); neither has a finished routed
+  layout yet, so sign-off has not judged the new grid.
 
 The run's verdict is SIGNOFF FAIL, with 18 checks passed. slack fails, and
 ir and electrical are open on their pending rows. gatesim, equiv, rtl,
@@ -181,7 +181,11 @@ against 435 ps at one south output).
 The detailed router peaks at about 48 GB on this block, in the full route and
 in each ECO round's route alike, so `make final` and the ECO rounds need a
 machine of 48 GB with 24 GB of swap, or more memory, and nothing else large
-running beside them. From an empty build folder, `make` took 3.0 hours in
+running beside them. Without swap, route 8's router was killed by the
+kernel at 49 GB as its first optimization pass began (`runs/route-8.rst`).
+Global routing with its repair (`make grt`) and detailed routing
+(`make route`) are stages of their own, so that a detailed route that
+stops starts again from the repaired global route. From an empty build folder, `make` took 3.0 hours in
 route 6 on this machine (77 minutes of it in detailed routing on twelve
 threads), and an ECO round about 1.5 hours. A whole `signoff run` takes
 about 80 minutes on this machine with `-j 8` (route 6), most of it in the constraint audits of the clocks,

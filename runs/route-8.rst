@@ -99,3 +99,20 @@ its stamp was written with the hash that the stage computes, and
 added on the machine (outside the repository), and the detailed router
 started again from the repaired global route at about 22:27, on the same
 twelve threads.
+
+The second attempt repeated the first pass exactly (56,187 violations, as
+a run at a fixed thread count should) and passed the point where the first
+was killed, with about 3 GB in swap. Swapping slowed it: 19 minutes into
+its second pass it stood at 40% with 42,880 violations (route 6 finished
+that pass in a few minutes fewer than it took route 8 to reach 40%). The
+session had to stop then, which ended the run, so route 8 has no routed
+layout, GDS or sign-off yet. Its repaired global route is kept in the
+build folder under the ``grt`` stage's stamp; ``make eco`` starts from
+there when the folder survives. The swap file is not part of the
+repository and has to be added again on a new machine.
+
+Next: the detailed route from the ``grt`` stage on a machine with swap
+(about 1.5 hours with swapping), the final report, and the full
+``signoff run signoff/lira_imc.toml -j 8 --record`` (about 80 minutes); an
+ECO round if the extraction misses setup or hold. Route 6's estimate was
+73 ps optimistic on setup, so route 8's +61.8 ps may still miss.

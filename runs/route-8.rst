@@ -103,8 +103,8 @@ twelve threads.
 The second attempt repeated the first pass exactly (56,187 violations, as
 a run at a fixed thread count should) and passed the point where the first
 was killed, with about 3 GB in swap. Swapping slowed it: 19 minutes into
-its second pass it stood at 40% with 42,880 violations (route 6 finished
-that pass in a few minutes fewer than it took route 8 to reach 40%). The
+its second pass it stood at 40% with 42,880 violations (the whole first
+pass, before any swapping, had taken 42 minutes). The
 session had to stop then, which ended the run, so route 8 has no routed
 layout, GDS or sign-off yet. Its repaired global route is kept in the
 build folder under the ``grt`` stage's stamp; ``make eco`` starts from

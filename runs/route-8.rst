@@ -104,15 +104,96 @@ The second attempt repeated the first pass exactly (56,187 violations, as
 a run at a fixed thread count should) and passed the point where the first
 was killed, with about 3 GB in swap. Swapping slowed it: 19 minutes into
 its second pass it stood at 40% with 42,880 violations (the whole first
-pass, before any swapping, had taken 42 minutes). The
-session had to stop then, which ended the run, so route 8 has no routed
-layout, GDS or sign-off yet. Its repaired global route is kept in the
-build folder under the ``grt`` stage's stamp; ``make eco`` starts from
-there when the folder survives. The swap file is not part of the
-repository and has to be added again on a new machine.
+pass, before any swapping, had taken 42 minutes). The session had to stop
+then, which ended the run.
 
-Next: the detailed route from the ``grt`` stage on a machine with swap
-(about 1.5 hours with swapping), the final report, and the full
-``signoff run signoff/lira_imc.toml -j 8 --record`` (about 80 minutes); an
-ECO round if the extraction misses setup or hold. Route 6's estimate was
-73 ps optimistic on setup, so route 8's +61.8 ps may still miss.
+The third attempt, ``make final FLOW_THREADS=8`` in the next session on
+the same build folder (``make`` found the ``grt`` stamp and started at
+detailed routing), converged to no violation in eight passes on twelve
+threads, with the swap file still in place:
+
+=====  ==============  ==============  ========
+pass   route 6         route 8         elapsed
+=====  ==============  ==============  ========
+0      52,510          56,187          36 min
+1      11,191          12,480          46 min
+2      9,305           10,749          33 min
+3      286             511             16 min
+4      33              86              2 min
+5      15              33              3 min
+6      15              33              3 min
+7      0               0               13 min
+=====  ==============  ==============  ========
+
+::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    Took 9618 seconds: detailed_route -output_drc .../5_route_drc.rpt ... -droute_end_iter 64 -verbose 1
+    [INFO ANT-0002] Found 0 net violations.
+    [INFO ANT-0001] Found 0 pin violations.
+    Elapsed time: 2:42:15[h:]min:sec. CPU time: user 96869.25 sys 2376.43 (1019%). Peak memory: 48971104KB.
+
+The router peaked at 47.8 GB by its own count (49.0 GB for the process),
+about 3 GB of it in swap from the second pass on, which is where its
+passes slowed: route 6 took 77 minutes for the same eight passes. Fill,
+the final report and the GDS took 12 minutes more (10.4 of them in the
+final report, 5.2 GB).
+
+.. figure:: route-8.png
+
+   Route 8 routed: M4 (blue, with the SRAMs' M4 obstruction), M5 (orange),
+   M6 (pink), M7 (violet) and the M8 and M9 supply straps, drawn by
+   ``flow/scripts/picture.py`` from ``6_final.def`` (``make route-picture``).
+
+The final report's own grid analysis (slow corner, the flow's power
+estimate of 231 mW, ``finish__design_powergrid__*`` in ``6_report.json``)
+reads a worst drop of 47.0 mV on VDD and 48.1 mV on VSS (7.45% and 7.63% of
+0.63 V). Sign-off's ir check, which reads the same layout with its own
+supplies, corner and activity, finds far less (below).
+
+Timing, slew and drop of the routed layout
+------------------------------------------
+
+``signoff run signoff/lira_imc.toml --only slack,electrical,ir -j 8`` with
+an ``--out`` of its own, on ``base/6_final.odb`` and GDS (the commit before
+the pending rows changed), 36 minutes::
+
+    OPEN  electrical   16 of 19 items passed, 1720 s
+            fail slew/func/SS: 10 pins over; worst u_compressor/e2_line[506]$_DFF_P_/D 0.3328 ns (at most 0.32),
+                 u_compressor/place24912/A 0.3262 ns (at most 0.32)
+    OPEN  slack        49 of 54 items passed, 1727 s
+            fail setup/func/SS: -0.055836 ns (at least 0), u_buffer_ctrl/rd_replay$_SDFF_PP0_/QN to
+                 u_compressor/e1_line[236]$_DFF_P_/D; 16 of 47741 endpoints miss, by 0.3127 ns in all
+            fail hold/func/FF: -0.004984 ns (at least 0), u_probe/slot1[31]$_DFFE_PP_/QN to
+                 u_compressor/e2_line[354]$_DFF_P_/SI; 9 of 47737 endpoints miss, by 0.01783 ns in all
+    FAIL  ir           2 of 3 items passed, 2137 s
+            fail pending/*: nothing fails under the pending row lira_imc:ir: remove the row
+
+The same setup and hold misses stand in mbist, and the hold misses in
+shift; the slew misses are the same 10 pins in every mode.
+
+- Static IR drop passes: 14.5 mV (2.06%) on VDD and 14.7 mV (2.10%) on VSS
+  against 3%, with the worst pins at the north-east corner of the core
+  (about 367, 153 um), no longer over the buffer register files (route 6:
+  78.6 mV and 73 mV at ``u_buf_2``). The buffer group's own M6 and M7
+  straps and the denser core M8 straps (77b466f, e5a2282) account for the
+  change. The pending row ``lira_imc:ir`` is removed.
+- Hold: the input-port margin did its work, since no ``ev_data`` path
+  misses (route 6: 23). The 9 endpoints that miss by up to 5.0 ps at FF are
+  scan-in pins of ``u_compressor`` flops, fed from the neighbour on the
+  chain, where the global-route repair had read at least +15.0 ps.
+- Setup: the worst path runs from ``u_buffer_ctrl/rd_replay`` through an
+  AND2 into a chain of four placement buffers in ``u_ingress``
+  (``place20724`` BUFx5, ``place20723`` BUFx3, ``place20722`` and
+  ``place20721`` BUFx2), each driving 15 to 22 pins at 150 to 170 ps of
+  slew and 120 to 133 ps of delay, and on to ``u_compressor/e1_line``.
+  The launch clock arrives 66 ps after the capture clock on this pair,
+  43 ps of which the reconvergence credit gives back.
+  The global-route repair had read +61.8 ps, so its estimate was 118 ps
+  optimistic on this path (route 6: 73 ps on the worst path).
+
+The ECO stage's own extraction of the same layout (its timing step,
+``6_0_timing_before.log``) reads exactly sign-off's figures::
+
+    eco before   slow  setup WNS   -55.84 ps  TNS    -312.73 ps  hold WNS    21.38 ps  TNS       0.00 ps
+    eco before   fast  setup WNS   215.75 ps  TNS       0.00 ps  hold WNS    -4.98 ps  TNS     -17.83 ps

@@ -41,6 +41,7 @@ route-7    e255dfa     clock tree   +0.50        0.0             +8.93     --   
 route-7    e255dfa     global rt.   +61.8        --              (*)       0          --      --            8
 route-8    36d5a98     clock tree   +0.50        0.0             +8.93     --         --      --            8
 route-8    36d5a98     global rt.   +61.8        --              +15.0     0          --      --            8
+route-8    36d5a98     detail rt.   -55.8        -313            -5.0      --         0       --            12
 =========  ==========  ===========  ===========  ==============  ========  =========  ======  ============  =======
 
 place-1 ran on the core RTL as first written, before its first commit (0909ff4).
@@ -103,5 +104,8 @@ with the global-route hold margin at 15 ps and the input ports' hold paths
 repaired to 25 ps (36d5a98); its global-route hold figure is the repair's
 own, read with the input budgets lowered. Its detailed router was killed
 for want of memory as its first optimization pass began, and was started
-again from the repaired global route once routing had become two stages
+again from the repaired global route once routing had become two stages;
+the third attempt converged to no violation in eight passes and 2.7 hours
+with about 3 GB in swap. Its detailed-routing line is sign-off's timing of
+the routed database (SS setup, FF hold), as route 6's is
 (``runs/route-8.rst``).

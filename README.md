@@ -12,54 +12,52 @@ OpenROAD-flow-scripts at a 1.0 GHz core clock.
 ![placement 7 of the frozen RTL: the 18 SRAMs in the north row, the logic in the south band and the west column, the M5 to M9 grid over all](runs/place.png)
 
 The design is **not signed off**. The flow runs from RTL to GDS with its own
-floorplan, power grid, clock-tree, scan and repair hooks. Route 6 took the
+floorplan, power grid, clock-tree, scan and repair hooks. Route 8 took the
 current RTL to a routed layout with no router violation
-(`runs/route-6.rst`), and the full `signoff run` on it (every check, figures
-in `runs/signoff.csv`) passes the logic checks that route 5's layout missed:
-the final netlist equals the synthesized netlist and the RTL, passes every
-bench run, and has no unsafe crossing. These targets are still missed:
+(`runs/route-8.rst`). The full `signoff run` on it had passed 20 checks,
+with slack and electrical open on their pending rows, when this was
+written: the final netlist equals the synthesized netlist and the RTL and
+passes every bench run, drc and lvs pass, and the static IR drop now passes (2.06% on VDD,
+2.10% on VSS, against 3%) with the buffer register files' own M6 and M7
+straps. These targets are still missed, each on its pending row:
 
-- Setup by 32.2 ps at SS (44 endpoints) and hold by 4.8 ps at FF (23
-  endpoints at `ev_data` inputs), and 44 pins over the slew limit at SS.
-  No ECO round ran on route 6. `make eco` repairs a routed layout from its
-  extraction and routes it again (about 1.5 hours); route 5 needed two such
-  rounds.
-- Static IR drop: 10.4% on VSS and 11.2% on VDD against 3% on route 6,
-  local to the eight buffer register files (at most 2.4% elsewhere). The
-  grid now gives those macros their own M6 and M7 straps and the core M8
-  straps at half the M9 pitch; the flow's own grid analysis puts their
-  worst pin at 8.3 mV against 56.4 mV on the same placement. Routes 7 and
-  8, the first runs with this grid, passed global routing with no overflow
-  (`runs/route-7.rst`, `runs/route-8.rst`); neither has a finished routed
-  layout yet, so sign-off has not judged the new grid.
+- Setup by 55.8 ps at SS (16 endpoints, a chain of placement buffers in
+  `u_ingress`), hold by 5.0 ps at FF (9 scan-in pins), and 10 pins over
+  the slew limit at SS by up to 12.8 ps. The global-route repair had read
+  +61.8 ps setup on its own estimate. No ECO round has finished on route 8:
+  `make eco` repairs the routed layout from its extraction (its repair step
+  read +18.8 ps setup and +15.0 ps hold on route 8, with 1,230 hold
+  buffers) and routes every signal net again, which takes about three
+  hours with the detailed router in swap.
 
-The run's verdict is SIGNOFF FAIL, with 18 checks passed. slack fails, and
-ir and electrical are open on their pending rows. gatesim, equiv, rtl,
-crossings, routing, power and clocks pass every item but one, which names
-their pending row from route 5's layout; those rows were still listed when
-the run started and are now removed. The table says where each target
+That run had not ended when this was written (routing, clocks, sdc,
+constrained, exceptions and goals were still running), so it has no
+verdict here, and `runs/signoff.csv` still holds route 6's figures. The table says where each target
 stands.
 
 ## Targets and results
 
-Routed figures come from the `signoff run` on route 6's layout (RTL of
-b38f8d1, flow of a237304, `runs/route-6.rst`), called "sign-off on route 6"
-below; its main figures are in `runs/signoff.csv`. Bench, coverage and
+Routed figures come from the `signoff run` on route 8's layout (RTL of
+b38f8d1, flow of 36d5a98, `runs/route-8.rst`), called "sign-off on route 8"
+below, or where they name route 6 from the complete run on route 6's
+layout (`runs/route-6.rst`), whose main figures are in `runs/signoff.csv`. Bench, coverage and
 mutant figures come from the same run unless they name another.
 Placement figures come from placement 7 (`runs/place-7.rst`), global
 placement with ideal clocks and no repair. Clock-tree and global-routing
-figures are the flow's own view in route 6.
+figures are the flow's own view in route 8. Figures that name `make
+checks-final` are from route 6's layout (`runs/route-6.rst`); that target
+has not run on route 8.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock at SS, 5% OCV | 1.0 GHz, setup met | **-32.2 ps** WNS at SS in func and mbist (44 endpoints); +41.2 ps on global-route parasitics | sign-off on route 6 |
-| fabric clock | 500 MHz | met: the worst `hclk` path has +760 ps at SS in func | sign-off on route 6 |
-| scan shift | 100 MHz | setup met in shift mode at every corner; hold misses by 4.8 ps at FF, at `ev_data` inputs as in func | sign-off on route 6 |
-| hold (SS and FF) | met | **-4.8 ps** at FF in every mode (23 endpoints, `ev_data` to `u_ingress/u_queue`), met at SS and TT | sign-off on route 6 |
+| core clock at SS, 5% OCV | 1.0 GHz, setup met | **-55.8 ps** WNS at SS in func and mbist (16 endpoints); +61.8 ps on global-route parasitics | sign-off on route 8 |
+| fabric clock | 500 MHz | met: the worst `hclk` path has +725 ps at SS in func | sign-off on route 8 |
+| scan shift | 100 MHz | setup met in shift mode at every corner; hold misses by 5.0 ps at FF, at the same scan-in pins as in func | sign-off on route 8 |
+| hold (SS and FF) | met | **-5.0 ps** at FF in every mode (9 endpoints, scan-in pins in `u_compressor`), met at SS and TT | sign-off on route 8 |
 | modes | func, mbist, shift | one SDC each; sdc (33 of 33), constrained (26 of 26) and exceptions pass, 14 exceptions over 1,138 endpoints | sign-off on route 6 |
 | starting utilization | 52% | 51.2% at the first synthesis (outline 386.10 x 154.44 um); 55.9% of the core at placement, 58.9% routed | place-3, route 6 (`make checks-final`) |
 | SLVT share | at most 35% of cells | 14.4% of cells at placement; 13.3% routed (9.1% of area) | route 6 (`make checks-final`) |
-| static IR drop | 3% per rail | **10.4%** on VSS, **11.2%** on VDD at `u_buf_2`, at TT with the workload's activity; at most 2.4% outside the buffer register files | sign-off on route 6 |
+| static IR drop | 3% per rail | 2.10% on VSS, 2.06% on VDD (14.7 and 14.5 mV) at the north-east corner of the core, at TT with the workload's activity (route 6: 11.2% at `u_buf_2`) | sign-off on route 8 |
 | clock tree | port registers within 50 ps of their mean, clock-pin slew 60 ps at typical | 30.9 ps at slow (26.3 typical, 25.6 fast), clock-pin slew 51.0 ps at typical, on the extracted wires; sign-off's clocks check: port skew 30.9 ps at SS over 3,333 clk port registers, clock-pin slew 51.0 ps at TT | route 6 (`make checks-final`), sign-off on route 6 |
 | scan chains | 16, balanced within 2% | 16 chains of 1,428 to 1,429 flops (0.07%); the shift simulation passes through all of them on the routed netlist | route 6 (`make checks-final`) |
 | control outputs after reset | never unknown (four-state) | none unknown in Icarus | `make check-xcheck` |
@@ -71,11 +69,11 @@ figures are the flow's own view in route 6.
 | coverage | 90% of lines and branches | 99.3% of lines, 99.1% of branches | sign-off on route 6 |
 | mutants | 85% of 30, 70% of 20 in control | 90.0% (27 of 30) and 100% (20 of 20) by the main bench alone; 28 of 30 with the MBIST fault bench, and the two survivors are argued in the test document | sign-off on route 6 |
 | final netlist | the same logic as the RTL and the synthesized netlist | equal to both (79 of 72,496 points against the RTL rest on 20,000 random cycles); the bench passes every run on it | sign-off on route 6 |
-| slew | 320 ps at every corner | **44 pins** over at SS (worst 405 ps at `u_compressor/place26178/A`), 15 at TT and FF | sign-off on route 6 |
+| slew | 320 ps at every corner | **10 pins** over at SS in each mode (worst 332.8 ps at `u_compressor/e2_line[506]/D`), none at TT and FF | sign-off on route 8 |
 | layout | clean routing, drc and lvs | no router violation, and sign-off finds no rule violation, open or short (routing); drc and lvs pass | sign-off on route 6 |
 
 Open items stand in `signoff/pending`, each with its figure and cause:
-slack, slew and IR drop. The first readable final netlist named
+slack and slew. The first readable final netlist named
 two lockup latches, 32 unread AHB inputs and the register handshake's
 crossings; they are listed in `signoff/lira_imc.toml` with their reasons.
 The second review's cases A and B (spill handling) and the loss of the spill
@@ -162,7 +160,7 @@ The test command, which CI runs with the flow through global placement:
 | `make place` | synthesis, floorplan and global placement in `build/flow/` |
 | `make final` | on through the clock tree, routing, fill and GDS |
 | `make` | the same as `make final`: the routed layout that sign-off, the views and `checks-final` take |
-| `make eco`, `make eco2` | ECO rounds on the routed layout: names, slew, setup and hold repair, every signal net routed again from the guides, the flow's final report and GDS in `build/flow/results/asap7/lira_imc/eco/` and `eco2/`; route 6 has not run them |
+| `make eco`, `make eco2` | ECO rounds on the routed layout: names, slew, setup and hold repair, every signal net routed again from the guides, the flow's final report and GDS in `build/flow/results/asap7/lira_imc/eco/` and `eco2/`; routes 6 and 8 have not finished one |
 | `make signoff` | every `signoff` check on the routed design |
 | `make views` | the hand-off views in `build/views/`: GDS, abstract LEF, netlist, SPEF, Liberty for the slow and fast corners, and the SDC of each mode written resolved on the routed database |
 | `make early` | `signoff run --early` on the placed database |
@@ -187,7 +185,9 @@ Global routing with its repair (`make grt`) and detailed routing
 (`make route`) are stages of their own, so that a detailed route that
 stops starts again from the repaired global route. From an empty build folder, `make` took 3.0 hours in
 route 6 on this machine (77 minutes of it in detailed routing on twelve
-threads), and an ECO round about 1.5 hours. A whole `signoff run` takes
+threads); route 8's detailed routing alone took 2.7 hours with about 3 GB
+of the router in swap. An ECO round routes every signal net again, so it
+takes about as long as the detailed route. A whole `signoff run` takes
 about 80 minutes on this machine with `-j 8` (route 6), most of it in the constraint audits of the clocks,
 sdc, constrained and exceptions checks, one per mode at SS.
 

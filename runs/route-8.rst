@@ -197,3 +197,51 @@ The ECO stage's own extraction of the same layout (its timing step,
 
     eco before   slow  setup WNS   -55.84 ps  TNS    -312.73 ps  hold WNS    21.38 ps  TNS       0.00 ps
     eco before   fast  setup WNS   215.75 ps  TNS       0.00 ps  hold WNS    -4.98 ps  TNS     -17.83 ps
+
+Full sign-off run and ECO round
+-------------------------------
+
+With the ``ir`` row removed and the slack and electrical rows set to these
+figures (e13fd29), ``signoff run signoff/lira_imc.toml -j 8 --record``
+started on route 8's layout at 03:57. Two hours later it had passed 20
+checks (lock, size, placement, structure, design, grid, bench, crossings,
+coverage, equiv, lvs, gatesim, rtl, parasitics, power, corners, macros, ir,
+drc, mutants), with slack and electrical open on their rows and the same
+figures as above; routing, the four constraint audits (clocks, sdc,
+constrained, exceptions, one session per mode at SS, each over 72 minutes
+of CPU) and goals had not ended. The run has no verdict in this record, and
+``runs/signoff.csv`` still holds route 6's figures.
+
+The ECO stage (``make eco FLOW_THREADS=8``, flow of 36d5a98) ran beside it
+up to its router. Its repair step on the extraction::
+
+    eco: 10 pins over their slew limit
+    [INFO RSZ-0039] Resized 13 instances.
+    [INFO RSZ-0038] Inserted 64 buffers in 68 nets.
+    eco: 0 pins over their slew limit after repair_design
+    [INFO RSZ-0094] Found 20 endpoints with setup violations.
+    [INFO RSZ-0051] Resized 21 instances: 3 up, 0 up match, 0 down, 18 VT
+    [INFO RSZ-0046] Found 883 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 1230 hold buffers.
+    eco repaired slow  setup WNS    18.83 ps  TNS       0.00 ps  hold WNS    28.94 ps  TNS       0.00 ps
+    eco repaired fast  setup WNS   215.75 ps  TNS       0.00 ps  hold WNS    15.00 ps  TNS       0.00 ps
+    eco: 1294 cells added, 1907 resized or moved, 6651 nets with new guides
+    eco: wires of 131372 nets destroyed, guides kept
+
+The hold repair added 1,230 buffers for 9 endpoints that miss, since its
+15 ps margin takes in every endpoint under 15 ps at FF (883). The router,
+which routes every signal net again, was held (SIGSTOP) while the sign-off
+run's sessions used the memory, since the two together would not fit in
+47 GB and the swap file. At about 2.7 hours for a full route, the round
+could not end within this session.
+
+Next: the ECO round's routing (``make eco``, which restarts the round from
+its timing step), its final report, and the full sign-off on
+``eco/6_final.odb`` with ``[files]`` and ``LAYOUT_STAGE`` set to the ECO's
+layout. A smaller hold margin in the ECO (5 ps would take in far fewer than
+883 endpoints) and routing only the changed nets would shorten the round;
+route 5's rounds stopped on DRT-1231 when only changed nets were routed
+(``runs/route-5-eco.rst``), so that needs a way past pins without access.
+Why the global-route estimate read 118 ps more setup slack than the
+extraction on the worst path is not yet found; the clock-tree and
+buffer-chain nets of that path are where to look.

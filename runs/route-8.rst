@@ -203,14 +203,29 @@ Full sign-off run and ECO round
 
 With the ``ir`` row removed and the slack and electrical rows set to these
 figures (e13fd29), ``signoff run signoff/lira_imc.toml -j 8 --record``
-started on route 8's layout at 03:57. Two hours later it had passed 20
-checks (lock, size, placement, structure, design, grid, bench, crossings,
-coverage, equiv, lvs, gatesim, rtl, parasitics, power, corners, macros, ir,
-drc, mutants), with slack and electrical open on their rows and the same
-figures as above; routing, the four constraint audits (clocks, sdc,
-constrained, exceptions, one session per mode at SS, each over 72 minutes
-of CPU) and goals had not ended. The run has no verdict in this record, and
-``runs/signoff.csv`` still holds route 6's figures.
+started on route 8's layout at 03:57 and ended after 2.7 hours (the
+routing check and the four constraint audits, one session per mode at SS,
+took most of it, beside the ECO stage's repair)::
+
+    PASS  routing      6 of 6 items passed, 9150 s
+    PASS  exceptions   3 of 3 items passed, 9689 s
+    PASS  clocks       24 of 24 items passed, 9692 s
+    PASS  constrained  26 of 26 items passed, 9692 s
+    PASS  sdc          33 of 33 items passed, 9698 s
+    SIGNOFF OPEN lira_imc (not signed off): 26 passed; open: slack, electrical; not applicable: frozen,
+        antenna, rebuilt, levels, faults, record
+
+Slack and electrical hold the figures above. Every other check passes:
+lock, size, placement, structure, design, grid, bench (workload 0.817),
+crossings, coverage (99.3% of lines, 99.1% of branches), equiv, lvs,
+gatesim, rtl, parasitics, power (201.0 mW at TT), corners, macros, ir,
+drc, mutants (28 of 30, 20 of 20 in control), routing (no rule violation,
+open or short over 132,528 signal nets, 1,612,024 um of wire), exceptions,
+clocks, constrained, sdc and goals. The clocks check's port skew at SS is
+49.8 ps over 3,335 clk port registers (``u_write_out/out_record[174]``),
+0.2 ps inside its 50 ps limit (route 6: 30.9 ps), so a later tree or ECO
+can break it; clock-pin slew is 52.8 ps at TT. The run wrote its figures
+to ``runs/signoff.csv``.
 
 The ECO stage (``make eco FLOW_THREADS=8``, flow of 36d5a98) ran beside it
 up to its router. Its repair step on the extraction::

@@ -14,10 +14,11 @@ OpenROAD-flow-scripts at a 1.0 GHz core clock.
 The design is **not signed off**. The flow runs from RTL to GDS with its own
 floorplan, power grid, clock-tree, scan and repair hooks. Route 8 took the
 current RTL to a routed layout with no router violation
-(`runs/route-8.rst`). The full `signoff run` on it had passed 20 checks,
-with slack and electrical open on their pending rows, when this was
-written: the final netlist equals the synthesized netlist and the RTL and
-passes every bench run, drc and lvs pass, and the static IR drop now passes (2.06% on VDD,
+(`runs/route-8.rst`). The full `signoff run` on it (every check, figures
+in `runs/signoff.csv`) passes 26 checks, with slack and electrical open
+on their pending rows: the final netlist equals the synthesized netlist and the RTL and
+passes every bench run, routing, drc and lvs are clean, the constraint
+audits and the clock checks pass, and the static IR drop now passes (2.06% on VDD,
 2.10% on VSS, against 3%) with the buffer register files' own M6 and M7
 straps. These targets are still missed, each on its pending row:
 
@@ -30,17 +31,16 @@ straps. These targets are still missed, each on its pending row:
   buffers) and routes every signal net again, which takes about three
   hours with the detailed router in swap.
 
-That run had not ended when this was written (routing, clocks, sdc,
-constrained, exceptions and goals were still running), so it has no
-verdict here, and `runs/signoff.csv` still holds route 6's figures. The table says where each target
-stands.
+The run's verdict is SIGNOFF OPEN (26 passed; open: slack, electrical),
+in 2.7 hours beside the ECO stage's repair. The table says where each
+target stands.
 
 ## Targets and results
 
 Routed figures come from the `signoff run` on route 8's layout (RTL of
 b38f8d1, flow of 36d5a98, `runs/route-8.rst`), called "sign-off on route 8"
-below, or where they name route 6 from the complete run on route 6's
-layout (`runs/route-6.rst`), whose main figures are in `runs/signoff.csv`. Bench, coverage and
+below; its main figures are in `runs/signoff.csv`. Figures that name
+route 6 come from the complete run on route 6's layout (`runs/route-6.rst`). Bench, coverage and
 mutant figures come from the same run unless they name another.
 Placement figures come from placement 7 (`runs/place-7.rst`), global
 placement with ideal clocks and no repair. Clock-tree and global-routing
@@ -54,23 +54,23 @@ has not run on route 8.
 | fabric clock | 500 MHz | met: the worst `hclk` path has +725 ps at SS in func | sign-off on route 8 |
 | scan shift | 100 MHz | setup met in shift mode at every corner; hold misses by 5.0 ps at FF, at the same scan-in pins as in func | sign-off on route 8 |
 | hold (SS and FF) | met | **-5.0 ps** at FF in every mode (9 endpoints, scan-in pins in `u_compressor`), met at SS and TT | sign-off on route 8 |
-| modes | func, mbist, shift | one SDC each; sdc (33 of 33), constrained (26 of 26) and exceptions pass, 14 exceptions over 1,138 endpoints | sign-off on route 6 |
+| modes | func, mbist, shift | one SDC each; sdc (33 of 33), constrained (26 of 26) and exceptions pass, 14 exceptions over 1,138 endpoints | sign-off on route 8 |
 | starting utilization | 52% | 51.2% at the first synthesis (outline 386.10 x 154.44 um); 55.9% of the core at placement, 58.9% routed | place-3, route 6 (`make checks-final`) |
 | SLVT share | at most 35% of cells | 14.4% of cells at placement; 13.3% routed (9.1% of area) | route 6 (`make checks-final`) |
 | static IR drop | 3% per rail | 2.10% on VSS, 2.06% on VDD (14.7 and 14.5 mV) at the north-east corner of the core, at TT with the workload's activity (route 6: 11.2% at `u_buf_2`) | sign-off on route 8 |
-| clock tree | port registers within 50 ps of their mean, clock-pin slew 60 ps at typical | 30.9 ps at slow (26.3 typical, 25.6 fast), clock-pin slew 51.0 ps at typical, on the extracted wires; sign-off's clocks check: port skew 30.9 ps at SS over 3,333 clk port registers, clock-pin slew 51.0 ps at TT | route 6 (`make checks-final`), sign-off on route 6 |
+| clock tree | port registers within 50 ps of their mean, clock-pin slew 60 ps at typical | 30.9 ps at slow (26.3 typical, 25.6 fast), clock-pin slew 51.0 ps at typical, on the extracted wires; sign-off's clocks check on route 8: port skew 49.8 ps at SS over 3,335 clk port registers (`u_write_out/out_record[174]`, 0.2 ps inside the limit), 42.0 ps at TT, clock-pin slew 52.8 ps at TT | route 6 (`make checks-final`), sign-off on route 8 |
 | scan chains | 16, balanced within 2% | 16 chains of 1,428 to 1,429 flops (0.07%); the shift simulation passes through all of them on the routed netlist | route 6 (`make checks-final`) |
 | control outputs after reset | never unknown (four-state) | none unknown in Icarus | `make check-xcheck` |
 | march test from AHB | passes, and finds a failing SRAM | passes on all 18 SRAMs; stuck bits in three macros are reported in the right fail bits | bench `+test=mbist`, `tests/mbist_fault_tb.sv` (a second bench top, which counts for coverage and mutants but not for gatesim or a release) |
-| sustained workload | 0.8 evictions per cycle | 0.817 (0.800 to 0.817 over nine seeds) | bench `+test=workload`, sign-off on route 6 |
+| sustained workload | 0.8 evictions per cycle | 0.817 (0.800 to 0.817 over nine seeds) | bench `+test=workload`, sign-off on route 8 |
 | peak throughput | one eviction and one probe per cycle | 1.000 and 0.997 | bench `+test=peak` |
 | probe answer without contention | at most 6 cycles | 6 cycles | bench `+test=latency` |
 | size | about 50,000 cells (estimate); signoff counts at most 1.5 times 100,000 | 110,001 cells at synthesis (signoff `size` passes) | route 6, sign-off on route 6 |
-| coverage | 90% of lines and branches | 99.3% of lines, 99.1% of branches | sign-off on route 6 |
-| mutants | 85% of 30, 70% of 20 in control | 90.0% (27 of 30) and 100% (20 of 20) by the main bench alone; 28 of 30 with the MBIST fault bench, and the two survivors are argued in the test document | sign-off on route 6 |
+| coverage | 90% of lines and branches | 99.3% of lines, 99.1% of branches | sign-off on route 8 |
+| mutants | 85% of 30, 70% of 20 in control | 90.0% (27 of 30) and 100% (20 of 20) by the main bench alone; 28 of 30 with the MBIST fault bench, and the two survivors are argued in the test document | sign-off on route 8 |
 | final netlist | the same logic as the RTL and the synthesized netlist | equal to both (79 of 72,496 points against the RTL rest on 20,000 random cycles); the bench passes every run on it | sign-off on route 6 |
 | slew | 320 ps at every corner | **10 pins** over at SS in each mode (worst 332.8 ps at `u_compressor/e2_line[506]/D`), none at TT and FF | sign-off on route 8 |
-| layout | clean routing, drc and lvs | no router violation, and sign-off finds no rule violation, open or short (routing); drc and lvs pass | sign-off on route 6 |
+| layout | clean routing, drc and lvs | no router violation, and sign-off finds no rule violation, open or short over 132,528 signal nets (routing); drc and lvs pass | sign-off on route 8 |
 
 Open items stand in `signoff/pending`, each with its figure and cause:
 slack and slew. The first readable final netlist named

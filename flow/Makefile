@@ -30,7 +30,7 @@ PIN_ORDER_FILE ?= flow/pin_order.txt
 FLOW_SDC = $(sort $(wildcard constraints/*.sdc))
 
 SYNTH_INPUTS     = $(FLOW_RTL) $(FLOW_SDC) flow/config.mk
-FLOORPLAN_INPUTS = flow/floorplan.mk $(PIN_ORDER_FILE) flow/scripts/pins.tcl flow/scripts/supply_rc.tcl \
+FLOORPLAN_INPUTS = flow/floorplan.mk flow/scripts/layer_rc.tcl $(PIN_ORDER_FILE) flow/scripts/pins.tcl flow/scripts/supply_rc.tcl \
 	flow/scripts/macros.tcl flow/scripts/scan_swap.tcl flow/scripts/pdn.tcl
 PLACE_INPUTS     = flow/place.mk flow/scripts/scan_stitch.tcl
 CTS_INPUTS       = flow/route.mk flow/scripts/drop_blockages.tcl flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl \

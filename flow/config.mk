@@ -46,5 +46,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# Layer parasitics of every estimate, fitted to route 8's extraction in place
+# of the platform's setRC.tcl (see the file and runs/correlation-8.rst)
+export LAYER_PARASITICS_FILE = flow/scripts/layer_rc.tcl
+
 # Later stages
 include flow/floorplan.mk flow/place.mk

@@ -1,5 +1,6 @@
 # Timing ECO on the routed database, as the flow variant eco (included by the
-# top Makefile after flow/Makefile)
+# top Makefile after flow/Makefile). Only the nets that the repair changes,
+# and those of their neighbours, are routed again (flow/scripts/eco.tcl).
 
 ECO_BASE_ODB ?= $(FLOW_RESULTS)/6_final.odb
 ECO_BASE_SDC ?= $(FLOW_RESULTS)/6_final.sdc
@@ -8,7 +9,7 @@ ECO_LOGS      = $(subst /results/,/logs/,$(ECO_RESULTS))
 ECO_BASE_DRC ?= $(subst /results/,/reports/,$(FLOW_RESULTS))/5_route_drc.rpt
 ECO_REPORTS   = $(subst /results/,/reports/,$(ECO_RESULTS))
 
-ECO_INPUTS = flow/eco.mk flow/scripts/eco.tcl flow/route.mk flow/scripts/supply_rc.tcl flow/scripts/drt_pre.tcl
+ECO_INPUTS = flow/eco.mk flow/scripts/eco.tcl flow/scripts/layer_rc.tcl flow/route.mk flow/scripts/supply_rc.tcl flow/scripts/drt_pre.tcl
 
 # Each step is a session of its own, run through the flow's own environment
 # (libraries per corner, fill cells, routing settings) with make run.

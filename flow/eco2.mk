@@ -1,20 +1,16 @@
 # Second ECO round on the first round's routed database, as the flow variant
-# eco2 (included by the top Makefile after flow/eco.mk)
-#
-# The first round routes every signal net again, and on route 8 that moved
-# fast-corner hold from +15.0 ps in its repair to -11.6 ps once routed. This
-# round extracts that layout again, repairs from its wires and routes only
-# the nets that changed (flow/scripts/eco_incremental.tcl), so the rest of
-# the layout keeps its wires and timing.
+# eco2 (included by the top Makefile after flow/eco.mk). It runs the same
+# script as the first round on that round's layout, for what the first
+# round's routing left.
 
 ECO2_RESULTS  = $(dir $(FLOW_RESULTS))eco2
 ECO2_LOGS     = $(subst /results/,/logs/,$(ECO2_RESULTS))
 ECO2_REPORTS  = $(subst /results/,/reports/,$(ECO2_RESULTS))
 ECO2_BASE_DRC = $(ECO_REPORTS)/6_0_eco_drc.rpt
 
-ECO2_INPUTS = flow/eco2.mk flow/scripts/eco_incremental.tcl $(ECO_INPUTS)
+ECO2_INPUTS = flow/eco2.mk $(ECO_INPUTS)
 
-ECO2_RUN = $(ORFS_LATE) FLOW_VARIANT=eco2 run RUN_SCRIPT=flow/scripts/eco_incremental.tcl
+ECO2_RUN = $(ORFS_LATE) FLOW_VARIANT=eco2 run RUN_SCRIPT=flow/scripts/eco.tcl
 
 ECO2_TIMING_BEFORE = $(ECO2_RUN) RUN_LOG_NAME_STEM=6_0_timing_before ECO_STEP=timing ECO_LABEL=before \
 	ECO_ODB=$(ECO_RESULTS)/6_final.odb ECO_SPEF=$(ECO2_RESULTS)/6_0_before.spef
@@ -35,9 +31,8 @@ ORFS_ECO2 = rm -rf $(ECO2_RESULTS) $(ECO2_LOGS) $(ECO2_REPORTS) && $(ECO2_TIMING
 $(eval $(call flow_stage,eco2,eco,$(ECO2_INPUTS),do-6_final.sdc do-6_report do-gds,ORFS_ECO2))
 
 # Layout for sign-off, views and the final checks
-# Route 8 routed with setup and hold misses that only the extraction shows,
-# so sign-off takes the first ECO round's layout. The second round takes
-# over once it has routed and sign-off has read it.
+# The routed layout leaves setup and hold misses that only the extraction
+# shows, so sign-off takes the first ECO round's layout.
 LAYOUT_STAGE   = eco
 LAYOUT_RESULTS = $(ECO_RESULTS)
 LAYOUT_SPEF    = $(ECO_RESULTS)/6_final.spef

@@ -107,6 +107,7 @@ module imc_buffer_ctrl #(
 
     // replay read data stage
     output reg              rd_replay,
+    output wire [15:0]      rd_replay_slice,
     output reg              rd_fill,
     output reg              rd_active,
     output reg  [39:0]      rd_addr,
@@ -701,6 +702,28 @@ module imc_buffer_ctrl #(
 
     assign buf_ren = read_go | probe_port;
     assign buf_raddr = probe_port ? probe_read_entry : sel_entry;
+
+    // Replay select, one copy per 32-bit slice of the line
+    // The select steers all 512 data bits into E1. One register drove them
+    // through a chain of buffers that missed setup at SS (route 8), so each
+    // slice gets its own copy. The keep stops synthesis from merging them.
+    genvar slice;
+    generate
+        for (slice = 0; slice < 16; slice = slice + 1) begin : replay_copy
+            reg select;
+
+            (* keep *)
+            always @(posedge clk) begin
+                if (rst) begin
+                    select <= 1'b0;
+                end else begin
+                    select <= sel_replay;
+                end
+            end
+
+            assign rd_replay_slice[slice] = select;
+        end
+    endgenerate
 
     // Fields of the selected entry
     reg [39:0] sel_addr;

@@ -48,6 +48,7 @@ module imc_ingress (
 
     // replay read data stage
     input  wire         replay_valid,
+    input  wire [15:0]  replay_slice_valid,
     input  wire         replay_fill,
     input  wire         replay_active,
     input  wire [39:0]  replay_addr,
@@ -260,7 +261,15 @@ module imc_ingress (
     assign e0_entry = replay_valid ? replay_entry : alloc_entry;
     assign e0_pred = replay_pred;
     assign e0_pred_valid = replay_valid & replay_pred_valid;
-    assign e0_data = replay_valid ? buffer_rdata : head_data;
+
+    // Line data, selected slice by slice with the select copies
+    genvar slice;
+    generate
+        for (slice = 0; slice < 16; slice = slice + 1) begin : data_select
+            assign e0_data[32*slice +: 32] = replay_slice_valid[slice] ? buffer_rdata[32*slice +: 32]
+                                                                       : head_data[32*slice +: 32];
+        end
+    endgenerate
 
     // Ready for the next cycle
     wire [1:0] queue_count = {1'b0, slot0_valid} + {1'b0, slot1_valid};

@@ -311,6 +311,7 @@ module lira_imc #(
     wire                    zero_done;
     wire [5:0]              zero_entry;
     wire                    rd_replay;
+    wire [15:0]             rd_replay_slice;
     wire                    rd_fill;
     wire                    rd_active;
     wire [39:0]             rd_addr;
@@ -511,6 +512,7 @@ module lira_imc #(
         .attach_busy       (attach_req),
         .alloc_take        (alloc_take),
         .replay_valid      (rd_replay & ~replay_refuse),
+        .replay_slice_valid (rd_replay_slice & {16{~replay_refuse}}),
         .replay_fill       (rd_fill),
         .replay_active     (rd_active),
         .replay_addr       (rd_addr),
@@ -734,6 +736,7 @@ module lira_imc #(
         .wt_done          (wt_done),
         .wt_done_entry    (wt_done_entry),
         .rd_replay        (rd_replay),
+        .rd_replay_slice  (rd_replay_slice),
         .rd_fill          (rd_fill),
         .rd_active        (rd_active),
         .rd_addr          (rd_addr),

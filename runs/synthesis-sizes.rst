@@ -170,7 +170,8 @@ Replay select after the change
 
 The fix is a copy of the replay select for every 32-bit slice of the line,
 each ANDed with ``~replay_refuse`` at the top and driving only its slice's
-E0 selects (``runs/replay-select.patch``, against the RTL of b38f8d1).
+E0 selects (``replay_copy`` in ``rtl/imc_buffer_ctrl.v``, first written as a
+patch against the RTL of b38f8d1).
 Synthesis merges equal registers, so the copies carry a keep attribute. We
 synthesized the patched RTL in a scratch tree with the flow's own settings
 (``make synth``) and ran the same script on it::
@@ -184,9 +185,11 @@ also drives the address and entry selects (96 loads through its AND2). Each
 other copy drives its own AND2 and that slice's 64 select pins. The largest
 load behind the replay select falls from 1,120 to 96, for 15 more flops and
 838 more cells. The patched RTL passed ``signoff run --only
-design,bench,coverage,mutants`` (14, 15, 3 and 2 items). The patch is not
-applied to this tree yet: sign-off's rtl and equivalence checks compare the
-RTL with the routed netlist, so it lands with the next full build. The other
+design,bench,coverage,mutants`` (14, 15, 3 and 2 items). It was applied to
+the tree with route 9's full build, since sign-off's rtl and equivalence
+checks compare the RTL with the routed netlist, and the test command
+passed on it again (lock, design, bench, coverage and mutants, 6.3 minutes
+on four jobs). The other
 registers of the table above were not timed for this record, so it does
 not say which of them lie within 100 ps of the limit.
 

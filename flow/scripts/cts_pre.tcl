@@ -1,8 +1,9 @@
 # Clock tree set-up
 
-# Clock nets are routed on M5, whose resistance is well below the platform's
-# default estimate for clock wires.
-set_wire_rc -clock -layer M5
+# Clock wires are estimated on M4 and M5, where global routing keeps them
+# (flow/scripts/grt_pre.tcl). Route 8 built the tree on M5 alone while 58% of
+# its leaf wire went to M2 and M3 (runs/correlation-8.rst).
+set_wire_rc -clock -layers {M4 M5}
 
 # SRAM clock pins
 # The macros come off the clock net before the tree is built, so the builder

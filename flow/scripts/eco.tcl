@@ -1,4 +1,5 @@
-# Timing ECO on the routed database, one step a session (ECO_STEP timing or repair)
+# Timing ECO on the routed database that routes only the changed nets again,
+# one step a session (ECO_STEP timing or repair)
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -110,7 +111,7 @@ proc instance_records {block} {
     return $records
 }
 
-source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/scripts/layer_rc.tcl
 source flow/scripts/supply_rc.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 # Scan flops may change drive here. The flow keeps SDF* from synthesis and
@@ -162,9 +163,9 @@ if {!$failing && ![llength $drc_nets] && !$slew_violations} {
     # the resizer then times them without wire: in route 5's first ECO
     # round a slew buffer's 60 um net read that way, and 22 endpoints
     # behind it missed setup by 46 ps once routed. Each new net gets the
-    # capacitance of its pins' bounding box at the platform's signal wire
-    # capacitance, with a quarter more for detours, so that the repairs
-    # after it see its load.
+    # capacitance of its pins' bounding box at the signal wire capacitance
+    # of flow/scripts/layer_rc.tcl, with a quarter more for detours, so
+    # that the repairs after it see its load.
     set ::eco_known_nets {}
     foreach net [get_nets *] {
         dict set ::eco_known_nets [get_full_name $net] 1
@@ -200,7 +201,7 @@ if {!$failing && ![llength $drc_nets] && !$slew_violations} {
             }
             set length [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
                 + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
-            set cap [expr {$length * 0.173323 * 1.25}]
+            set cap [expr {$length * 0.206 * 1.25}]
             set_load $cap $net
             incr loaded
             set total [expr {$total + $length}]
@@ -226,8 +227,12 @@ if {!$failing && ![llength $drc_nets] && !$slew_violations} {
     # The router moves wires under the repaired paths again, so it works
     # with 5 ps in hand. Hold repair adds buffers, with 15 ps in hand as at
     # global routing.
+    # Only the changed nets are routed again here and every other wire stays,
+    # so the repair's view holds after routing within a few ps, and hold
+    # repair works with 3 ps in hand. The full reroute of the first round
+    # moved fast-corner hold by up to 27 ps and needed 15.
     set setup_margin 5
-    set hold_margin 15
+    set hold_margin 3
     if {$failing} {
         repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 20 \
             -skip_buffering -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_last_gasp -verbose
@@ -285,6 +290,63 @@ if {!$failing && ![llength $drc_nets] && !$slew_violations} {
     foreach name $drc_nets {
         dict set dirty $name 1
     }
+
+    # Nets of the neighbours
+    # Route 8's second round stopped three times with DRT-1231 at scan-enable
+    # pins of flops that sat beside new or moved cells, each about ten minutes
+    # into the first pass, because the kept wires of those pins left the router
+    # no access point once the neighbour changed. Every signal net with a pin
+    # on a cell within one row and 1 um of a changed cell is routed again
+    # with the changed nets. Clock nets keep their wires.
+    set dbu [$block getDbUnitsPerMicron]
+    set bin_size [expr {5 * $dbu}]
+    set bins {}
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        for {set bx [expr {[$box xMin] / $bin_size}]} {$bx <= [$box xMax] / $bin_size} {incr bx} {
+            for {set by [expr {[$box yMin] / $bin_size}]} {$by <= [$box yMax] / $bin_size} {incr by} {
+                dict lappend bins $bx,$by $inst
+            }
+        }
+    }
+    set reach_x [expr {$dbu}]
+    set reach_y [expr {round(0.27 * $dbu)}]
+    set neighbours 0
+    dict for {name record} $after {
+        if {[dict exists $before $name] && [dict get $before $name] eq $record} {
+            continue
+        }
+        set box [[$block findInst $name] getBBox]
+        set x0 [expr {[$box xMin] - $reach_x}]
+        set x1 [expr {[$box xMax] + $reach_x}]
+        set y0 [expr {[$box yMin] - $reach_y}]
+        set y1 [expr {[$box yMax] + $reach_y}]
+        for {set bx [expr {$x0 / $bin_size}]} {$bx <= $x1 / $bin_size} {incr bx} {
+            for {set by [expr {$y0 / $bin_size}]} {$by <= $y1 / $bin_size} {incr by} {
+                if {![dict exists $bins $bx,$by]} {
+                    continue
+                }
+                foreach other [dict get $bins $bx,$by] {
+                    set other_box [$other getBBox]
+                    if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1
+                            || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} {
+                        continue
+                    }
+                    foreach iterm [$other getITerms] {
+                        set net [$iterm getNet]
+                        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                            continue
+                        }
+                        if {![dict exists $dirty [$net getName]]} {
+                            dict set dirty [$net getName] 1
+                            incr neighbours
+                        }
+                    }
+                }
+            }
+        }
+    }
+    puts "eco: $neighbours nets of neighbouring cells routed again as well"
     set rerouted {}
     foreach name [dict keys $dirty] {
         set net [$block findNet $name]
@@ -304,25 +366,21 @@ if {!$failing && ![llength $drc_nets] && !$slew_violations} {
     # the repair
     write_db $::env(RESULTS_DIR)/6_0_repaired.odb
 
-    # Detailed routing from the guides
-    # On the routed block the router stopped with DRT-1231 (a pin without an
-    # access point) on nets that the ECO did not touch, and a scratch reroute
-    # of one net on the unchanged database stopped on the same pin: the
-    # router's pin access counts the wires already there. Every signal
-    # wire is therefore destroyed, the guides stay, and the router works
-    # as in the routing stage, with its thread count.
+    # Detailed routing of the changed nets
+    # Their wires are destroyed and every other wire stays. The router can
+    # stop with DRT-1231 (a pin without an access point) on a net that the
+    # repair did not touch, because its pin access counts the wires already
+    # in place. That net's wires are then destroyed too and the route runs
+    # again, up to eight times.
     set destroyed 0
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} {
-            continue
-        }
-        set wire [$net getWire]
+    foreach name $rerouted {
+        set wire [[$block findNet $name] getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
             incr destroyed
         }
     }
-    puts "eco: wires of $destroyed nets destroyed, guides kept"
+    puts "eco: wires of $destroyed changed nets destroyed, every other wire kept"
     source flow/scripts/drt_pre.tcl
     set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt]
     append_env_var route_args OR_SEED -or_seed 1
@@ -333,7 +391,40 @@ if {!$failing && ![llength $drc_nets] && !$slew_violations} {
     append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
     append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
     lappend route_args -verbose 1
-    detailed_route {*}$route_args
+    set attempt 1
+    # The error carries only its number, so the pin is read from the log
+    set log_name $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+    while {[catch {detailed_route {*}$route_args} message]} {
+        set pins {}
+        if {$message eq "DRT-1231" && [file exists $log_name]} {
+            set log [open $log_name]
+            set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]]
+            close $log
+        }
+        if {![llength $pins] || $attempt >= 8} {
+            error "eco: detailed routing stopped on attempt $attempt: $message"
+        }
+        # The database may keep the escapes of a bus bit in the name
+        set pin_name [lindex $pins end]
+        set split [string last / $pin_name]
+        set inst_name [string range $pin_name 0 [expr {$split - 1}]]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ {}} $inst_name]]
+        }
+        if {$inst eq "NULL"} {
+            error "eco: DRT-1231 names $pin_name, whose cell is not in the database"
+        }
+        set iterm [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
+        set net [$iterm getNet]
+        puts "eco: attempt $attempt stopped with DRT-1231 at $pin_name, so the wires of [$net getName] are destroyed"
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr attempt
+    }
+    puts "eco: detailed routing ended on attempt $attempt"
 
     # Violations the router could not clear are counted and listed, and the
     # stage goes on, as the routing stage does, so that sign-off judges the

@@ -12,6 +12,17 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "Non-default rules removed from $cleared nets"
 
+# Clock layers
+# The platform's set_routing_layers -clock M4-M7 is sourced at the floorplan
+# and does not reach this stage: route 8 put 47% of its clock wire (58% of the
+# leaf nets') on M2 and M3, while the tree was balanced for an upper layer
+# (runs/correlation-8.rst). The range is set again here, where the global
+# router reads it.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+puts "Routing layers: signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER),\
+    clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)"
+
 # Track capacity
 # The platform keeps 25% of every layer's tracks in reserve. With one reserve
 # of 10% on every layer (route 4), global routing left no overflow but put
@@ -42,7 +53,16 @@ set_global_routing_layer_adjustment M7 0.05
 # therefore aims 80 ps above zero setup, 15 ps above zero hold (the ECO stage
 # repairs hold from the extraction) and 30% below the slew and capacitance
 # limits. The clock-tree stage keeps its own margins (flow/route.mk).
-set ::env(SETUP_SLACK_MARGIN) 80
+#
+# Route 9 estimates with layer parasitics fitted to route 8's extraction
+# (flow/scripts/layer_rc.tcl), which put the capacitance and via resistance
+# that made most of route 8's 118 ps into the estimate, and keeps the clock
+# on the layers that the tree was built for. The setup margin is lowered to
+# 50 ps for the residual that the fit leaves (the worst path's nets carried
+# 26% to 35% more capacitance than the estimate, against 18% over all nets,
+# and the launch clock came 66 ps after the capture clock); the residual is
+# to be measured on route 9's extraction. Hold keeps 15 ps.
+set ::env(SETUP_SLACK_MARGIN) 50
 set ::env(HOLD_SLACK_MARGIN) 15
 set ::env(SLEW_MARGIN) 30
 set ::env(CAP_MARGIN) 30

@@ -20,7 +20,7 @@ foreach {corner tag} {slow SS fast FF} {
 
 read_db $::env(ODB)
 read_sdc constraints/$::env(MODE).sdc
-source $platform/setRC.tcl
+source flow/scripts/layer_rc.tcl
 estimate_parasitics -placement
 
 puts "mode $::env(MODE), worst of the slow and fast corners"

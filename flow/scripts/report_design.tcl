@@ -175,7 +175,7 @@ set block [ord::get_db_block]
 # arrival and slew of each at this corner
 if {[info exists ::env(REPORT_CORNER)]} {
     read_sdc constraints/func.sdc
-    source $platform/setRC.tcl
+    source flow/scripts/layer_rc.tcl
     set_propagated_clock [all_clocks]
 
     # A routed database is judged on its extracted wires (REPORT_SPEF), a

@@ -162,8 +162,8 @@ The test command, which CI runs with the flow through global placement:
 | `make place` | synthesis, floorplan and global placement in `build/flow/` |
 | `make final` | on through the clock tree, routing, fill and GDS |
 | `make` | the same as `make final`: the routed layout that sign-off, the views and `checks-final` take |
-| `make eco` | first ECO round on the routed layout: names, slew, setup and hold repair from the extraction, every signal net routed again from the guides, the flow's final report and GDS in `build/flow/results/asap7/lira_imc/eco/` (route 8: 3.1 hours of detailed routing) |
-| `make eco2` | second ECO round on the first one's layout, the same repair with 3 ps of hold margin, and only the changed nets routed again (`flow/scripts/eco_incremental.tcl`), in `eco2/` |
+| `make eco` | ECO round on the routed layout: slew, setup and hold repair from the extraction, with only the changed nets and those of their neighbouring cells routed again (`flow/scripts/eco.tcl`), the flow's final report and GDS in `build/flow/results/asap7/lira_imc/eco/` |
+| `make eco2` | a second round of the same script on the first round's layout, in `eco2/` |
 | `make signoff` | every `signoff` check on the layout of the first ECO round |
 | `make views` | the hand-off views in `build/views/`: GDS, abstract LEF, netlist, SPEF, Liberty for the slow and fast corners, and the SDC of each mode written resolved on the routed database |
 | `make early` | `signoff run --early` on the placed database |

@@ -61,6 +61,10 @@ rail, measured from these pins, with 5 mW per record macro and 3 mW per
 other macro (estimates). Drops of the levels add, so the level above must
 budget its own drop on top of the block's 3%.
 
+In both Liberty views VDD and VSS are supply pins (``pg_pin``), mapped to
+the supply voltage of the corner's cell libraries (0.63 V slow, 0.77 V
+fast), and every signal pin names them as its related power and ground pins.
+
 Channel controller
 ------------------
 

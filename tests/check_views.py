@@ -363,7 +363,11 @@ def liberty_view(path, top):
         raise ViewError(f"{path} holds the cells {[cell['args'] for cell in cells]}, not {top} alone")
     templates = {group["args"][0]: group for group in library["groups"] if group["type"] == "lu_table_template"}
     pins = {}
+    supplies = {}
     for group in cells[0]["groups"]:
+        if group["type"] == "pg_pin":
+            supplies[group["args"][0]] = {key: group["attrs"].get(key) for key in ("pg_type", "voltage_name")}
+            continue
         members = group["groups"] if group["type"] == "bus" else [group]
         for pin in members:
             if pin["type"] != "pin":
@@ -372,9 +376,19 @@ def liberty_view(path, top):
             if direction not in ("input", "output", "inout"):
                 raise ViewError(f"{path}: pin {pin['args'][0]} has no direction")
             timings = [timing for timing in pin["groups"] if timing["type"] == "timing"]
-            pins[pin["args"][0]] = {"direction": direction, "timing": timings}
+            related = {key: pin["attrs"].get(key) or group["attrs"].get(key)
+                       for key in ("related_power_pin", "related_ground_pin")}
+            pins[pin["args"][0]] = {"direction": direction, "timing": timings, **related}
+    voltages = {}
+    for name, args in library["complex"]:
+        if name == "voltage_map":
+            if len(args) != 2:
+                raise ViewError(f"{path}: cannot read voltage_map ({', '.join(args)})")
+            voltages[args[0]] = float(args[1])
+    nominal = library["attrs"].get("nom_voltage")
     return {"name": library["args"][0], "time_ps": time_ps, "cap_ff": cap_ff,
-            "templates": templates, "pins": pins}
+            "templates": templates, "pins": pins, "supplies": supplies, "voltages": voltages,
+            "nom_voltage": None if nominal is None else float(nominal)}
 
 
 def table_value(table, view, load, where):
@@ -546,6 +560,38 @@ def compare(loaded, options):
                    ("other direction", turned), ("listed twice", twice)) if names]
         kind = "names" if label == "pin_order" else "names and directions"
         check(f"{label}_ports", not faults, "; ".join(faults) or f"{len(ports)} ports, {kind} as in the DEF")
+
+    # Supply pins of the Liberty views, as in the LEF
+    power = {name for name, pin in macro["pins"].items() if pin["use"] == "POWER"}
+    ground = {name for name, pin in macro["pins"].items() if pin["use"] == "GROUND"}
+    for corner in ("slow", "fast"):
+        view = loaded[corner]
+        faults = [] if power and ground else ["the LEF has no POWER or no GROUND pin"]
+        found = []
+        for names, kind, volts in ((power, "primary_power", view["nom_voltage"]), (ground, "primary_ground", 0.0)):
+            for name in sorted(names):
+                pin = view["supplies"].get(name)
+                if pin is None:
+                    faults.append(f"no pg_pin {name}")
+                elif pin["pg_type"] != kind:
+                    faults.append(f"pg_pin {name} is {pin['pg_type'] or 'without pg_type'}, not {kind}")
+                elif pin["voltage_name"] not in view["voltages"]:
+                    faults.append(f"no voltage_map for {name}'s voltage_name {pin['voltage_name']}")
+                elif volts is None or abs(view["voltages"][pin["voltage_name"]] - volts) > 0.005:
+                    faults.append(f"{name} maps to {view['voltages'][pin['voltage_name']]:g} V, "
+                                  f"nom_voltage is {view['nom_voltage']}")
+                else:
+                    found.append(f"{name} {kind} at {view['voltages'][pin['voltage_name']]:g} V")
+        extra = view["supplies"].keys() - power - ground
+        if extra:
+            faults.append(f"pg_pins not in the LEF: {sample(extra)}")
+        unrelated = {name for name, pin in view["pins"].items()
+                     if pin["related_power_pin"] not in power or pin["related_ground_pin"] not in ground}
+        if unrelated:
+            faults.append(f"{len(unrelated)} signal pins without a related_power_pin and related_ground_pin "
+                          f"of the LEF's supplies ({sample(unrelated)})")
+        check(f"liberty_{corner}_supplies", not faults, "; ".join(faults) or
+              f"{', '.join(found)}, {len(view['pins'])} signal pins related to both")
 
     # Abstract against the layout
     size = tuple(to_units(value, units) for value in macro["size"] or ("-1", "-1"))

@@ -225,9 +225,12 @@ The exact flop order of every chain is in the flow's scan report,
 into ``build/flow/results/asap7/lira_imc/base/``. Each line holds the chain
 number, the instance name as the database writes it (with the brackets
 escaped by a backslash) and ``clk``, ``hclk`` or ``lockup``, in shift order
-from ``scan_in``. ``make views`` does not copy this file into
-``build/views/``, so it has to be handed over from the results folder
-together with the views.
+from ``scan_in``. ``make views`` hands it over as
+``build/views/lira_imc_scan_chains.txt``. The ECO rounds keep the chains
+and write no list of their own, so this copy is taken from the main flow's
+results. ``make check-views`` fails if a flop or latch of the list is not an
+instance of the view netlist, or if the ``scan_in`` or ``scan_out`` port of
+a chain is missing from the block's ports.
 
 In ``shift`` mode both clocks run at 100 MHz, so loading one pattern takes
 as long as shifting the longest chain, 1,429 x 10 ns = 14.29 us on route 8.

@@ -5,11 +5,14 @@ VIEWS_WORK    ?= build/views
 VIEWS_STAGE   ?= $(LAYOUT_STAGE)
 VIEWS_ODB     ?= $(LAYOUT_RESULTS)/6_final.odb
 VIEWS_GDS     ?= $(LAYOUT_RESULTS)/6_final.gds
+# The ECO rounds keep every chain as the clock-tree stage ordered it and
+# write no chain list of their own, so the list comes from the main flow.
+VIEWS_CHAINS  ?= $(FLOW_RESULTS)/scan_chains.txt
 VIEWS_MODES    = func mbist shift
 VIEWS_CORNERS  = slow fast
 VIEWS_LOGS     = $(VIEWS_WORK)/logs
 
-VIEWS = $(addprefix $(VIEWS_WORK)/lira_imc,.gds .lef .v .spef \
+VIEWS = $(addprefix $(VIEWS_WORK)/lira_imc,.gds .lef .v .spef _scan_chains.txt \
 	$(VIEWS_CORNERS:%=_%.lib) $(VIEWS_MODES:%=_%.sdc))
 
 # Liberty of each corner as the flow reads it, from flow/config.mk and the platform
@@ -23,7 +26,8 @@ views: $(VIEWS_STAGE)
 	$(MAKE) --no-print-directory $(VIEWS)
 
 # The views against each other and against the final layout, as make views
-# left them. A copy of the LEF with one pin moved must fail.
+# left them. A copy of the LEF with one pin moved and a copy of the chain
+# list with one flop renamed must fail.
 VIEWS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 CHECK_VIEWS   = $(VIEWS_PYTHON) tests/check_views.py --views $(VIEWS_WORK) --def $(LAYOUT_RESULTS)/6_final.def \
 	--pin-order $(PIN_ORDER_FILE)
@@ -36,11 +40,20 @@ check-views:
 	else \
 		grep -F 'FAIL  lef_pins: ev_addr[5] ' $(CHECK_WORK)/views_pin_moved.log; \
 	fi
+	@if $(CHECK_VIEWS) --rename-scan-flop > $(CHECK_WORK)/views_flop_renamed.log 2>&1; then \
+		echo "check_views passed a chain list with a flop renamed, which it must fail"; exit 1; \
+	else \
+		grep -F 'FAIL  scan_chain_cells: not in the netlist: ' $(CHECK_WORK)/views_flop_renamed.log; \
+	fi
 
-$(VIEWS_ODB) $(VIEWS_GDS):
+$(VIEWS_ODB) $(VIEWS_GDS) $(VIEWS_CHAINS):
 	@echo "views: $@ is missing, so no view can be written from it" >&2; exit 1
 
 $(VIEWS_WORK)/lira_imc.gds: $(VIEWS_GDS)
+	@mkdir -p $(VIEWS_WORK)
+	cp $< $@
+
+$(VIEWS_WORK)/lira_imc_scan_chains.txt: $(VIEWS_CHAINS)
 	@mkdir -p $(VIEWS_WORK)
 	cp $< $@
 

@@ -439,8 +439,11 @@ def clock_tree(view):
     return found["min_clock_tree_path"], found["max_clock_tree_path"]
 
 
-# Netlist and pin order
-def netlist_ports(path, top):
+# Netlist, pin order and scan chains
+INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
+
+
+def read_netlist(path, top):
     text = re.sub(r"//[^\n]*|/\*.*?\*/", " ", read(path), flags=re.S)
     modules = re.findall(r"\bmodule\s+" + re.escape(top) + r"\s*\((.*?)\)\s*;(.*?)\bendmodule\b", text, re.S)
     if len(modules) != 1:
@@ -473,7 +476,9 @@ def netlist_ports(path, top):
         raise ViewError(f"{path}: module {top} declares no ports")
     if not ansi and {name.strip() for name in header.split(",")} != {name.split("[")[0] for name in ports}:
         raise ViewError(f"{path}: the header of {top} and its declarations name different ports")
-    return ports
+    instances = {name.lstrip("\\"): master for master, name in INSTANCE.findall(body)
+                 if master not in ("input", "output", "inout", "wire", "assign")}
+    return ports, instances
 
 
 def gds_top(path):
@@ -497,10 +502,40 @@ def pin_order(path):
     return order
 
 
+def rename_scan_flop(text, workdir):
+    lines = text.splitlines(keepends=True)
+    for number, line in enumerate(lines):
+        words = line.split()
+        if len(words) == 3 and words[2] != "lockup":
+            lines[number] = f"{words[0]} {words[1]}_renamed {words[2]}\n"
+            copy = Path(workdir) / "scan_chains.txt"
+            copy.write_text("".join(lines))
+            print(f"case: {words[1]} renamed to {words[1]}_renamed in a copy of the chain list ({copy})")
+            return copy
+    raise ViewError("the chain list has no flop to rename")
+
+
+def chain_list(path):
+    # Chain number, instance name as the database writes it, and its clock
+    # or lockup, in shift order from scan_in
+    chains = {}
+    for number, line in enumerate(read(path).splitlines(), 1):
+        words = line.split()
+        if not words:
+            continue
+        if len(words) != 3 or not words[0].isdigit() or words[2] not in ("clk", "hclk", "lockup"):
+            raise ViewError(f"{path}:{number}: cannot read '{line}'")
+        chains.setdefault(int(words[0]), []).append((words[1].replace("\\", ""), words[2]))
+    if not chains:
+        raise ViewError(f"{path} lists no chain")
+    return chains
+
+
 def read_views(options, workdir):
     views = Path(options.views)
     top = options.top
     lef = views / f"{top}.lef"
+    chains = views / f"{top}_scan_chains.txt"
     loaded = {}
     readers = {
         "def": lambda: read_def(options.def_file),
@@ -508,7 +543,8 @@ def read_views(options, workdir):
                                 loaded["def"][0]),
         "slow": lambda: liberty_view(views / f"{top}_slow.lib", top),
         "fast": lambda: liberty_view(views / f"{top}_fast.lib", top),
-        "netlist": lambda: netlist_ports(views / f"{top}.v", top),
+        "netlist": lambda: read_netlist(views / f"{top}.v", top),
+        "chains": lambda: chain_list(rename_scan_flop(read(chains), workdir) if options.rename_scan_flop else chains),
         "order": lambda: pin_order(options.pin_order),
         "gds": lambda: gds_top(views / f"{top}.gds"),
         "sdc": lambda: read(options.sdc) + read(options.interfaces),
@@ -545,7 +581,7 @@ def compare(loaded, options):
                  for name, pin in macro["pins"].items() if pin["use"] not in ("POWER", "GROUND")}),
         ("liberty_slow", {name: pin["direction"] for name, pin in loaded["slow"]["pins"].items()}),
         ("liberty_fast", {name: pin["direction"] for name, pin in loaded["fast"]["pins"].items()}),
-        ("netlist", loaded["netlist"]),
+        ("netlist", loaded["netlist"][0]),
         ("pin_order", dict.fromkeys(order)),
     ]
     supplies = {name for name, pin in macro["pins"].items() if pin["use"] in ("POWER", "GROUND")}
@@ -592,6 +628,35 @@ def compare(loaded, options):
                           f"of the LEF's supplies ({sample(unrelated)})")
         check(f"liberty_{corner}_supplies", not faults, "; ".join(faults) or
               f"{', '.join(found)}, {len(view['pins'])} signal pins related to both")
+
+    # Scan chains against the netlist and the ports
+    instances = loaded["netlist"][1]
+    chains = loaded["chains"]
+    absent = []
+    other = []
+    flops = latches = 0
+    for chain, elements in sorted(chains.items()):
+        for name, kind in elements:
+            master = instances.get(name)
+            if master is None:
+                absent.append(f"{name} (chain {chain})")
+            elif not master.startswith("DLL" if kind == "lockup" else "SDF"):
+                other.append(f"{name} is a {master}, listed as {kind}")
+            latches += kind == "lockup"
+            flops += kind != "lockup"
+    faults = [f"not in the netlist: {sample(absent)}"] if absent else []
+    faults += [f"{sample(other)}"] if other else []
+    check("scan_chain_cells", not faults, "; ".join(faults) or
+          f"{flops:,} scan flops and {latches} lockup latches of {len(chains)} chains, each in the netlist")
+    ends = {f"scan_in[{chain}]": "input" for chain in chains} | {f"scan_out[{chain}]": "output" for chain in chains}
+    missing = sorted(name for name in ends if name not in signal)
+    turned = sorted(name for name in ends if name in signal and signal[name] != ends[name])
+    unchained = sorted(name for name in signal if re.fullmatch(r"scan_(in|out)\[\d+\]", name) and name not in ends)
+    faults = [f"{what} {sample(names)}" for what, names in
+              (("missing from the ports:", missing), ("other direction:", turned), ("ports without a chain:", unchained))
+              if names]
+    check("scan_chain_ports", not faults, "; ".join(faults) or
+          f"scan_in and scan_out of chains {min(chains)} to {max(chains)} in the port list")
 
     # Abstract against the layout
     size = tuple(to_units(value, units) for value in macro["size"] or ("-1", "-1"))
@@ -692,6 +757,8 @@ def main():
     parser.add_argument("--interfaces", default="constraints/interfaces.sdc")
     parser.add_argument("--top", default="lira_imc")
     parser.add_argument("--move-lef-pin", metavar="PIN", help="move PIN 1 um east in a copy of the LEF (a case that must fail)")
+    parser.add_argument("--rename-scan-flop", action="store_true",
+                        help="rename the first flop in a copy of the chain list (a case that must fail)")
     options = parser.parse_args()
 
     with tempfile.TemporaryDirectory() as workdir:

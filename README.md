@@ -165,7 +165,7 @@ The test command, which CI runs with the flow through global placement:
 | `make eco` | ECO round on the routed layout: slew, setup and hold repair from the extraction, with only the changed nets and those of their neighbouring cells routed again (`flow/scripts/eco.tcl`), the flow's final report and GDS in `build/flow/results/asap7/lira_imc/eco/` |
 | `make eco2` | a second round of the same script on the first round's layout, in `eco2/` |
 | `make signoff` | every `signoff` check on the layout of the first ECO round |
-| `make views` | the hand-off views in `build/views/`: GDS, abstract LEF, netlist, SPEF, Liberty for the slow and fast corners, and the SDC of each mode written resolved on the routed database |
+| `make views` | the hand-off views in `build/views/`: GDS, abstract LEF, netlist, SPEF, Liberty for the slow and fast corners, the SDC of each mode written resolved on the routed database, and the scan chain order |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan`, `check-design`, `check-scan-shift`, `check-xcheck` | the project checks above, on the placed database |
 | `make checks-final` | `check-design` and `check-scan-shift` on the routed database; `check-design` reads the ECO round's extraction there in place of the placement estimate |
@@ -173,12 +173,22 @@ The test command, which CI runs with the flow through global placement:
 | `make model` | the two Murphi models (outside CI) |
 
 `make check-views` holds the views to each other and to the layout (ports,
-LEF pins and size, GDS top cell and box, and the slow Liberty's port timing
-against the 380 ps budgets). On views written from route 8's layout it
-passes 11 checks and fails 2: both Liberty views write `VDD` and `VSS` as
-signal input pins, which `flow/scripts/views_liberty.tcl` must still turn
-into supply pins. The scan chain order (`scan_chains.txt`) is not yet one
-of the views. Earlier, `make views` ran on route 5's second ECO round and wrote every view (GDS,
+LEF pins and size, GDS top cell and box, the supply pins of both Liberty
+views, the scan chain list against the netlist and the ports, and the slow
+Liberty's port timing against the 380 ps budgets). On views written from
+route 8's layout it passed 11 checks and failed 2, because both Liberty
+views gave `VDD` and `VSS` as signal input pins. `write_timing_model` makes
+a signal pin of every port and writes no voltage map, so
+`flow/scripts/views_liberty.tcl` now rewrites its output. `VDD` and `VSS`
+become supply pins at the voltage of the corner's cell libraries (0.63 V
+slow, 0.77 V fast), and every signal pin is related to them. No routed
+layout has been at hand since, so the new Liberty step and the chain list
+have run only on a clock-tree database with placement parasitics. There the
+check passes 16 and fails 1, the setup budget of that unrouted database
+(358.5 ps left outside against 380 ps at `mf_wb_ready`). A copy of those
+views with the old supply pins fails the port and supply checks of both
+Liberty views, and a chain list with one flop renamed fails
+`scan_chain_cells`. Earlier, `make views` ran on route 5's second ECO round and wrote every view (GDS,
 LEF, netlist, SPEF, slow and fast Liberty, the three SDCs); it has not run
 on route 6, and the views were not checked against the layout.
 Each Liberty view is written in an OpenROAD session of its own corner, since

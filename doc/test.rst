@@ -261,6 +261,11 @@ the block to these order rules:
   slot alone does not name the line. The generated evictions therefore never
   give a line that may take a new spill slot the data of another line still
   waiting for one, and a spill write that matches two waiting lines fails.
+* Ring slots are taken in E3 order, but spill writes leave in drain order.
+  A new spill write may therefore land on any slot that a line still waiting
+  for its first spill write can have taken. Every run ends by checking that
+  no slot before the last one written was skipped and that ``SPILL_WPTR``
+  counts the slots written.
 
 The runs ``review1`` to ``review3`` hold the cases of the design review. The
 cases below were added to them, and the run ``ring`` was added for the
@@ -287,6 +292,11 @@ review3    a spill that waits for the full ring behind 16 lines held    lines ke
            by ``dw_ready``, while 32 more lines pass it                 the ring's next slot once software frees one
 review3    a write of a spilled line one, two and three cycles behind   raw to the spill slot, although it fits its
            the write that spilled it                                    packed slot
+review3    two lines that grow on pages with every overflow entry       the younger line takes the ring's next slot and
+           taken: the older misses, waits 150 cycles for its fill and   the older the one after it, and the older
+           spills on its replay, the younger hits and spills at once,   line's spill write leaves ``dw_`` first
+           and ``dw_ready`` is held low behind a third line until
+           both are ready
 ring       a ring of 16,400 slots filled by 1,025 pages of 16 spills    every spill goes to the ring's next slot, also
            each, with software releasing a page's rows before the       from slot 16,384 on, and ``SPILL_WPTR`` reads
            next page spills                                             16,400

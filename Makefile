@@ -9,8 +9,9 @@ include flow/Makefile flow/eco.mk flow/eco2.mk flow/views.mk
 all: $(LAYOUT_STAGE)
 
 # The README's test command
+TEST_JOBS ?=
 test:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
+	signoff run $(SIGNOFF_CONFIG) $(if $(TEST_JOBS),-j $(TEST_JOBS)) --only lock,design,bench,coverage,mutants
 
 # Murphi models of the ordering protocol; outside CI
 model:
@@ -19,7 +20,74 @@ model:
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB)
 
-ci: test check-floorplan early check-xcheck check-design check-scan-shift
+# Continuous integration. The test command and check-xcheck run beside the
+# flow through global placement, then the four checks of the placed design
+# run side by side. Each part writes build/ci/PART.log, printed when the part
+# ends, and any part that fails or never starts fails CI.
+CI_WORK       = build/ci
+CI_PARTS      = test check-xcheck place check-floorplan early check-design check-scan-shift
+
+# Cores of the test command, beside the flow's threads
+CI_TEST_JOBS ?= 6
+
+.PHONY: ci ci-parts $(addprefix ci-,$(CI_PARTS))
+
+ci:
+	@rm -rf $(CI_WORK) && mkdir -p $(CI_WORK)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j ci-parts; \
+	failed=""; \
+	skipped=""; \
+	for part in $(CI_PARTS); do \
+		if [ ! -f $(CI_WORK)/$$part.status ]; then \
+			skipped="$$skipped $$part"; \
+			printf 'ci: %-17s not run\n' $$part; \
+			continue; \
+		fi; \
+		read status seconds < $(CI_WORK)/$$part.status; \
+		if [ $$status -eq 0 ]; then result=pass; else result=FAIL; failed="$$failed $$part"; fi; \
+		printf 'ci: %-17s %-4s %5d s\n' $$part $$result $$seconds; \
+	done; \
+	total=$$(echo $(CI_PARTS) | wc -w); \
+	passed=$$(( total - $$(echo $$failed $$skipped | wc -w) )); \
+	echo "ci: $$passed of $$total parts passed after $$(( $$(date +%s) - start )) s"; \
+	[ -z "$$failed" ] || echo "ci: FAIL in$$failed (logs in $(CI_WORK))"; \
+	[ -z "$$skipped" ] || echo "ci: not run, after a failure:$$skipped"; \
+	[ -z "$$failed$$skipped" ]
+
+ci-parts: $(addprefix ci-,$(CI_PARTS))
+
+# $(1) part, $(2) command. The part's own make runs one job at a time and
+# stops at its first error, since the flow's stages must run in order.
+CI_MAKE = $(MAKE) -j1 -S --no-print-directory
+
+define ci_part
+	@flock $(CI_WORK)/print echo "ci: $(1) started"
+	@start=$$(date +%s); \
+	$(2) > $(CI_WORK)/$(1).log 2>&1; \
+	status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	echo "$$status $$seconds" > $(CI_WORK)/$(1).status; \
+	if [ $$status -eq 0 ]; then result=pass; else result="FAIL (exit $$status)"; fi; \
+	flock $(CI_WORK)/print sh -c 'echo "==== ci: $(1) log ===="; cat $(CI_WORK)/$(1).log; \
+		echo "==== ci: $(1) $$0 after $$1 s ===="' "$$result" "$$seconds"; \
+	exit $$status
+endef
+
+ci-test:
+	$(call ci_part,test,$(CI_MAKE) test TEST_JOBS=$(CI_TEST_JOBS))
+ci-check-xcheck:
+	$(call ci_part,check-xcheck,$(CI_MAKE) check-xcheck)
+ci-place:
+	$(call ci_part,place,$(CI_MAKE) place)
+ci-check-floorplan: ci-place
+	$(call ci_part,check-floorplan,$(CI_MAKE) check-floorplan)
+ci-early: ci-place
+	$(call ci_part,early,$(CI_MAKE) early)
+ci-check-design: ci-place
+	$(call ci_part,check-design,$(CI_MAKE) check-design)
+ci-check-scan-shift: ci-place
+	$(call ci_part,check-scan-shift,$(CI_MAKE) check-scan-shift)
 
 # Every check on the routed design after its ECO rounds; its report lands in build/signoff/lira_imc
 signoff: $(LAYOUT_STAGE)
@@ -46,18 +114,27 @@ DESIGN_ODB   ?= $(FLOW_RESULTS)/3_3_place_gp.odb
 
 .PHONY: check-scan-shift check-xcheck check-design checks-final
 
-# Shift through every chain of the gate netlist; a netlist with one chain cut must fail
-SCAN_SHIFT = FLOW_HOME=$(FLOW_HOME) THREADS=$(FLOW_THREADS) tests/scan_shift/run.sh $(SCAN_ODB) \
-	$(FLOW_RESULTS)/scan_chains.txt $(CHECK_WORK)/scan_shift
+# Shift through every chain of the gate netlist, with the chains traced in
+# the checked database itself, since the clock-tree stage's scan reorder
+# rewrites the stitcher's chain list. The intact and the cut netlist (which
+# must fail) are built side by side, each with half the threads. An existing
+# database is checked as it is, so that no stage runs again for a check.
+SCAN_SHIFT = FLOW_HOME=$(FLOW_HOME) THREADS=$(shell echo $$(( ($(FLOW_THREADS) + 1) / 2 ))) \
+	tests/scan_shift/run.sh $(SCAN_ODB) $(CHECK_WORK)/scan_shift
 
-check-scan-shift: $(SCAN_STAGE)
+check-scan-shift: $(if $(wildcard $(SCAN_ODB)),,$(SCAN_STAGE))
 	@mkdir -p $(CHECK_WORK)
-	$(SCAN_SHIFT)
-	@if $(SCAN_SHIFT) broken > $(CHECK_WORK)/scan_shift_broken.log 2>&1; then \
+	@echo "scan shift on $(SCAN_ODB)"
+	@$(SCAN_SHIFT) > $(CHECK_WORK)/scan_shift_good.log 2>&1 & good=$$!; \
+	$(SCAN_SHIFT) broken > $(CHECK_WORK)/scan_shift_broken.log 2>&1 & broken=$$!; \
+	wait $$good; good_status=$$?; \
+	wait $$broken; broken_status=$$?; \
+	cat $(CHECK_WORK)/scan_shift_good.log; \
+	if [ $$broken_status -eq 0 ]; then \
 		echo "the scan shift passed a netlist with a cut chain, which it must fail"; exit 1; \
-	else \
-		grep FAIL $(CHECK_WORK)/scan_shift_broken.log; \
-	fi
+	fi; \
+	grep FAIL $(CHECK_WORK)/scan_shift_broken.log; \
+	exit $$good_status
 
 # Four-state RTL simulation through reset; the write-out stage without its reset must fail
 XCHECK = FLOW_HOME=$(FLOW_HOME) tests/xcheck/run.sh $(CHECK_WORK)/xcheck

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Scan chains of a gate netlist, traced from scan_in to scan_out and held to the stitcher's list."""
+"""Scan chains of a gate netlist, traced from scan_in to scan_out."""
 
 import argparse
 import re
@@ -42,20 +42,6 @@ def read_netlist(path):
             raise SystemExit(f"FAIL  netlist: unparsed pins of {name}: {pins[:80]}")
         cells[name.lstrip("\\")] = (master, {pin: net_key(net) for pin, net in connections.items()})
     return cells, text
-
-
-def read_chain_list(path):
-    """Stitcher's list as {chain: [(instance, clock or 'lockup')]}."""
-    chains = {}
-    with open(path) as source:
-        for number, line in enumerate(source, 1):
-            fields = line.split()
-            if not fields:
-                continue
-            if len(fields) != 3 or not fields[0].isdigit() or fields[2] not in ("clk", "hclk", "lockup"):
-                raise SystemExit(f"FAIL  chain list: unparsed line {number}: {line.strip()}")
-            chains.setdefault(int(fields[0]), []).append((fields[1].replace("\\", ""), fields[2]))
-    return chains
 
 
 def is_flop(master):
@@ -114,9 +100,9 @@ def trace(cells, loads, chain):
     return path, inversions, None
 
 
-def break_chain(text, cells, chains, chain):
-    """The netlist with the SI pin of one flop in the middle of a chain tied low."""
-    flops = [name for name, clock in chains[chain] if clock != "lockup"]
+def break_chain(text, cells, path):
+    """The netlist with the SI pin of the middle flop of a traced chain tied low."""
+    flops = [name for name, kind in path if kind == "flop"]
     victim = flops[len(flops) // 2]
     net = cells[victim][1]["SI"]
     head = re.compile(r"(\\" + re.escape(victim) + r"\s+|\b" + re.escape(victim) + r"\s*)\(")
@@ -135,26 +121,26 @@ def break_chain(text, cells, chains, chain):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
-    parser.add_argument("chain_list")
     parser.add_argument("--expect", help="file of 'length inversion' per chain for the bench")
-    parser.add_argument("--break-chain", type=int, metavar="CHAIN", help="write a netlist with CHAIN broken")
+    parser.add_argument("--break-chain", type=int, metavar="CHAIN", help="write a netlist with CHAIN cut")
     parser.add_argument("--output", help="netlist written by --break-chain")
     args = parser.parse_args()
 
     cells, text = read_netlist(args.netlist)
-    chains = read_chain_list(args.chain_list)
-
-    if args.break_chain is not None:
-        broken, victim = break_chain(text, cells, chains, args.break_chain)
-        with open(args.output, "w") as target:
-            target.write(broken)
-        print(f"chain {args.break_chain} broken at {victim}: SI tied low, written to {args.output}")
-        return 0
-
     loads = {}
     for name, (master, pins) in cells.items():
         for pin, net in pins.items():
             loads.setdefault(net, []).append((name, pin))
+
+    if args.break_chain is not None:
+        path, _, fault = trace(cells, loads, args.break_chain)
+        if fault is not None:
+            raise SystemExit(f"FAIL  chain {args.break_chain} of the intact netlist {fault}")
+        broken, victim = break_chain(text, cells, path)
+        with open(args.output, "w") as target:
+            target.write(broken)
+        print(f"chain {args.break_chain} cut at {victim}: SI tied low, written to {args.output}")
+        return 0
 
     failed = 0
 
@@ -163,33 +149,29 @@ def main():
         print(f"{'pass' if ok else 'FAIL'}  {label} ({detail})")
         failed += not ok
 
-    check("chain list", sorted(chains) == list(range(CHAINS)), f"chains {sorted(chains)}")
-    flops_in_netlist = sum(1 for master, _ in cells.values() if is_flop(master))
-    listed = sum(1 for chain in chains.values() for _, clock in chain if clock != "lockup")
-    check("every flop listed", listed == flops_in_netlist, f"{listed} listed, {flops_in_netlist} scan flops in the netlist")
-
     lengths = []
     expectations = []
+    owner = {}
     for chain in range(CHAINS):
-        entries = chains.get(chain, [])
-        flops = sum(1 for _, clock in entries if clock != "lockup")
-        lockups = len(entries) - flops
         path, inversions, fault = trace(cells, loads, chain)
-        traced = [(name, "lockup" if kind == "lockup" else None) for name, kind in path]
-        wanted = [(name, "lockup" if clock == "lockup" else None) for name, clock in entries]
-        if fault is None and traced != wanted:
-            first = next((i for i, (a, b) in enumerate(zip(traced, wanted)) if a != b), min(len(traced), len(wanted)))
-            fault = f"differs from the list at element {first}"
+        flops = sum(1 for _, kind in path if kind == "flop")
+        lockups = len(path) - flops
+        shared = [name for name, _ in path if name in owner]
+        if fault is None and shared:
+            fault = f"shares {shared[0]} with chain {owner[shared[0]]}"
+        for name, _ in path:
+            owner.setdefault(name, chain)
         check(f"chain {chain} traced", fault is None,
-              f"{flops} flops and {lockups} lockups listed, {len(path)} elements traced, "
-              f"{inversions} inversions" + (f", {fault}" if fault else ""))
+              f"{flops} flops and {lockups} lockups, {inversions} inversions" + (f", {fault}" if fault else ""))
 
         # A lockup latch adds no shift cycle, so the shift length is the flop count
-        # A broken chain keeps the listed flops' parity, and the bench must then fail
-        if fault is not None:
-            inversions = flops
         expectations.append((flops, inversions % 2))
         lengths.append(flops)
+
+    traced = sum(lengths)
+    flops_in_netlist = sum(1 for master, _ in cells.values() if is_flop(master))
+    check("every flop on a chain", traced == flops_in_netlist,
+          f"{traced} traced, {flops_in_netlist} scan flops in the netlist")
 
     longest = max(lengths)
     shortest = min(lengths)

@@ -1,14 +1,14 @@
 #!/bin/bash
 # Scan shift of a stitched database in gate simulation
-#   tests/scan_shift/run.sh ODB CHAIN_LIST WORK [broken]
-# With "broken" the bench runs on the same netlist with one chain cut, and
-# must fail. THREADS caps the build jobs (default 3).
+#   tests/scan_shift/run.sh ODB WORK [broken]
+# The chains are traced in the database's own netlist. With "broken" the
+# bench runs on that netlist with one chain cut, and must fail. THREADS caps
+# the build jobs (default 3).
 
 set -u
 odb=${1:?database}
-chain_list=${2:?chain list}
-work=${3:?build folder}
-case=${4:-good}
+work=${2:?build folder}
+case=${3:-good}
 threads=${THREADS:-3}
 here=$(cd "$(dirname "$0")" && pwd)
 libs=${FLOW_HOME:?}/platforms/asap7/lib/NLDM
@@ -31,27 +31,29 @@ step() {
     return $status
 }
 
-for input in "$odb" "$chain_list"; do
-    [ -s "$input" ] || fail "missing input $input"
-done
+[ -s "$odb" ] || fail "missing input $odb"
 mkdir -p "$work/$case"
 
-# Netlist; the broken case cuts one chain of the good netlist
-if [ "$case" = broken ]; then
-    [ -s "$work/good/netlist.v" ] || fail "missing input $work/good/netlist.v (run the good case first)"
-    step break 300 python3 "$here/chains.py" "$work/good/netlist.v" "$chain_list" \
-        --break-chain 7 --output "$work/$case/netlist.v" || fail "cannot break a chain"
-    tail -1 "$work/$case/break.log"
-else
-    step netlist 600 env ODB="$odb" NETLIST="$work/$case/netlist.v" \
-        openroad -exit -no_init -threads 1 "$here/write_netlist.tcl" || fail "netlist not written"
-fi
-
-# Chains traced in the netlist; the bench needs the expected lengths even when this fails
-step chains 300 python3 "$here/chains.py" "$work/$case/netlist.v" "$chain_list" --expect "$work/$case/expect.txt"
+# Netlist, and the chains traced in it; the bench needs the expected lengths even when a chain fails
+step netlist 600 env ODB="$odb" NETLIST="$work/$case/intact.v" \
+    openroad -exit -no_init -threads 1 "$here/write_netlist.tcl" || fail "netlist not written"
+step chains 300 python3 "$here/chains.py" "$work/$case/intact.v" --expect "$work/$case/expect.txt"
 traced=$?
 grep -E '^(pass|FAIL)' "$work/$case/chains.log"
 [ -s "$work/$case/expect.txt" ] || fail "no chain expectations written"
+
+# The broken case cuts one chain, which the trace must then find, and keeps the intact lengths for the bench
+if [ "$case" = broken ]; then
+    [ $traced -eq 0 ] || fail "the intact netlist must trace before a chain is cut"
+    step cut 300 python3 "$here/chains.py" "$work/$case/intact.v" \
+        --break-chain 7 --output "$work/$case/netlist.v" || fail "cannot cut a chain"
+    tail -1 "$work/$case/cut.log"
+    step chains_cut 300 python3 "$here/chains.py" "$work/$case/netlist.v"
+    traced=$?
+    grep -E '^FAIL' "$work/$case/chains_cut.log"
+else
+    mv "$work/$case/intact.v" "$work/$case/netlist.v"
+fi
 
 # Cell models from the kit's Liberty at the typical corner, macros as black boxes
 cells=""

@@ -82,11 +82,12 @@ write can have taken, and ends every run by checking that no slot is left
 unwritten and that `SPILL_WPTR` counts the slots written; `review3` has a
 case in which the older of two spills leaves first. With it the test
 command passes (lock, design, bench, coverage and mutants; workload 0.817).
-`make check-scan-shift` with its default `SCAN_STAGE=place` reads the
-chain list that the tree stage rewrites after its scan reorder, so in a
-build folder that has run past the tree it compares the placed netlist
-with the reordered list and fails; CI runs it before the tree stage, and
-`make checks-final` runs it on the final netlist with the final list.
+`make check-scan-shift` traces the chains in the netlist of the database
+that it checks, not in the stitcher's chain list (`scan_chains.txt`), which
+the clock-tree stage rewrites after its scan reorder. It therefore checks
+the placed netlist in a build folder that has run past the tree, as well as
+the final netlist in `make checks-final`, and an existing database is
+checked without running its stage again.
 
 ## RTL freeze
 
@@ -119,7 +120,7 @@ input, and each target also runs a bad case that must fail.
 |---|---|---|
 | `make check-floorplan` | outline, utilization, keep-outs, pin sides and order, macro orientation, chains, routing layers | one pin moved |
 | `make check-design` | utilization, SLVT share, chain balance; with a built tree, skew and insertion delay at the port registers and SRAM pins at each corner, and clock-pin slew at the typical corner (before the tree that part prints NOT RUN and is not judged) | cells swapped to SLVT |
-| `make check-scan-shift` | a flush and a pattern through every chain of the gate netlist, chain length and balance | one chain cut |
+| `make check-scan-shift` | a flush and a pattern through every chain of the gate netlist, with the chains traced in that netlist, chain length and balance | one chain cut |
 | `make check-xcheck` | four-state Icarus run: no control output unknown after reset, no data output unknown while its valid is high | write-out stage without reset |
 
 ## Layout of the repository
@@ -169,7 +170,7 @@ The test command, which CI runs with the flow through global placement:
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan`, `check-design`, `check-scan-shift`, `check-xcheck` | the project checks above, on the placed database |
 | `make checks-final` | `check-design` and `check-scan-shift` on the routed database; `check-design` reads the ECO round's extraction there in place of the placement estimate |
-| `make ci` | the test command, the four project checks and the early check, as `.ci/run` does |
+| `make ci` | the test command, the flow through global placement, the four project checks and the early check, side by side where they are independent, as `.ci/run` does |
 | `make model` | the two Murphi models (outside CI) |
 
 `make check-views` holds the views to each other and to the layout (ports,

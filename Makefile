@@ -114,11 +114,11 @@ DESIGN_ODB   ?= $(FLOW_RESULTS)/3_3_place_gp.odb
 
 .PHONY: check-scan-shift check-xcheck check-design checks-final
 
-# Shift through every chain of the gate netlist, with the chains traced in
-# the checked database itself, since the clock-tree stage's scan reorder
-# rewrites the stitcher's chain list. The intact and the cut netlist (which
-# must fail) are built side by side, each with half the threads. An existing
-# database is checked as it is, so that no stage runs again for a check.
+# Shift through every chain of the gate netlist; a netlist with one chain cut must fail.
+# The chains are traced in the checked database's own netlist, because the
+# clock-tree stage's scan reorder rewrites the stitcher's chain list. An
+# existing database is checked as it is, so that no stage runs again. The
+# intact and the cut netlist build side by side, each on half the threads.
 SCAN_SHIFT = FLOW_HOME=$(FLOW_HOME) THREADS=$(shell echo $$(( ($(FLOW_THREADS) + 1) / 2 ))) \
 	tests/scan_shift/run.sh $(SCAN_ODB) $(CHECK_WORK)/scan_shift
 

@@ -173,6 +173,17 @@ The test command, which CI runs with the flow through global placement:
 | `make ci` | the test command, the flow through global placement, the four project checks and the early check, side by side where they are independent, as `.ci/run` does |
 | `make model` | the two Murphi models (outside CI) |
 
+`make ci` runs the test command (with `-j 6`) and `check-xcheck` beside the
+flow through global placement, and then the four checks of the placed
+database side by side. Each part writes its log to `build/ci/`, which is
+printed when the part ends, and the run fails with the names of the parts
+that failed or did not start. On a clean clone of commit 71fcc59 with an
+empty home folder, `.ci/run` passed in 1,393 s (23 minutes) on this machine,
+beside a place-and-route run on eight threads, against 20 minutes aimed at
+and 3,181 s for the checks one after another. The flow through global
+placement takes 1,215 s of it, so the checks of the placed database add
+178 s (the scan shift) and the test command (325 s) adds nothing.
+
 `make check-views` holds the views to each other and to the layout (ports,
 LEF pins and size, GDS top cell and box, the supply pins of both Liberty
 views, the scan chain list against the netlist and the ports, and the slow

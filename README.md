@@ -177,12 +177,13 @@ The test command, which CI runs with the flow through global placement:
 flow through global placement, and then the four checks of the placed
 database side by side. Each part writes its log to `build/ci/`, which is
 printed when the part ends, and the run fails with the names of the parts
-that failed or did not start. On a clean clone of commit 71fcc59 with an
-empty home folder, `.ci/run` passed in 1,393 s (23 minutes) on this machine,
-beside a place-and-route run on eight threads, against 20 minutes aimed at
-and 3,181 s for the checks one after another. The flow through global
-placement takes 1,215 s of it, so the checks of the placed database add
-178 s (the scan shift) and the test command (325 s) adds nothing.
+that failed or did not start. On a clean clone of commit 2caefb4 with an
+empty home folder, `.ci/run` passed in 1,163 s (19.4 minutes) on this
+machine, beside a global-route repair on up to eight threads, against the
+20 minutes aimed at and 3,181 s for the checks one after another. The flow
+through global placement takes 1,010 s of it, the checks of the placed
+database add 153 s (the scan shift), and the test command (310 s) runs
+beside the flow.
 
 `make check-views` holds the views to each other and to the layout (ports,
 LEF pins and size, GDS top cell and box, the supply pins of both Liberty

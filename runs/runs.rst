@@ -48,6 +48,8 @@ route-8    36d5a98     clock tree   +0.50        0.0             +8.93     --   
 route-8    36d5a98     global rt.   +61.8        --              +15.0     0          --      --            8
 route-8    36d5a98     detail rt.   -55.8        -313            -5.0      --         0       19,710        12
 route-8    336b117     ECO round 1  +3.87        0.0             -11.56    --         0       --            12
+route-9    b99e173     clock tree   -57.59       -13,293         +6.99     --         --      --            8
+route-9    b99e173     global rt.   +8.51        --              +15.0     0          --      --            8
 =========  ==========  ===========  ===========  ==============  ========  =========  ======  ============  =======
 
 place-1 ran on the core RTL as first written, before its first commit (0909ff4).
@@ -73,6 +75,11 @@ global-routing line is the flow's own view after repair with margins of
 45 ps setup and 15 ps hold (TNS not reported there), its detailed-routing
 line sign-off's timing of the routed layout (SS setup, FF hold) with no ECO
 round, and its DRC figure the router's count after eight passes.
+Route 9's clock-tree and global-routing lines are the flow's own figures
+on the layer parasitics fitted to route 8's extraction
+(``flow/scripts/layer_rc.tcl``), so they read lower than the earlier
+routes' lines on the platform's values; its global-routing repair aimed
+at 50 ps of setup and 15 ps of hold.
 The records: ``place-1.rst``, ``place-2.rst``, ``place-3.rst``,
 ``place-5.rst``, ``place-6.rst``, ``place-7.rst`` (the frozen RTL, from a CI
 rehearsal), ``route-1.rst``, ``route-3.rst`` (the frozen RTL through the clock
@@ -80,7 +87,8 @@ tree), ``route-4.rst`` (the frozen RTL with setup repair after the tree),
 ``route-5.rst`` (the frozen RTL routed, and its ECO stage),
 ``route-5-eco.rst`` (its two ECO rounds), ``route-6.rst`` (the RTL after the
 sign-off fixes, routed and signed off without an ECO round), ``route-7.rst``
-and ``route-8.rst`` (the buffer group's power grid) and
+and ``route-8.rst`` (the buffer group's power grid), ``route-9.rst``
+(estimates fitted to route 8's extraction, the replay select split) and
 ``buffer-depth.rst``.
 
 RTL freeze

@@ -10,7 +10,7 @@ ECO2_BASE_DRC = $(ECO_REPORTS)/6_0_eco_drc.rpt
 
 ECO2_INPUTS = flow/eco2.mk $(ECO_INPUTS)
 
-ECO2_RUN = $(ORFS_LATE) FLOW_VARIANT=eco2 run RUN_SCRIPT=flow/scripts/eco.tcl
+ECO2_RUN = $(ECO_MALLOC) $(ORFS_LATE) FLOW_VARIANT=eco2 run RUN_SCRIPT=flow/scripts/eco.tcl
 
 ECO2_TIMING_BEFORE = $(ECO2_RUN) RUN_LOG_NAME_STEM=6_0_timing_before ECO_STEP=timing ECO_LABEL=before \
 	ECO_ODB=$(ECO_RESULTS)/6_final.odb ECO_SPEF=$(ECO2_RESULTS)/6_0_before.spef

@@ -94,5 +94,76 @@ that memory is not given back::
     [INFO DRT-0199]   Number of violations = 53341.
     [INFO DRT-0267] cpu time = 03:49:19, elapsed time = 00:20:47, memory = 45252.57 (MB), peak = 47307.70 (MB)
 
-The first pass left 53,341 violations (route 8: 56,187), most of them
-eolKeepOut, Recheck and Short on M2 to M4, as before.
+During the second pass the process held 48.0 GB resident, 36.7 GB of it in
+glibc's 64 MB per-thread arena heaps (read from ``/proc/PID/smaps``), 5.6 GB
+in the main heap and 2.7 GB in swap. Whether the arenas hold live routing
+data or freed worker memory that glibc keeps was not measured. The ECO
+rounds now run with a fixed mmap threshold, so that a worker's large blocks
+are returned to the kernel when it ends (``flow/eco.mk``), and the ECO
+router's peak is the first test of that.
+
+The router converged to no violation in twelve passes, 75.5 minutes of
+routing and 82.7 minutes for the step (route 8: eight passes, 2.7 hours
+with swapping):
+
+=====  ==============  ==============
+pass   route 8         route 9
+=====  ==============  ==============
+0      56,187          53,341
+1      12,480          12,657
+2      10,749          10,629
+3      511             495
+4      86              94
+5      33              72
+6      33              28
+7      0               18
+8      --              3
+9      --              3
+10     --              3
+11     --              0
+=====  ==============  ==============
+
+::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 12:44:59, elapsed time = 01:15:31, memory = 41648.04 (MB), peak = 47813.09 (MB)
+    [INFO ANT-0002] Found 0 net violations.
+    Elapsed time: 1:22:41[h:]min:sec. CPU time: user 47838.59 sys 2066.91 (1005%). Peak memory: 48960604KB.
+
+The first pass routed 1,612,716 um of wire with 1,730,145 vias (route 8's
+final layout: 1,612,024 um).
+
+Extraction
+----------
+
+The ECO stage's timing step extracts the routed layout with the flow's
+rules, as sign-off does, and times func at each corner alone::
+
+    eco before   slow  setup WNS    15.81 ps  TNS       0.00 ps  hold WNS     7.22 ps  TNS       0.00 ps
+    eco before   fast  setup WNS   206.87 ps  TNS       0.00 ps  hold WNS   -16.51 ps  TNS    -113.13 ps
+
+Setup at SS now extracts 7.3 ps better than the fitted estimate's +8.5 ps,
+where route 8's extraction was 118 ps worse than its estimate, so the
+fitted layers and the clock layer range take out the setup optimism. Hold
+went the other way: the global-route repair left every endpoint at 15 ps or
+more on the estimate, and 47 endpoints extract under zero at FF, all of
+them write-data pins of the record SRAMs (``u_rec_7/u_macro/wd_in[67]`` at
+-16.5 ps the worst, then ``u_rec_6``), so hold at the SRAM inputs is about
+31 ps optimistic on the estimate. No pin is over its slew limit and the
+router left no violation.
+
+=========================  ==============  ==============
+figure                     route 8         route 9
+=========================  ==============  ==============
+global route, setup (est)  +61.8 ps        +8.5 ps
+extracted setup at SS      -55.8 ps        +15.8 ps
+global route, hold (est)   +15.0 ps        +15.0 ps
+extracted hold at FF       -5.0 ps         -16.5 ps
+endpoints under zero hold  9               47
+slew over the limit        10 pins         0 pins
+hold buffers at global rt  1,503           3,347
+detailed routing           2.7 h           1.3 h
+=========================  ==============  ==============
+
+Route 8's extracted figures are sign-off's; route 9's are the ECO stage's
+own extraction, which read exactly sign-off's figures on route 8.

@@ -167,3 +167,37 @@ detailed routing           2.7 h           1.3 h
 
 Route 8's extracted figures are sign-off's; route 9's are the ECO stage's
 own extraction, which read exactly sign-off's figures on route 8.
+
+ECO round
+---------
+
+``make eco`` started on the routed layout at 21:17. Its repair step found
+no setup miss and no slew pin, and repaired the 47 hold endpoints to
++3.1 ps at FF with 57 buffers (3 ps margin)::
+
+    [INFO RSZ-0046] Found 47 endpoints with hold violations.
+        final |       0 |       0 |            0 |    +0.0% |   3.109 |   0.000 | u_rec_7/u_macro/wd_in[43]
+    eco repaired fast  setup WNS   206.87 ps  TNS       0.00 ps  hold WNS     3.11 ps  TNS       0.00 ps
+    eco: 2054 nets of neighbouring cells routed again as well
+    eco: 57 cells added, 57 resized or moved, 2224 nets with new guides
+
+Its detailed routing keeps every other wire. The first attempt still
+stopped on DRT-1231 at a scan-enable pin that was neither changed nor a
+neighbour's, 30% into the first pass::
+
+    [ERROR DRT-1231] Pin u_ingress/u_queue/slot0\[438\]$_DFF_P_/SE does not have access point
+    eco: attempt 1 stopped with DRT-1231 at u_ingress/u_queue/slot0\[438\]$_DFF_P_/SE, so the wires of net33868 are destroyed
+
+So the neighbour rule does not cover the cause. The pin's net had kept its
+wires, and the error came after the first pass had found 1,710 violations
+near changed cells, so the likely sequence is a worker that rips up a kept
+net near a violation and finds no access point for its pin, because pin
+access counts the kept wires. This was not checked further.
+
+The ECO router ran with ``MALLOC_MMAP_THRESHOLD_`` and
+``MALLOC_TRIM_THRESHOLD_`` at 128 KB (confirmed in the process's
+environment), and its first pass still grew to 45.7 GB at 20% of the die,
+35.2 GB of it in the 64 MB arena heaps and 3.7 GB in separate mappings. The
+router's memory is therefore held in small blocks, most likely the data of
+the routing workers of one batch until the batch ends, and not freed memory
+that glibc keeps. The settings change nothing and can be taken out again.

@@ -13,23 +13,23 @@ OpenROAD-flow-scripts at a 1.0 GHz core clock.
 
 The design is **not signed off**. The flow runs from RTL to GDS with its own
 floorplan, power grid, clock-tree, scan and repair hooks. Route 8 took the
-current RTL to a routed layout with no router violation
+RTL of b38f8d1 to a routed layout with no router violation
 (`runs/route-8.rst`), and the full `signoff run` on it passed 26 checks,
 with slack and electrical open: the final netlist equals the synthesized
 netlist and the RTL and passes every bench run, routing, drc and lvs are
 clean, the constraint audits and the clock checks pass, and the static IR
 drop passes (2.06% on VDD, 2.10% on VSS, against 3%).
 
-The first ECO round (`make eco`) repaired route 8 from its extraction and
-routed every signal net again (`runs/route-8-eco.rst`). Sign-off's slack and
-electrical checks on its layout find setup met at SS in every mode (route 8:
--55.8 ps), but hold missed by 11.6 ps at FF on 4 endpoints and one pin at
-326.1 ps against the 320 ps slew limit, because the full reroute moved the
-short paths that the repair had left 15 ps in hand. The second round
-(`make eco2`) repairs those from the new extraction and routes only the nets
-that changed; it had not finished when this was written. The full
-`signoff run` has not run on either round's layout, so the table's clock,
-layout and IR figures are route 8's.
+Route 9 (`runs/route-9.rst`, b99e173) rebuilt the block from an empty build
+folder with the replay select copied per 32-bit slice, every estimate on
+layer parasitics fitted to route 8's extraction, and the clock kept on M4
+to M7. It routed with no router violation in 1.3 hours of detailed routing
+(route 8: 2.7 hours), and its extraction reads +15.8 ps of setup at SS
+(route 8: -55.8 ps) and no pin over the slew limit, with hold short by
+16.5 ps at FF on 47 write-data pins of the record SRAMs. Its ECO round
+(`make eco`, which now routes only the changed nets) was running when this
+was written, so neither that round nor the full `signoff run` has a figure
+for route 9 yet, and the table's sign-off figures are still route 8's.
 
 ## Targets and results
 
@@ -37,7 +37,10 @@ Routed figures come from the `signoff run` on route 8's layout (RTL of
 b38f8d1, flow of 36d5a98, `runs/route-8.rst`), called "sign-off on route 8"
 below; its main figures are in `runs/signoff.csv`. Figures that name ECO
 round 1 come from `signoff run --only slack,electrical` on the layout of
-route 8's first ECO round (flow of 336b117, `runs/route-8-eco.rst`). Figures that name
+route 8's first ECO round (flow of 336b117, `runs/route-8-eco.rst`). Figures
+that name route 9 come from the ECO stage's own extraction and timing of
+route 9's routed layout (func at each corner alone, the flow's extraction
+rules), which read exactly sign-off's figures on route 8. Figures that name
 route 6 come from the complete run on route 6's layout (`runs/route-6.rst`). Bench, coverage and
 mutant figures come from the same run unless they name another.
 Placement figures come from placement 7 (`runs/place-7.rst`), global
@@ -48,10 +51,10 @@ has not run on route 8.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock at SS, 5% OCV | 1.0 GHz, setup met | met at SS in every mode after ECO round 1 (the stage's own extraction: +3.9 ps); route 8 before it: -55.8 ps (16 endpoints), +61.8 ps on global-route parasitics | sign-off --only slack,electrical on ECO round 1; sign-off on route 8 |
+| core clock at SS, 5% OCV | 1.0 GHz, setup met | route 9: +15.8 ps at SS on the ECO stage's extraction of the routed layout (+8.5 ps on the fitted global-route estimate); route 8: -55.8 ps (16 endpoints) before its ECO round, met after it | route 9 (`runs/route-9.rst`); sign-off on route 8 and --only slack,electrical on its ECO round 1 |
 | fabric clock | 500 MHz | met: the worst `hclk` path has +725 ps at SS in func | sign-off on route 8 |
 | scan shift | 100 MHz | setup met in shift mode at every corner; hold misses by 5.0 ps at FF, at the same scan-in pins as in func | sign-off on route 8 |
-| hold (SS and FF) | met | **-11.6 ps** at FF in every mode after ECO round 1 (4 endpoints in `u_compressor`, `e1_line[419]` to `e2_line[419]` the worst), +30.5 ps at SS; route 8 before it: -5.0 ps (9 scan-in pins) | sign-off --only slack,electrical on ECO round 1 |
+| hold (SS and FF) | met | route 9: **-16.5 ps** at FF on 47 record-SRAM write-data pins (`u_rec_7/u_macro/wd_in[67]` the worst), +7.2 ps at SS, on the ECO stage's extraction before its repair; route 8 after ECO round 1: -11.6 ps at FF on 4 endpoints | route 9 (`runs/route-9.rst`); sign-off --only slack,electrical on route 8's ECO round 1 |
 | modes | func, mbist, shift | one SDC each; sdc (33 of 33), constrained (26 of 26) and exceptions pass, 14 exceptions over 1,138 endpoints | sign-off on route 8 |
 | starting utilization | 52% | 51.2% at the first synthesis (outline 386.10 x 154.44 um); 55.9% of the core at placement, 58.9% routed | place-3, route 6 (`make checks-final`) |
 | SLVT share | at most 35% of cells | 14.4% of cells at placement; 13.3% routed (9.1% of area) | route 6 (`make checks-final`) |
@@ -67,7 +70,7 @@ has not run on route 8.
 | coverage | 90% of lines and branches | 99.3% of lines, 99.1% of branches | sign-off on route 8 |
 | mutants | 85% of 30, 70% of 20 in control | 90.0% (27 of 30) and 100% (20 of 20) by the main bench alone; 28 of 30 with the MBIST fault bench, and the two survivors are argued in the test document | sign-off on route 8 |
 | final netlist | the same logic as the RTL and the synthesized netlist | equal to both (79 of 72,496 points against the RTL rest on 20,000 random cycles); the bench passes every run on it | sign-off on route 6 |
-| slew | 320 ps at every corner | **1 pin** over at SS in each mode after ECO round 1 (`u_compressor/place25731/A`, 326.1 ps); route 8 before it: 10 pins, worst 332.8 ps | sign-off --only slack,electrical on ECO round 1 |
+| slew | 320 ps at every corner | route 9: no pin over the limit on the ECO stage's extraction; route 8 after ECO round 1: 1 pin at 326.1 ps | route 9 (`runs/route-9.rst`); sign-off --only slack,electrical on route 8's ECO round 1 |
 | layout | clean routing, drc and lvs | no router violation, and sign-off finds no rule violation, open or short over 132,528 signal nets (routing); drc and lvs pass | sign-off on route 8 |
 
 Open items stand in `signoff/pending`, each with its figure and cause:
@@ -108,7 +111,11 @@ Yosys had re-encoded and merged those registers, which sign-off's rtl check
 on route 5 found without partners. Class-0 entries complete beside the
 buffer's read port, and a drain read waits only after two cycles of
 `dw_ready` low (b38f8d1), because the workload run reached 0.780 evictions
-per cycle against 0.8 (goals). Neither changes the outline.
+per cycle against 0.8 (goals). The replay select is copied for each 32-bit
+slice of the line (b99e173), because route 8's sign-off run found its
+worst setup path (-55.8 ps at SS) behind the one register that drove all
+512 E0 selects (`runs/synthesis-sizes.rst`). None of them changes the
+outline.
 
 ## Project checks
 
@@ -221,7 +228,12 @@ threads); route 8's detailed routing alone took 2.7 hours with about 3 GB
 of the router in swap. An ECO round routes every signal net again, so it
 takes about as long as the detailed route. A whole `signoff run` takes
 about 80 minutes on this machine with `-j 8` (route 6), most of it in the constraint audits of the clocks,
-sdc, constrained and exceptions checks, one per mode at SS.
+sdc, constrained and exceptions checks, one per mode at SS. In route 9, 36.7 GB of the router's
+48 GB stood in glibc's per-thread arena heaps, grown through the first
+pass with the share of the die routed; a fixed mmap threshold in the ECO
+round left the same growth (45 GB at a fifth of its first pass), so the
+memory is held in small blocks, most likely the routing workers' data of
+a batch (`runs/route-9.rst`).
 
 `build/` is not committed; every stage reruns when the content of its inputs
 or its settings change. The thread count is one of the settings

@@ -188,7 +188,16 @@ neighbour's, 30% into the first pass::
     [ERROR DRT-1231] Pin u_ingress/u_queue/slot0\[438\]$_DFF_P_/SE does not have access point
     eco: attempt 1 stopped with DRT-1231 at u_ingress/u_queue/slot0\[438\]$_DFF_P_/SE, so the wires of net33868 are destroyed
 
-So the neighbour rule does not cover the cause. The pin's net had kept its
+The second attempt stopped the same way at
+``u_write_out/wt_slot[0].record[131]/SE``, and the third, after its first
+two passes (11,183 and 5,921 violations), at a data pin::
+
+    [ERROR DRT-1231] Pin u_meta_pipe/e4_record\[98\]$_DFF_P_/D does not have access point
+    eco: attempt 3 stopped with DRT-1231 at u_meta_pipe/e4_record\[98\]$_DFF_P_/D, so the wires of u_meta_pipe/e3_record\[98\] are destroyed
+
+Each attempt computes pin access again (about five minutes) and repeats the
+passes before the stop, so three attempts cost about 80 minutes. So the
+neighbour rule does not cover the cause. The pin's net had kept its
 wires, and the error came after the first pass had found 1,710 violations
 near changed cells, so the likely sequence is a worker that rips up a kept
 net near a violation and finds no access point for its pin, because pin

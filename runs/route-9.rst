@@ -210,3 +210,17 @@ environment), and its first pass still grew to 45.7 GB at 20% of the die,
 router's memory is therefore held in small blocks, most likely the data of
 the routing workers of one batch until the batch ends, and not freed memory
 that glibc keeps. The settings change nothing and can be taken out again.
+
+Attempts 4 and 5 stopped on DRT-1231 as well (``u_miss_queue/fill_record_q[73]/D``
+and ``u_write_out/out_record[180]/SE``). The sixth attempt ran to the end of
+the router's passes but left 6,374 violations::
+
+    eco: detailed routing ended on attempt 6
+    eco: the detailed router left 6374 violations (listed in build/flow/reports/asap7/lira_imc/eco/6_0_eco_drc.rpt)
+
+The incremental ECO round therefore did not give a clean layout, and no
+sign-off ran on it. Route 9's routed layout before the round (no router
+violation, hold -16.5 ps at FF) stays the best one. The next step is an ECO
+route that does not rip up kept wires without access points, for example
+one that reuses the routing stage's pin access or routes every signal net
+again from the guides, as route 8's first round did.

@@ -27,6 +27,13 @@ module imc_buffer_ctrl #(
     input  wire [33:0]      attach_page,
     input  wire [2:0]       attach_id,
 
+    // page hold
+    input  wire             hold_on,
+    input  wire             hold_search,
+    input  wire [33:0]      hold_page,
+    input  wire             hold_release,
+    output wire             hold_busy,
+
     // new-line commit in E1
     input  wire             e1_new_valid,
     input  wire [5:0]       e1_entry,
@@ -61,6 +68,7 @@ module imc_buffer_ctrl #(
     input  wire [2:0]       e4_miss_id,
     input  wire             e4_retry_spill,
     input  wire             e4_retry_entry,
+    input  wire             e4_held,
     input  wire             e4_barrier,
     input  wire [3:0]       wt_pushed,
     input  wire [3:0]       wt_sent,
@@ -194,6 +202,8 @@ module imc_buffer_ctrl #(
     wire [DEPTH-1:0] attached;
     wire [DEPTH-1:0] retry_spill;
     wire [DEPTH-1:0] retry_entry;
+    wire [DEPTH-1:0] held;
+    wire [DEPTH-1:0] is_sending;
     wire [DEPTH-1:0] zero_class;
     wire [DEPTH-1:0] of_active;
 
@@ -221,6 +231,8 @@ module imc_buffer_ctrl #(
     reg  [DEPTH-1:0] attach_match_q;
     reg              attach_valid_q;
     reg  [2:0]       attach_id_q;
+    reg              hold_valid_q;
+    reg  [DEPTH-1:0] hold_left;
 
     // Events of this cycle
     reg  [DEPTH-1:0] alloc_hot;
@@ -232,7 +244,8 @@ module imc_buffer_ctrl #(
     wire [DEPTH-1:0] zero_bit;
     wire [DEPTH-1:0] dw_done_bit = decode(dw_done_entry) & {DEPTH{dw_done}};
     wire [DEPTH-1:0] wt_done_bit = decode(wt_done_entry) & {DEPTH{wt_done}};
-    wire [DEPTH-1:0] attach_bit = attach_match_q & is_wait & ~attached & retry_entry & {DEPTH{attach_valid_q}};
+    wire [DEPTH-1:0] attach_bit = attach_match_q & is_wait & ~attached & retry_entry & ~held & {DEPTH{attach_valid_q}};
+    wire [DEPTH-1:0] hold_bit = attach_match_q & is_wait & {DEPTH{hold_valid_q}};
 
     // The E4 entry is decoded a cycle ahead, so that the stored-form gates take
     // their enables straight from a register.
@@ -279,6 +292,7 @@ module imc_buffer_ctrl #(
             reg [2:0]  miss_id;
             reg        retry_spill_q;
             reg        retry_entry_q;
+            reg        held_q;
             reg        barrier_q;
             reg [3:0]  barrier_seq;
 
@@ -293,6 +307,7 @@ module imc_buffer_ctrl #(
                     attached_q <= 1'b0;
                     retry_spill_q <= 1'b0;
                     retry_entry_q <= 1'b0;
+                    held_q <= 1'b0;
                     barrier_q <= 1'b0;
                 end else begin
                     // write barrier, cleared when every earlier write-through is out
@@ -353,9 +368,23 @@ module imc_buffer_ctrl #(
                         attached_q <= e4_wait & e4_attached;
                         retry_spill_q <= e4_wait & e4_retry_spill;
                         retry_entry_q <= e4_wait & e4_retry_entry;
+                    end else if (hold_bit[i]) begin
+                        attached_q <= 1'b0;
+                        retry_spill_q <= 1'b0;
+                        retry_entry_q <= 1'b1;
                     end else if (attach_bit[i] & ~replay_bit[i]) begin
                         attached_q <= 1'b1;
                         retry_entry_q <= 1'b0;
+                    end
+
+                    // A held line waits for the release and is then retried as an
+                    // unattached miss.
+                    if (alloc_bit[i] | hold_release) begin
+                        held_q <= 1'b0;
+                    end else if (e4_bit[i]) begin
+                        held_q <= e4_wait & e4_held & hold_on;
+                    end else if (hold_bit[i]) begin
+                        held_q <= 1'b1;
                     end
                 end
             end
@@ -421,6 +450,8 @@ module imc_buffer_ctrl #(
             assign attached[i] = attached_q;
             assign retry_spill[i] = retry_spill_q;
             assign retry_entry[i] = retry_entry_q;
+            assign held[i] = held_q;
+            assign is_sending[i] = (state == ST_READY) | (state == ST_OUT) | (state == ST_WRITTEN);
             assign zero_class[i] = (class_code == 3'd0);
             assign of_active[i] = attached_q & (miss_id == active_id);
         end
@@ -473,7 +504,7 @@ module imc_buffer_ctrl #(
     assign empty = (used_count == 7'd0);
 
     // Eviction-side search
-    wire [39:0]      search_addr = attach_req ? {attach_page, 6'd0} : evict_addr;
+    wire [39:0]      search_addr = attach_req ? {attach_page, 6'd0} : (hold_search ? {hold_page, 6'd0} : evict_addr);
     wire [DEPTH-1:0] search_page;
     wire [DEPTH-1:0] search_line;
 
@@ -491,6 +522,19 @@ module imc_buffer_ctrl #(
             attach_valid_q <= attach_req;
         end
     end
+
+    // Entries of the held page whose writes are still to be accepted
+    always @(posedge clk) begin
+        if (rst) begin
+            hold_valid_q <= 1'b0;
+            hold_left <= {DEPTH{1'b0}};
+        end else begin
+            hold_valid_q <= hold_search & ~attach_req;
+            hold_left <= (hold_valid_q ? attach_match_q : hold_left) & is_sending;
+        end
+    end
+
+    assign hold_busy = hold_valid_q | (|hold_left);
 
     always @(posedge clk) begin
         evict_line_q <= search_line & ~is_free;
@@ -598,13 +642,13 @@ module imc_buffer_ctrl #(
     wire active_new = active_valid & ~(active_seen_q & (active_seen_id_q == active_id));
 
     assign active_waiting = active_held_q | active_entering_q | active_new;
-    assign unattached_any = |(is_wait & ~attached & retry_entry);
+    assign unattached_any = |(is_wait & ~attached & retry_entry & ~held);
 
     // Candidates, registered with their any-flags
     wire [DEPTH-1:0] in_flight = sel_bits | rd_bits;
     wire [DEPTH-1:0] drain_next = is_ready & ~zero_class & ~pred_valid & ~barrier & ~in_flight;
     wire [DEPTH-1:0] replay_next = is_wait & of_active & {DEPTH{active_offer}} & ~in_flight;
-    wire [DEPTH-1:0] retry_next = is_wait & ~attached & ((retry_spill & {DEPTH{can_spill}}) | (retry_entry & {DEPTH{entry_free}}))
+    wire [DEPTH-1:0] retry_next = is_wait & ~attached & ~held & ((retry_spill & {DEPTH{can_spill}}) | (retry_entry & {DEPTH{entry_free}}))
                                   & {DEPTH{~retry_block}} & ~in_flight;
     reg              any_drain_q;
     reg              any_replay_q;

@@ -24,6 +24,7 @@ module imc_core_regs (
     output wire [3:0]  spill_row_sel,
     output wire        inval_valid,
     output wire [33:0] inval_page,
+    output wire        release_req,
     output wire        mbist_start,
     output wire [2:0]  mbist_groups,
     output wire        core_irq,
@@ -32,6 +33,7 @@ module imc_core_regs (
     input  wire        spill_full,
     input  wire        inval_ready,
     input  wire        inval_busy,
+    input  wire        page_held,
     input  wire [4:0]  spill_rows_used,
     input  wire [6:0]  buffer_used,
     input  wire [16:0] spill_wptr,
@@ -69,6 +71,7 @@ module imc_core_regs (
     localparam [5:0] SPILL_ROW_LOC     = 6'h10;
     localparam [5:0] INVAL_PAGE_LO     = 6'h11;
     localparam [5:0] INVAL_PAGE_HI     = 6'h12;
+    localparam [5:0] PAGE_RELEASE      = 6'h13;
     localparam [5:0] MBIST_CTRL        = 6'h14;
     localparam [5:0] MBIST_STATUS      = 6'h15;
     localparam [5:0] MBIST_FAIL        = 6'h16;
@@ -102,6 +105,7 @@ module imc_core_regs (
     reg [31:0] page_lo;
     reg [1:0]  page_hi;
     reg        inval_valid_r;
+    reg        release_r;
     reg [2:0]  groups_r;
     reg        start_r;
     reg        irq_r;
@@ -121,7 +125,7 @@ module imc_core_regs (
         read_value = 32'd0;
         case (index)
             CTRL:              read_value = {30'd0, irq_enable, enable};
-            STATUS:            read_value = {9'd0, buffer_used, 3'd0, spill_rows_used, 4'd0,
+            STATUS:            read_value = {9'd0, buffer_used, 3'd0, spill_rows_used, 3'd0, page_held,
                                              mbist_busy, inval_valid_r | inval_busy, spill_full, init_done};
             EVICT_COUNT:       read_value = evict_count;
             PROBE_COUNT:       read_value = probe_count;
@@ -139,6 +143,7 @@ module imc_core_regs (
             SPILL_ROW_LOC:     read_value = spill_row_loc[31:0];
             INVAL_PAGE_LO:     read_value = page_lo;
             INVAL_PAGE_HI:     read_value = 32'd0;
+            PAGE_RELEASE:      read_value = 32'd0;
             MBIST_CTRL:        read_value = {29'd0, groups_r};
             MBIST_STATUS:      read_value = {25'd0, |mbist_fail[17:10], |mbist_fail[9:8], |mbist_fail[7:0],
                                              2'd0, mbist_done, mbist_busy};
@@ -209,8 +214,10 @@ module imc_core_regs (
     always @(posedge clk) begin
         if (rst) begin
             inval_valid_r <= 1'b0;
+            release_r <= 1'b0;
             start_r <= 1'b0;
         end else begin
+            release_r <= write & (index == PAGE_RELEASE);
             if (write & (index == INVAL_PAGE_HI)) begin
                 inval_valid_r <= 1'b1;
             end else if (inval_ready) begin
@@ -260,6 +267,7 @@ module imc_core_regs (
     assign spill_rptr = rptr_r;
     assign spill_row_sel = row_sel;
     assign inval_valid = inval_valid_r;
+    assign release_req = release_r;
     assign inval_page = {page_hi, page_lo};
     assign mbist_start = start_r;
     assign mbist_groups = groups_r;

@@ -4,6 +4,8 @@
 // rides on the first replay of its miss entry), a page invalidate and a new line.
 // The address source is chosen from registered requests only, so a replay that
 // cannot go leaves the slot idle rather than handing it to a lower request.
+// A page invalidate holds its page from its E0 slot until the release write: the
+// page's waiting lines and every later line of it wait in the buffer meanwhile.
 module imc_ingress (
     input  wire         clk,
     input  wire         rst,
@@ -27,6 +29,13 @@ module imc_ingress (
     output wire         inval_busy,
     output wire [33:0]  inval_page_held,
     input  wire         inval_conflict,
+    input  wire         release_req,
+    output wire         page_held,
+    output wire         hold_on,
+    output wire         hold_search,
+    input  wire         hold_busy,
+    output wire         hold_release,
+    output wire         retry_block,
 
     // input queue, searched by probes
     output wire         queue0_valid,
@@ -84,10 +93,12 @@ module imc_ingress (
 
     localparam WT_DEPTH = 8;
 
-    localparam INV_IDLE   = 2'd0;
-    localparam INV_WAIT   = 2'd1;
-    localparam INV_LAUNCH = 2'd2;
-    localparam INV_FLIGHT = 2'd3;
+    localparam INV_IDLE   = 3'd0;
+    localparam INV_WAIT   = 3'd1;
+    localparam INV_LAUNCH = 3'd2;
+    localparam INV_FLIGHT = 3'd3;
+    localparam INV_DRAIN  = 3'd4;
+    localparam INV_HELD   = 3'd5;
 
     // Input queue
     wire         push = ev_valid & ev_ready;
@@ -161,19 +172,31 @@ module imc_ingress (
         end
     end
 
-    // Page invalidate sequence
-    reg [1:0]  inv_state;
+    // Page invalidate and page hold
+    reg [2:0]  inv_state;
     reg [2:0]  inv_count;
     reg [33:0] inv_page;
+    reg        searched;
+    reg        release_early;
 
     always @(posedge clk) begin
         if (rst) begin
             inv_state <= INV_IDLE;
             inv_count <= 3'd0;
+            searched <= 1'b0;
+            release_early <= 1'b0;
         end else begin
+            // A release written before the page is held takes effect once it is.
+            if (inv_state == INV_IDLE) begin
+                release_early <= 1'b0;
+            end else if (release_req & (inv_state != INV_HELD)) begin
+                release_early <= 1'b1;
+            end
+
             case (inv_state)
                 INV_IDLE: begin
                     inv_count <= 3'd0;
+                    searched <= 1'b0;
                     if (inval_valid) begin
                         inv_state <= INV_WAIT;
                     end
@@ -195,9 +218,25 @@ module imc_ingress (
                         inv_state <= INV_FLIGHT;
                     end
                 end
+                INV_FLIGHT: begin
+                    // The page's waiting lines are marked held by one search of the
+                    // buffer while retries are still blocked.
+                    if (hold_search) begin
+                        searched <= 1'b1;
+                    end
+                    if (inv_count != 3'd4) begin
+                        inv_count <= inv_count + 3'd1;
+                    end else if (searched) begin
+                        inv_state <= INV_DRAIN;
+                    end
+                end
+                INV_DRAIN: begin
+                    if (~hold_busy) begin
+                        inv_state <= INV_HELD;
+                    end
+                end
                 default: begin
-                    inv_count <= inv_count + 3'd1;
-                    if (inv_count == 3'd4) begin
+                    if (release_req | release_early) begin
                         inv_state <= INV_IDLE;
                     end
                 end
@@ -212,14 +251,19 @@ module imc_ingress (
     end
 
     assign inval_ready = (inv_state == INV_IDLE);
-    assign inval_busy = (inv_state != INV_IDLE);
+    assign inval_busy = (inv_state != INV_IDLE) & (inv_state != INV_HELD);
     assign inval_page_held = inv_page;
+    assign page_held = (inv_state == INV_HELD);
+    assign hold_on = (inv_state == INV_FLIGHT) | (inv_state == INV_DRAIN) | (inv_state == INV_HELD);
+    assign hold_search = (inv_state == INV_FLIGHT) & ~searched & ~attach_busy;
+    assign hold_release = (inv_state == INV_HELD) & (release_req | release_early);
+    assign retry_block = (inv_state == INV_WAIT) | (inv_state == INV_LAUNCH) | (inv_state == INV_FLIGHT);
 
     // Each slot is compared on its own, so the head pointer only picks a result.
     wire slot0_inval = (slot0_bits[39:6] == inv_page);
     wire slot1_inval = (slot1_bits[39:6] == inv_page);
     wire head_blocked = head_slot ? slot1_blocked : slot0_blocked;
-    wire head_inval_block = (inv_state != INV_IDLE) & (head_slot ? slot1_inval : slot0_inval);
+    wire head_inval_block = retry_block & (head_slot ? slot1_inval : slot0_inval);
 
     // Write-through room for every line that may update its record
     // Counted a cycle early: the queue grows by at most this cycle's push, and the
@@ -243,7 +287,7 @@ module imc_ingress (
     wire src_new = ~src_write & ~init_run & ~replay_valid & (inv_state != INV_LAUNCH);
 
     wire replay_ok = wt_ok & (replay_fill ? (fill_ok & ~active_written & (inv_state != INV_FLIGHT)) : (~replay_active | active_written));
-    wire new_ok = head_valid & ~head_blocked & ~head_inval_block & alloc_valid & wt_ok & ~attach_busy & init_done;
+    wire new_ok = head_valid & ~head_blocked & ~head_inval_block & alloc_valid & wt_ok & ~attach_busy & ~hold_search & init_done;
 
     assign e0_read_req = src_replay | src_inval | (src_new & head_valid);
     assign e0_write = src_write;

@@ -35,6 +35,7 @@ module imc_meta_pipe (
 
     // invalidate
     input  wire [33:0]   inval_page,
+    input  wire          hold_on,
     output wire          inval_page_busy,
 
     // E0 accounting
@@ -89,8 +90,6 @@ module imc_meta_pipe (
     input  wire [36:0]   spill_next_loc,
     output wire          e3_spill_new,
     output wire [39:0]   e3_spill_line,
-    output wire          spill_drop,
-    output wire [33:0]   spill_drop_page,
 
     // miss queue
     output wire [33:0]   e3_page,
@@ -115,6 +114,7 @@ module imc_meta_pipe (
     output wire [2:0]    e4_buf_miss_id,
     output wire          e4_buf_retry_spill,
     output wire          e4_buf_retry_entry,
+    output wire          e4_buf_held,
     output wire          e4_buf_barrier,
     output wire [511:0]  e4_buf_data,
 
@@ -209,6 +209,7 @@ module imc_meta_pipe (
     reg [55:0]  e3_group_total;
     reg         e3_near;
     reg         e3_near_line;
+    reg         e3_held;
     reg         e3_spill_hit;
     reg [36:0]  e3_spill_loc;
 
@@ -219,6 +220,7 @@ module imc_meta_pipe (
     reg [5:0]   e4_entry;
     reg [2:0]   e4_dec;
     reg         e4_update;
+    reg         e4_held;
     reg [1:0]   e4_way;
     reg [255:0] e4_record;
     reg [107:0] e4_tags;
@@ -515,6 +517,7 @@ module imc_meta_pipe (
         e3_group_total <= group_total;
         e3_near <= e3_op & (e2_addr[39:6] == e3_addr[39:6]);
         e3_near_line <= e3_line & (e2_addr == e3_addr);
+        e3_held <= hold_on & (e2_addr[39:6] == inval_page);
         e3_spill_hit <= e2_spill_hit;
         e3_spill_loc <= e2_spill_loc;
     end
@@ -584,6 +587,8 @@ module imc_meta_pipe (
         decision_k = free_k;
         if (~e3_line) begin
             decision = D_NONE;
+        end else if (e3_held) begin
+            decision = D_WAIT;
         end else if (~e3_hit) begin
             decision = D_WAIT_MISS;
         end else if (behind) begin
@@ -666,10 +671,11 @@ module imc_meta_pipe (
         e4_join_id <= e3_join_id;
         e4_bypass <= e3_near & e4_open;
         e4_bypass_id <= open_id;
-        e4_wait_attached <= behind_wait & inherit_attached;
+        e4_wait_attached <= ~e3_held & behind_wait & inherit_attached;
         e4_wait_id <= inherit_id;
-        e4_wait_spill <= ~behind_wait | inherit_spill;
-        e4_wait_entry <= behind_wait & inherit_entry;
+        e4_wait_spill <= ~e3_held & (~behind_wait | inherit_spill);
+        e4_wait_entry <= e3_held | (behind_wait & inherit_entry);
+        e4_held <= e3_held;
     end
 
     // E4: location
@@ -714,6 +720,7 @@ module imc_meta_pipe (
     assign e4_buf_miss_id = e4_flag_id;
     assign e4_buf_retry_spill = e4_flag_spill;
     assign e4_buf_retry_entry = e4_flag_entry;
+    assign e4_buf_held = e4_line & e4_held;
     assign e4_buf_data = e4_packed ? e4_slot_data : e4_raw_data;
 
     // A line written into an overflow slot while a write-through of its page is
@@ -724,9 +731,6 @@ module imc_meta_pipe (
     assign wt_push = e4_line & e4_update;
     assign wt_page = e4_addr[39:6];
     assign wt_record = e4_record;
-
-    assign spill_drop = e4_inval;
-    assign spill_drop_page = e4_addr[39:6];
 
     assign count_miss = e4_line & (e4_dec == D_WAIT_MISS);
     assign count_move = e4_line & e4_update;

@@ -1,6 +1,6 @@
 // Spill table and ring write pointer. A row holds a spilled line's address and its
 // slot location in the ring. E2 and the probe pipeline each search the table, E3
-// takes a row and the next ring slot, and a page invalidate drops the page's rows.
+// takes a row and the next ring slot, and the release of a held page drops its rows.
 // The write pointer counts modulo twice the ring size, so a full ring is told apart
 // from an empty one.
 module imc_spill (

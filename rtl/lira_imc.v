@@ -148,6 +148,13 @@ module lira_imc #(
     wire        spill_full;
     wire        inval_ready;
     wire        inval_busy;
+    wire        page_held;
+    wire        release_req;
+    wire        hold_on;
+    wire        hold_search;
+    wire        hold_busy;
+    wire        hold_release;
+    wire        retry_block;
     wire [4:0]  spill_rows_used;
     wire [6:0]  buffer_used;
     wire [16:0] spill_wptr;
@@ -242,8 +249,6 @@ module lira_imc #(
     wire [39:0]  e2_search_line;
     wire         e3_spill_new;
     wire [39:0]  e3_spill_line;
-    wire         spill_drop;
-    wire [33:0]  spill_drop_page;
     wire [33:0]  e3_page;
     wire         e4_open;
     wire [33:0]  e4_open_page;
@@ -260,6 +265,7 @@ module lira_imc #(
     wire [2:0]   e4_buf_miss_id;
     wire         e4_buf_retry_spill;
     wire         e4_buf_retry_entry;
+    wire         e4_buf_held;
     wire         e4_buf_barrier;
     wire         e4_page_queued;
     wire [3:0]   wt_pushed;
@@ -362,7 +368,7 @@ module lira_imc #(
     // Probe
     wire [39:0]  probe_addr;
 
-    assign core_idle = ~ctrl_enable & buffer_empty & queue_empty & ~inval_busy;
+    assign core_idle = ~ctrl_enable & buffer_empty & queue_empty & inval_ready;
 
     // New lines wait at E0 while the buffer is nearly full and a miss entry has
     // lines to replay. A full buffer forces the drain ahead of replays, and the
@@ -431,6 +437,8 @@ module lira_imc #(
         .spill_full      (spill_full),
         .inval_ready     (inval_ready),
         .inval_busy      (inval_busy),
+        .page_held       (page_held),
+        .release_req     (release_req),
         .spill_rows_used (spill_rows_used),
         .buffer_used     (buffer_used),
         .spill_wptr      (spill_wptr),
@@ -497,6 +505,13 @@ module lira_imc #(
         .inval_busy        (inval_busy),
         .inval_page_held   (inval_page_held),
         .inval_conflict    (inval_page_busy | inval_page_missing | inval_page_queued),
+        .release_req       (release_req),
+        .page_held         (page_held),
+        .hold_on           (hold_on),
+        .hold_search       (hold_search),
+        .hold_busy         (hold_busy),
+        .hold_release      (hold_release),
+        .retry_block       (retry_block),
         .queue0_valid      (queue0_valid),
         .queue1_valid      (queue1_valid),
         .queue0_addr       (queue0_addr),
@@ -579,6 +594,7 @@ module lira_imc #(
         .active_tags        (active_tags),
         .fill_ok            (fill_ok),
         .inval_page         (inval_page_held),
+        .hold_on            (hold_on),
         .inval_page_busy    (inval_page_busy),
         .lines_e1_e3        (lines_e1_e3),
         .e4_write_req       (e4_write_req),
@@ -621,8 +637,6 @@ module lira_imc #(
         .spill_next_loc     (spill_next_loc),
         .e3_spill_new       (e3_spill_new),
         .e3_spill_line      (e3_spill_line),
-        .spill_drop         (spill_drop),
-        .spill_drop_page    (spill_drop_page),
         .e3_page            (e3_page),
         .e3_join            (e3_join),
         .e3_join_id         (e3_join_id),
@@ -643,6 +657,7 @@ module lira_imc #(
         .e4_buf_miss_id     (e4_buf_miss_id),
         .e4_buf_retry_spill (e4_buf_retry_spill),
         .e4_buf_retry_entry (e4_buf_retry_entry),
+        .e4_buf_held        (e4_buf_held),
         .e4_buf_barrier     (e4_buf_barrier),
         .e4_buf_data        (e4_buf_data),
         .e4_page_queued     (e4_page_queued),
@@ -671,6 +686,11 @@ module lira_imc #(
         .attach_req       (attach_req),
         .attach_page      (attach_page),
         .attach_id        (attach_id),
+        .hold_on          (hold_on),
+        .hold_search      (hold_search),
+        .hold_page        (inval_page_held),
+        .hold_release     (hold_release),
+        .hold_busy        (hold_busy),
         .e1_new_valid     (e1_new_valid),
         .e1_entry         (e1_entry),
         .e1_pred          (e1_pred),
@@ -698,6 +718,7 @@ module lira_imc #(
         .e4_miss_id       (e4_buf_miss_id),
         .e4_retry_spill   (e4_buf_retry_spill),
         .e4_retry_entry   (e4_buf_retry_entry),
+        .e4_held          (e4_buf_held),
         .e4_barrier       (e4_buf_barrier),
         .wt_pushed        (wt_pushed),
         .wt_sent          (wt_sent),
@@ -706,7 +727,7 @@ module lira_imc #(
         .active_offer     (active_offer),
         .active_id        (active_id),
         .active_written   (active_written),
-        .retry_block      (inval_busy),
+        .retry_block      (retry_block),
         .can_spill        (can_spill & ~replay_phase),
         .entry_free       (entry_free),
         .active_waiting   (active_waiting),
@@ -864,8 +885,8 @@ module lira_imc #(
         .next_loc   (spill_next_loc),
         .alloc      (e3_spill_new),
         .alloc_line (e3_spill_line),
-        .drop       (spill_drop),
-        .drop_page  (spill_drop_page),
+        .drop       (hold_release),
+        .drop_page  (inval_page_held),
         .row_sel    (spill_row_sel),
         .row_addr   (spill_row_addr),
         .row_loc    (spill_row_loc),

@@ -39,6 +39,7 @@ module lira_imc_tb;
   localparam logic [7:0] SPILL_ROW_LOC = 8'h40;
   localparam logic [7:0] INVAL_PAGE_LO = 8'h44;
   localparam logic [7:0] INVAL_PAGE_HI = 8'h48;
+  localparam logic [7:0] PAGE_RELEASE = 8'h4C;
   localparam logic [7:0] MBIST_CTRL = 8'h50;
   localparam logic [7:0] MBIST_STATUS = 8'h54;
   localparam logic [7:0] MBIST_FAIL = 8'h58;
@@ -2111,10 +2112,27 @@ module lira_imc_tb;
     reg_expect(MBIST_FAIL, '1, 32'h0, where);
   endtask
 
+  // page invalidate: the page stays held until the release
+  task automatic hold_page(logic [33:0] number, int limit = 200);
+    reg_write(INVAL_PAGE_LO, number[31:0]);
+    reg_write(INVAL_PAGE_HI, {30'd0, number[33:32]});
+    poll_status(2, 0, limit, "page invalidate");
+    reg_expect(STATUS, 32'h10, 32'h10, "page held after the invalidate");
+    reg_expect(INVAL_PAGE_LO, '1, number[31:0], "invalidate page");
+  endtask
+
+  task automatic release_page();
+    reg_write(PAGE_RELEASE, 32'd0);
+    reg_expect(STATUS, 32'h14, 32'h0, "page released");
+  endtask
+
+  // invalidate with the release written at once, for a page already rebuilt
   task automatic invalidate(logic [33:0] number);
     reg_write(INVAL_PAGE_LO, number[31:0]);
     reg_write(INVAL_PAGE_HI, {30'd0, number[33:32]});
+    reg_write(PAGE_RELEASE, 32'd0);
     poll_status(2, 0, 200, "page invalidate");
+    reg_expect(STATUS, 32'h14, 32'h0, "page released after the invalidate");
     reg_expect(INVAL_PAGE_LO, '1, number[31:0], "invalidate page");
   endtask
 
@@ -2195,8 +2213,9 @@ module lira_imc_tb;
           board.check_row(addresses[j], locations[j], "spill handler");
         end
       end
+      hold_page(owners[k].number);
       board.rewrite_page(owners[k]);
-      invalidate(owners[k].number);
+      release_page();
       owners[k].busy = 0;
     end
     reg_write(SPILL_RPTR, write_pointer);
@@ -2786,9 +2805,9 @@ module lira_imc_tb;
     if (!error) begin
       board.fail("read of unmapped offset 0x1C did not end with ERROR");
     end
-    ahb_access(1, 8'h4C, 32'd0, 3'd2, value, error);
+    ahb_access(1, 8'h5C, 32'd0, 3'd2, value, error);
     if (!error) begin
-      board.fail("write to unmapped offset 0x4C did not end with ERROR");
+      board.fail("write to unmapped offset 0x5C did not end with ERROR");
     end
     ahb_access(1, CTRL, 32'h3, 3'd1, value, error);
     if (!error) begin
@@ -3097,6 +3116,7 @@ module lira_imc_tb;
         end
         reg_write(INVAL_PAGE_LO, page.number[31:0]);
         reg_write(INVAL_PAGE_HI, {30'd0, page.number[33:32]});
+        reg_write(PAGE_RELEASE, 32'd0);
         void'(board.offer_eviction(at(page, b), FIT));
         wait_cycles(40 + hold);
         expect_requests(page, earlier, "line held behind an invalidate");
@@ -3852,9 +3872,9 @@ module lira_imc_tb;
           spills++;
         end
         wait_page(round[j]);
+        hold_page(round[j].number);
         board.rewrite_page(round[j]);
-        reg_write(INVAL_PAGE_LO, round[j].number[31:0]);
-        reg_write(INVAL_PAGE_HI, {30'd0, round[j].number[33:32]});
+        release_page();
       end
     end
     wait_quiet(20000, "ring");

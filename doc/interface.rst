@@ -169,10 +169,16 @@ Requests that meet
    * - two evictions of one page
      - They are placed in acceptance order, each on the record as updated by
        every earlier line of the page, so two lines that grow take different
-       overflow entries, the older line the lower entry. Their ``dw_`` writes
-       may leave in either order. Their write-throughs leave in the order of
-       the updates, each after the ``dw_`` write of its own line has been
-       accepted, and the last one carries the current record.
+       overflow entries, the older line the lower entry. Their ``dw_``
+       writes may leave in either order. Their write-throughs leave in the
+       order of the updates, each after the ``dw_`` write of its own line
+       has been accepted, and the last one carries the current record. The
+       exception is a line that must spill while no spill is possible (the
+       spill table or ring is full, or the previous spill was less than four
+       cycles before). It waits and is placed only when it is retried, on
+       the record as it is then, so it can come after younger lines of its
+       page and take an overflow entry that one of them freed. Writes of one
+       line keep their order.
    * - a fill and a lookup of one page
      - While the page has an open miss, every new line of the page joins it.
        When its fill is replayed, new lines of the page wait at E0 until no
@@ -209,11 +215,19 @@ Requests that meet
    * - an MBIST start and traffic
      - A start is taken only while ``CTRL.enable`` is low, the buffer and
        the input queue are empty, no page invalidate is in progress and no
-       test is running. Otherwise the write of ``MBIST_CTRL`` has no effect
-       on the test. While a test runs, ``ev_ready`` is low.
+       test is running. A write of ``MBIST_CTRL`` whose start is refused
+       still writes the groups field, and a running test keeps the groups it
+       started with. A start with no group selected tests nothing, is busy
+       for one cycle and then sets ``done``, and the tag init follows as
+       after a test. ``ev_ready`` is low while a test runs and during the
+       tag init after it. ``pr_ready`` falls two ``clk`` cycles after
+       ``busy`` rises and is then low until that tag init has ended.
    * - an AHB access and a core reset
-     - An access during a core reset, or in flight when it starts, ends with
-       ERROR.
+     - The slave sees the core reset two or three ``clk`` edges plus two or
+       three ``hclk`` edges after ``rst_n`` falls. An access that ends before
+       then can still end with OKAY, and the reset then undoes a write made
+       in it. An access that ends later, while the slave sees the reset,
+       ends with ERROR.
    * - an AHB access and a fabric reset
      - An access in flight when the fabric reset starts is abandoned. A
        write in it may or may not have taken effect.
@@ -308,8 +322,9 @@ offset  name               type  reset  fields
 0x14    MOVE_COUNT         RO    0      lines moved to or from overflow
 0x18    SPILL_COUNT        RO    0      spill rows created (a later write of a
                                         line that has a row is not counted)
-0x20    SPILL_BASE_LO      RW    0      ring base location bits 31:0 (3 LSBs
-                                        ignored, 64-byte aligned)
+0x20    SPILL_BASE_LO      RW    0      ring base location bits 31:0; bits 2:0
+                                        are ignored and read as 0 (64-byte
+                                        aligned)
 0x24    SPILL_BASE_HI      RW    0      4:0 ring base location bits 36:32
 0x28    SPILL_SIZE         RW    0      15:0 ring size in 64-byte slots
 0x2C    SPILL_RPTR         RW    0      16:0 read pointer, written by software

@@ -50,9 +50,9 @@ Core reset alone
   because a cached record may be newer than memory and the tag SRAM has no
   reset. Every register is in the core domain (see below) and returns to its
   reset value. The spill table is held in flops and is emptied too, so lines
-  that had spilled can no longer be found by probes or by later writes. An
-  AHB access during a core reset, or in flight when it starts, ends with an
-  ERROR response.
+  that had spilled can no longer be found by probes or by later writes. The
+  AHB slave sees the reset a few cycles after the core does, and the
+  interface document gives how an access that meets it ends.
 
 Fabric reset alone
   Only the AHB slave and the fabric halves of the handshakes are reset. The
@@ -76,7 +76,9 @@ bits), the line within the page is ``i = A[5:0]``, the metadata set is
 0 of a line is ``data[7:0]``.
 
 A location (``*_loc``, 37 bits) is a byte address in the channel's compressed
-space in 8-byte units.
+space in 8-byte units. Every page region, overflow slots included, and the
+whole spill ring must lie inside this space. A page base or ring base that
+puts any slot past its end is not allowed, and the block does not check it.
 
 Compression and size classes
 ----------------------------
@@ -196,10 +198,11 @@ location ``base + 8*slot``. A spill takes the slot of ``wptr`` and advances
 modulo twice the size) or the 16-row table is full. A ring of size 0 counts
 as not set up rather than full, and no line can spill until software has set
 one up. The slot, its location and the room left are registered from the
-write pointer, so a spill can follow the previous one only three cycles
-later. The table row holds the line address and the spill location. Probes
-and later writes of that line find the row. ``SPILL_COUNT`` counts new rows
-only, so a later write of a line that already has a row is not counted.
+write pointer, so a spill takes E3 four cycles after the previous one at the
+earliest. The table row holds the line address and the spill location.
+Probes and later writes of that line find the row. ``SPILL_COUNT`` counts
+new rows only, so a later write of a line that already has a row is not
+counted.
 
 Slots are taken in E3 order, but a spilled line leaves on ``dw_`` through the
 drain like any other write (see In-flight buffer), so spill writes are not
@@ -217,11 +220,11 @@ enabled. Software copies the spilled lines out, rewrites the page and its
 record in memory, and then issues a page invalidate, which drops the page's
 cached record and every spill row of the page.
 
-A line that must spill while the table or the ring is full stays in its
-buffer entry, raw, and is retried through the pipeline once a spill is
-possible again (see Misses and replays). ``ev_ready`` falls only when the
-buffer is full. The table is lost at a core reset, which is an open item of
-the design review.
+A line that must spill while the table or the ring is full, or less than
+four cycles after the previous spill, stays in its buffer entry, raw, and is
+retried through the pipeline once a spill is possible again (see Misses and
+replays). ``ev_ready`` falls only when the buffer is full. The table is lost
+at a core reset, which is an open item of the design review.
 
 Units
 -----
@@ -391,7 +394,8 @@ lookups:
 waiting line        retried when
 ==================  =======================================================
 unattached miss     a miss entry is free
-spill wait          a spill is possible (a free row and room in the ring)
+spill wait          a spill is possible (a free row, room in the ring and
+                    four cycles since the previous spill)
 ==================  =======================================================
 
 A spill wait is not retried while a miss entry is filled, replaying or
@@ -753,10 +757,31 @@ about::
 ``D`` is about 10 cycles (E0 to E4, the drain choice, the buffer read, the
 output queue and the port register). We take ``F`` as 200 cycles for a DRAM
 read through the channel controller. At r = 0.8 and m = 0.10 this gives
-8 + 16 = 24 entries. The plan's 48 entries leave 24 more, about 30 cycles of
+8 + 16 = 24 entries.
+
+Not every entry is usable for this. New lines are held at E0 while
+``BUFFER_DEPTH - 12`` or more entries are allocated and a miss entry is
+filled, replaying or closing (see Eviction pipeline), so a buffer that runs
+above that level stops new lines whenever a fill is replayed. ``N`` must
+therefore stay below the hold level, and a depth sustains at most::
+
+    r = (BUFFER_DEPTH - 12) / (D + m * F)
+
+The table gives, for F = 200, the entries to spare below the hold level at
+r = 0.8, and the fill latency that each depth covers at that rate.
+
+=====  ==========  ================  ========================
+depth  hold level  entries to spare  ``F`` covered at r = 0.8
+=====  ==========  ================  ========================
+32     20          -4 (r = 0.67)     150 cycles
+48     36          12                350 cycles
+64     52          28                550 cycles
+=====  ==========  ================  ========================
+
+At 32 entries the rate falls short of the goal of 0.8, as it did in the run
+at that depth (0.71 evictions per cycle, see Cells at synthesis). The
+plan's 48 entries leave 12 entries below the hold level, about 15 cycles of
 evictions at 0.8 per cycle, for ``dw_ready`` held low or a burst of misses.
-With no reserve, 32 entries cover a fill latency of 300 cycles and 64
-entries one of 700 cycles.
 
 The drain is forced at ``BUFFER_DEPTH - 8`` = 40 entries. The 8 entries
 above that cover the lines already committed when the drain takes over: two

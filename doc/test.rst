@@ -48,12 +48,17 @@ Software runs the test as follows:
    used (bits 22:16) and no page invalidate busy (bit 2).
 2. Write ``MBIST_CTRL`` with the groups in bits 2:0 and bit 8 set. The start
    is taken only while ``enable`` is low, the buffer and the input queue are
-   empty, no page invalidate is in progress and no test is running.
+   empty, no page invalidate is in progress and no test is running. A
+   refused start still writes the groups field, and a running test keeps the
+   groups it started with. A start with no group selected tests nothing,
+   sets ``done`` one cycle later and is followed by the tag init.
 3. Poll ``MBIST_STATUS`` until ``done`` (bit 1) is set.
 4. Read ``MBIST_FAIL``. Any set bit names a failing macro.
 5. Wait for ``STATUS.init_done``, which is low while the test runs and
    rises when the tag init after it has ended, then set ``CTRL.enable``
-   again.
+   again. The read path's probes are not accepted until then either
+   (the interface document, Requests that meet, gives when ``pr_ready``
+   falls).
 
 The test overwrites the tags, so the core writes every tag row invalid again
 when the test ends. The cached records are lost with them, which is harmless

@@ -302,6 +302,11 @@ module lira_imc_tb;
     Line recent[$];
     int writes_pending = 0;
     int updates_pending = 0;
+
+    // held page: its writes are placed only after the release
+    Page held = null;
+    logic [39:0] deferred_address[$];
+    int deferred_pool[$];
     int requests_outstanding = 0;
 
     // spill ring as programmed
@@ -961,6 +966,12 @@ module lira_imc_tb;
       end
       page = pages[address[39:6]];
       line = page.lines[i];
+      if (page == held) begin
+        deferred_address.push_back(address);
+        deferred_pool.push_back(index);
+        evictions++;
+        return;
+      end
       if (!enabled && cycle - enable_change > 16) begin
         fail($sformatf("line %h accepted while the core is disabled", address));
       end
@@ -1280,6 +1291,11 @@ module lira_imc_tb;
                 end
               end
             end
+          end
+          // a line of a held page waits raw for the release
+          foreach (deferred_address[j]) begin
+            ok |= location == 0 && cls == 7 && deferred_address[j] == probe.address &&
+                  data == pool_form(deferred_pool[j], 7);
           end
           if (!ok) begin
             fail($sformatf("forward for %h (class %0d at %h) is no stored form of version %0d or newer",
@@ -1733,6 +1749,92 @@ module lira_imc_tb;
       page.record = record;
     endfunction
 
+    // The invalidate's busy flag has fallen: every write of the page not yet accepted is
+    // held in the block, so its placement is undone here and made again after the release.
+    function void hold_start(Page page);
+      Write undone[$];
+      held = page;
+      foreach (all_writes[id]) begin
+        if (all_writes[id].address[39:6] == page.number) begin
+          undone.push_back(all_writes[id]);
+        end
+      end
+      foreach (undone[j]) begin
+        deferred_address.push_back(undone[j].address);
+        deferred_pool.push_back(undone[j].pool);
+      end
+      for (int j = undone.size() - 1; j >= 0; j--) begin
+        Write write = undone[j];
+        Line line = line_of(write.address);
+        if (line.writes[line.writes.size() - 1] != write) begin
+          fail($sformatf("held write of line %h is not its newest", write.address));
+        end
+        void'(line.pool.pop_back());
+        void'(line.writes.pop_back());
+        if (write.spill) begin
+          foreach (line.spill_queue[k]) begin
+            if (line.spill_queue[k] == write) begin
+              line.spill_queue.delete(k);
+              break;
+            end
+          end
+          if (line.spill_location < 0 && line.spill_queue.size() == 0) begin
+            foreach (unbound_spills[k]) begin
+              if (unbound_spills[k] == line) begin
+                unbound_spills.delete(k);
+                break;
+              end
+            end
+            line.spilled = 0;
+          end
+          spill_writes--;
+          if (write.decision == SPILL) begin
+            new_spills--;
+          end
+        end else begin
+          Slot slot = slots[write.location];
+          foreach (slot.queue[k]) begin
+            if (slot.queue[k] == write) begin
+              slot.queue.delete(k);
+              break;
+            end
+          end
+          if (slot.queue.size() == 0) begin
+            slots.delete(write.location);
+          end
+        end
+        if (write.update != null) begin
+          foreach (page.updates[k]) begin
+            if (page.updates[k] == write.update) begin
+              page.updates.delete(k);
+              break;
+            end
+          end
+          updates_pending--;
+          page.pending--;
+          moves--;
+        end
+        all_writes.delete(write.id);
+        writes_pending--;
+        page.pending--;
+      end
+      if (page.updates.size() != 0) begin
+        fail($sformatf("page %h: %0d write-throughs still due after the invalidate", page.number,
+                       page.updates.size()));
+      end
+      page.record = page.memory_record;
+    endfunction
+
+    function void hold_end();
+      held = null;
+      foreach (deferred_address[j]) begin
+        evictions--;
+        accept_eviction(deferred_address[j], deferred_pool[j]);
+      end
+      deferred_address.delete();
+      deferred_pool.delete();
+    endfunction
+
     function void check_memory(string where);
       int lines_checked = 0;
       foreach (page_list[p]) begin
@@ -2113,16 +2215,24 @@ module lira_imc_tb;
   endtask
 
   // page invalidate: the page stays held until the release
-  task automatic hold_page(logic [33:0] number, int limit = 200);
-    reg_write(INVAL_PAGE_LO, number[31:0]);
-    reg_write(INVAL_PAGE_HI, {30'd0, number[33:32]});
+  task automatic issue_hold(Page page);
+    reg_write(INVAL_PAGE_LO, page.number[31:0]);
+    reg_write(INVAL_PAGE_HI, {30'd0, page.number[33:32]});
+  endtask
+
+  task automatic hold_page(Page page, int limit = 200, bit issued = 0);
+    if (!issued) begin
+      issue_hold(page);
+    end
     poll_status(2, 0, limit, "page invalidate");
+    board.hold_start(page);
     reg_expect(STATUS, 32'h10, 32'h10, "page held after the invalidate");
-    reg_expect(INVAL_PAGE_LO, '1, number[31:0], "invalidate page");
+    reg_expect(INVAL_PAGE_LO, '1, page.number[31:0], "invalidate page");
   endtask
 
   task automatic release_page();
     reg_write(PAGE_RELEASE, 32'd0);
+    board.hold_end();
     reg_expect(STATUS, 32'h14, 32'h0, "page released");
   endtask
 
@@ -2207,16 +2317,14 @@ module lira_imc_tb;
       end
     end
     foreach (owners[k]) begin
-      quiesce(owners[k]);
+      hold_page(owners[k], 2000);
       foreach (addresses[j]) begin
         if (addresses[j][39:6] == owners[k].number) begin
           board.check_row(addresses[j], locations[j], "spill handler");
         end
       end
-      hold_page(owners[k].number);
       board.rewrite_page(owners[k]);
       release_page();
-      owners[k].busy = 0;
     end
     reg_write(SPILL_RPTR, write_pointer);
     reg_expect(SPILL_RPTR, 32'h1FFFF, write_pointer, "read pointer");
@@ -3541,6 +3649,216 @@ module lira_imc_tb;
   // ------------------------------------------------------------------
   // Review cases: overflow exhaustion, spills, fabric reset with rows and a spill pending
 
+
+  // ------------------------------------------------------------------
+  // Page hold: software rebuilds pages while their lines wait in the block or keep arriving
+
+  task automatic wait_buffer_empty(string where);
+    logic [31:0] status;
+    int tries = 0;
+    do begin
+      reg_read(STATUS, status);
+      tries++;
+    end while (status[22:16] != 0 && tries < 400);
+    if (status[22:16] != 0) begin
+      board.fail($sformatf("%s: buffer not empty", where));
+    end
+  endtask
+
+  // A line that waits unattached for a miss entry when its page is invalidated is placed
+  // under the rebuilt record after the release, never under the record it missed on.
+  task automatic hold_waiting_miss();
+    Page page = board.new_page(200, FULL);
+    Page others[$];
+    int spilled;
+    int moved;
+    int waiting;
+    warm_page(page);
+    spilled = board.find_line(page, 0, 0, 6, '{});
+    evict_now(at(page, spilled), GROW);
+    moved = board.find_line(page, 1, 0, 6, '{});
+    evict_now(at(page, moved), FIT);
+    wait_quiet(4000, "hold: page set up");
+
+    // the page leaves the cache through a tag test and the tag init after it
+    reg_write(CTRL, 32'h2);
+    wait_buffer_empty("hold: before the tag test");
+    run_mbist(3'b010, "hold: tag test");
+    poll_status(0, 1, 400, "tag init after the tag test");
+    reg_write(CTRL, 32'h3);
+
+    // eight misses whose fills are held take every miss entry
+    board.fill_latency = 1000000;
+    for (int k = 0; k < 8 + keep_rolled; k++) begin
+      others.push_back(board.new_page(201 + k, PLAIN));
+      void'(board.offer_eviction(at(others[k], board.find_line(others[k], 0, 0, 7, '{})), FIT));
+    end
+    wait_offers();
+    foreach (others[k]) begin
+      wait_request(others[k], 1);
+    end
+    waiting = board.find_line(page, 0, 0, 6, '{spilled});
+    evict_now(at(page, waiting), GROW);
+    wait_cycles(20);
+
+    // the invalidate finishes while the line waits, and a fill returns before the release
+    hold_page(page);
+    board.fills[0].due = board.cycle;
+    wait_cycles(40);
+    if (board.deferred_address.size() != 1) begin
+      board.fail($sformatf("hold: %0d writes held, expected the waiting line", board.deferred_address.size()));
+    end
+    board.rewrite_page(page);
+    release_page();
+    board.fill_latency = -1;
+    foreach (board.fills[j]) begin
+      board.fills[j].due = board.cycle;
+    end
+    wait_quiet(8000, "hold: waiting line after the release");
+    final_checks();
+  endtask
+
+  // A spill whose data write waits behind a held DRAM write keeps its page's invalidate
+  // busy, so software gives the ring slot back only after the line is in it.
+  task automatic hold_spill_behind_drain();
+    for (int gap = 1; gap <= 6 + keep_rolled; gap++) begin
+      Page first = board.new_page(210 + gap, FULL);
+      Page second = board.new_page(220 + gap, FULL);
+      Page plain = board.new_page(230 + gap, PLAIN);
+      logic [31:0] pointer;
+      int x;
+      int y;
+      warm_page(first);
+      warm_page(second);
+      warm_page(plain);
+      board.force_dw = 0;
+      void'(board.offer_eviction(at(plain, board.find_line(plain, 0, 1, 7, '{})), FIT));
+      wait_offers();
+      wait_cycles(20);
+      x = board.find_line(first, 0, 0, 6, '{});
+      evict_now(at(first, x), GROW);
+      wait_cycles(20);
+      fork
+        begin
+          hold_page(first, 4000);
+          board.rewrite_page(first);
+          release_page();
+          reg_read(SPILL_WPTR, pointer);
+          reg_write(SPILL_RPTR, pointer);
+          y = board.find_line(second, 0, 0, 6, '{});
+          evict_now(at(second, y), GROW);
+        end
+        begin
+          wait_cycles(60);
+          board.force_dw = 1;
+          wait_cycles(1);
+          board.force_dw = 0;
+          wait_cycles(gap);
+          for (int k = 0; k < 300; k++) begin
+            board.force_dw = (k % 3 == 0);
+            wait_cycles(1);
+          end
+          board.force_dw = -1;
+        end
+      join
+      wait_quiet(4000, "hold: spill after a held drain");
+      if (second.lines[y].spill_location != board.ring_base) begin
+        board.fail("hold: the second spill did not take the ring's only slot");
+      end
+      handle_spills();
+    end
+    final_checks();
+  endtask
+
+  // Writes of a page around the start of its rebuild are kept: those placed before the
+  // hold are in the old layout that software copies, the others wait for the release.
+  task automatic hold_rewrite_in_traffic();
+    int trial = 0;
+    for (int variant = 0; variant < 2; variant++) begin
+      for (int delay = -2; delay <= 2; delay++) begin
+        Page page = board.new_page(240 + trial, FULL);
+        int spilled;
+        int target;
+        trial++;
+        warm_page(page);
+        spilled = board.find_line(page, 0, 0, 6, '{});
+        evict_now(at(page, spilled), GROW);
+        wait_quiet(4000, "hold: spill before the rebuild");
+        target = (variant == 0) ? spilled : board.find_line(page, 1, 0, 6, '{});
+        if (delay <= 0) begin
+          void'(board.offer_eviction(at(page, target), (variant == 0) ? RAW : FIT));
+          wait_cycles(-delay);
+          issue_hold(page);
+        end else begin
+          issue_hold(page);
+          wait_cycles(delay);
+          void'(board.offer_eviction(at(page, target), (variant == 0) ? RAW : FIT));
+        end
+        hold_page(page, 2000, 1);
+        wait_cycles(40);
+        board.rewrite_page(page);
+        release_page();
+        wait_quiet(4000, "hold: write during the rebuild");
+      end
+    end
+    final_checks();
+  endtask
+
+  // With the spill table full and every buffer entry waiting to spill, software still
+  // rebuilds a page, since the hold needs no eviction, and the channel moves again.
+  task automatic hold_full_table();
+    Page full[$];
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    logic [31:0] status;
+    int rounds = 0;
+    for (int j = 0; j < 16 + keep_rolled; j++) begin
+      full.push_back(board.new_page(260 + j, FULL));
+      warm_page(full[j]);
+      evict_now(at(full[j], board.find_line(full[j], 0, 0, 6, '{})), GROW);
+    end
+    wait_quiet(8000, "hold: sixteen rows");
+    reg_expect(STATUS, 32'h1F02, 32'h1002, "hold: spill table full");
+    for (int k = 0; k < 56 + keep_rolled; k++) begin
+      Page page = full[k % 16];
+      void'(board.offer_eviction(at(page, board.find_line(page, 0, 0, 6, '{})), GROW));
+    end
+    wait_cycles(600);
+    reg_read(STATUS, status);
+    if (status[22:16] != 48 || board.ev_offers.size() == 0) begin
+      board.fail($sformatf("hold: %0d entries used and %0d lines offered with the table full",
+                           status[22:16], board.ev_offers.size()));
+    end
+    reg_read(EVICT_COUNT, count_before);
+    hold_page(full[0], 2000);
+    reg_read(EVICT_COUNT, count_after);
+    if (count_after != count_before) begin
+      board.fail("hold: a line was accepted while the buffer was full of spill waits");
+    end
+    board.rewrite_page(full[0]);
+    release_page();
+    while ((board.ev_offers.size() > 0 || board.writes_pending > 0 || board.rows_bound > 0) && rounds < 40) begin
+      wait_cycles(300);
+      handle_spills();
+      rounds++;
+    end
+    if (board.ev_offers.size() > 0 || board.writes_pending > 0) begin
+      board.fail("hold: the channel did not move again after the rebuilds");
+    end
+    final_checks();
+  endtask
+
+  task automatic test_hold();
+    board.max_cycles = 200000;
+    software_start(64);
+    hold_waiting_miss();
+    hold_rewrite_in_traffic();
+    hold_full_table();
+    core_reset(10);
+    software_start(1);
+    hold_spill_behind_drain();
+  endtask
+
   task automatic test_review3();
     Page first;
     Page second;
@@ -3872,7 +4190,7 @@ module lira_imc_tb;
           spills++;
         end
         wait_page(round[j]);
-        hold_page(round[j].number);
+        hold_page(round[j]);
         board.rewrite_page(round[j]);
         release_page();
       end
@@ -3940,11 +4258,11 @@ module lira_imc_tb;
       "latency": test_latency();
       "resets": test_resets();
       "mbist": test_mbist();
-      "review1", "review2", "review3", "random", "ring": ;
+      "review1", "review2", "review3", "random", "ring", "hold": ;
       default: board.fail($sformatf("unknown test %s", board.test_name));
     endcase
     if (board.test_name != "review1" && board.test_name != "review2" && board.test_name != "review3" &&
-        board.test_name != "random" && board.test_name != "ring") begin
+        board.test_name != "random" && board.test_name != "ring" && board.test_name != "hold") begin
       finish_run();
     end
   end
@@ -3977,6 +4295,14 @@ module lira_imc_tb;
     wait (go);
     if (board.test_name == "random") begin
       test_random();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (go);
+    if (board.test_name == "hold") begin
+      test_hold();
       finish_run();
     end
   end

@@ -268,39 +268,44 @@ the block to these order rules:
   counts the slots written.
 
 The runs ``review1`` to ``review3`` hold the cases of the design review. The
-cases below were added to them, and the run ``ring`` was added for the
-largest spill ring slots. They cover the tag copies of the miss entries, the
+cases below were added to them, the run ``ring`` was added for the
+largest spill ring slots, and the run ``fill_starve`` for a fill whose set is
+looked up in every cycle. They cover the tag copies of the miss entries, the
 spill bypass, the links and flags that each buffer entry keeps and the ring
 location adder:
 
-=========  ===========================================================  ===============================================
-run        case                                                         expected
-=========  ===========================================================  ===============================================
-review1    three pages cached in one set, a miss of the set waiting     only the invalidated page is fetched again
-           for its fill, an invalidate of each cached way in turn,
-           then a line of every page
-review2    a line grows, is written into its overflow slot again and    the move back leaves ``dw_`` after the overflow
-           moves back, with the page's write-through held and 0 to 45   write
-           lines held ahead of it by ``dw_ready``, a third of them
-           with nothing to store
-review2    the same grow, overflow write and move back behind 0 to 43   the move back leaves ``dw_`` after the overflow
-           lines held by ``dw_ready`` that all have something to        write
-           store, so that the move back takes every entry up to 45,
-           and lines with nothing to store offered once ``dw_ready``
-           is back
-review3    a spill that waits for the full ring behind 16 lines held    lines keep being accepted, and the spill goes to
-           by ``dw_ready``, while 32 more lines pass it                 the ring's next slot once software frees one
-review3    a write of a spilled line one, two and three cycles behind   raw to the spill slot, although it fits its
-           the write that spilled it                                    packed slot
-review3    two lines that grow on pages with every overflow entry       the younger line takes the ring's next slot and
-           taken: the older misses, waits 150 cycles for its fill and   the older the one after it, and the older
-           spills on its replay, the younger hits and spills at once,   line's spill write leaves ``dw_`` first
-           and ``dw_ready`` is held low behind a third line until
-           both are ready
-ring       a ring of 16,400 slots filled by 1,025 pages of 16 spills    every spill goes to the ring's next slot, also
-           each, with software releasing a page's rows before the       from slot 16,384 on, and ``SPILL_WPTR`` reads
-           next page spills                                             16,400
-=========  ===========================================================  ===============================================
+===========  ===========================================================  ===============================================
+run          case                                                         expected
+===========  ===========================================================  ===============================================
+review1      three pages cached in one set, a miss of the set waiting     only the invalidated page is fetched again
+             for its fill, an invalidate of each cached way in turn,
+             then a line of every page
+review2      a line grows, is written into its overflow slot again and    the move back leaves ``dw_`` after the overflow
+             moves back, with the page's write-through held and 0 to 45   write
+             lines held ahead of it by ``dw_ready``, a third of them
+             with nothing to store
+review2      the same grow, overflow write and move back behind 0 to 43   the move back leaves ``dw_`` after the overflow
+             lines held by ``dw_ready`` that all have something to        write
+             store, so that the move back takes every entry up to 45,
+             and lines with nothing to store offered once ``dw_ready``
+             is back
+review3      a spill that waits for the full ring behind 16 lines held    lines keep being accepted, and the spill goes to
+             by ``dw_ready``, while 32 more lines pass it                 the ring's next slot once software frees one
+review3      a write of a spilled line one, two and three cycles behind   raw to the spill slot, although it fits its
+             the write that spilled it                                    packed slot
+review3      two lines that grow on pages with every overflow entry       the younger line takes the ring's next slot and
+             taken: the older misses, waits 150 cycles for its fill and   the older the one after it, and the older
+             spills on its replay, the younger hits and spills at once,   line's spill write leaves ``dw_`` first
+             and ``dw_ready`` is held low behind a third line until
+             both are ready
+ring         a ring of 16,400 slots filled by 1,025 pages of 16 spills    every spill goes to the ring's next slot, also
+             each, with software releasing a page's rows before the       from slot 16,384 on, and ``SPILL_WPTR`` reads
+             next page spills                                             16,400
+fill_starve  four pages of one set cached with slot class 5, a hit of     the line's ``dw_`` write is accepted within 200
+             class-2 data at a random line offered in every cycle for     cycles of its acceptance, while the hits go on
+             4,000 cycles, and three cycles in a line of a fifth page of
+             the set, whose fill returns 40 cycles after its request
+===========  ===========================================================  ===============================================
 
 With these cases, ``signoff run --only lock,design,bench,coverage,mutants``
 passes every run and reaches 99.3% of the RTL lines and 99.1% of its

@@ -56,6 +56,7 @@ module lira_imc_tb;
   localparam int MIXED = 1;
   localparam int FULL = 2;
   localparam int SMALL = 3;
+  localparam int UNIFORM = 4;
 
   // Placement decisions, numbered as in the placement cases
   localparam int MOVE_BACK = 1;
@@ -744,6 +745,9 @@ module lira_imc_tb;
 
     function int pick_slot(int style);
       int pick = random(100);
+      if (style == UNIFORM) begin
+        return 5;
+      end
       if (style == SMALL) begin
         return (pick < 30) ? 0 : (pick < 60) ? 1 : (pick < 85) ? 2 : 3;
       end
@@ -3870,6 +3874,60 @@ module lira_imc_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // A fill into a set whose cached pages are hit in every cycle
+
+  task automatic test_fill_starve();
+    int stream = 4000;
+    int bound = 200;
+    Page cached[$];
+    Page late;
+    Offer offer;
+    Write write;
+    int waited = 0;
+    board.max_cycles = 20000;
+    software_start(64);
+    for (int j = 0; j < 4 + keep_rolled; j++) begin
+      cached.push_back(board.new_page(77, UNIFORM));
+      warm_page(cached[j]);
+    end
+    late = board.new_page(77, UNIFORM);
+    board.fill_latency = 40;
+
+    // Hits of class-2 data, with one line of the fifth page three offers in. The
+    // line waits for its request, the fill and the drain of the lines ahead of it.
+    for (int k = 0; k < stream + keep_rolled; k++) begin
+      void'(board.offer_eviction(at(cached[board.random(4)], board.random(64)), GIVEN, board.pick_pool_of(2)));
+      if (k == 2) begin
+        offer = board.offer_eviction(at(late, board.random(64)), GIVEN, board.pick_pool_of(2));
+      end
+    end
+    while (offer.accepted < 0 && waited < 1000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (offer.accepted < 0) begin
+      board.fail("line of the fifth page not accepted");
+    end else begin
+      write = board.line_of(offer.address).writes[$];
+      while (board.all_writes.exists(write.id) && board.cycle - offer.accepted <= bound) begin
+        @(posedge clk);
+      end
+      if (board.all_writes.exists(write.id)) begin
+        board.fail($sformatf("line %h not written %0d cycles after it was accepted, with %0d hits still offered",
+                             offer.address, bound, board.ev_offers.size()));
+      end else begin
+        $display("fill_starve: line %h written %0d cycles after it was accepted, %0d hits still offered",
+                 offer.address, board.cycle - offer.accepted, board.ev_offers.size());
+        if (board.ev_offers.size() == 0) begin
+          board.fail("the hit stream ended before the line was written");
+        end
+      end
+    end
+    board.fill_latency = -1;
+    final_checks();
+  endtask
+
+  // ------------------------------------------------------------------
   // The run
 
   logic [511:0] pool_file [0:POOL_MAX*10];
@@ -3920,6 +3978,7 @@ module lira_imc_tb;
       "latency": test_latency();
       "resets": test_resets();
       "mbist": test_mbist();
+      "fill_starve": test_fill_starve();
       "review1", "review2", "review3", "random", "ring": ;
       default: board.fail($sformatf("unknown test %s", board.test_name));
     endcase

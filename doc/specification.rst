@@ -414,6 +414,15 @@ The page of a replaying or closing entry keeps its way because no other entry
 of its set fills meanwhile. If every way is held, the fill waits. The cache
 is write-through, so a victim needs no write-back.
 
+Operations in E2 to E4 hold at most three ways, so a fill finds every way
+held only while a lookup of its set is in E1. Once a fill write has been
+refused for that reason, new lines of every page wait at E0 until the fill
+write has gone. Holding them in the refused cycle alone is not enough,
+because the replay returns through the read port four cycles later at the
+earliest, and a new lookup of the set could reach E1 just ahead of it on
+every return. Under the hold only replays, retries and the page invalidate
+enter E1, and each of them can spoil only a bounded number of returns.
+
 In-flight buffer
 ----------------
 
@@ -776,7 +785,9 @@ Page invalidates and the tag init after a reset are rare and use part of the
 remaining 8%.
 
 This budget counts one slot per replay. The testbench's workload run
-reaches 0.817 evictions per cycle (0.800 to 0.817 over nine seeds). E0 is
+reaches 0.805 evictions per cycle, and 0.798 to 0.830 with ``+seed=1`` to
+``+seed=9``. New lines waited behind a refused fill write (see Misses and
+replays) in at most 16 cycles of any of these runs. E0 is
 taken in 96% of its cycles there, and most of the others are cycles in which
 the next new line waits behind a replaying page.
 

@@ -32,6 +32,7 @@ module imc_meta_pipe (
     input  wire [255:0]  active_record,
     input  wire [107:0]  active_tags,
     output wire          fill_ok,
+    output wire          fill_e1_hold,
 
     // invalidate
     input  wire [33:0]   inval_page,
@@ -322,6 +323,7 @@ module imc_meta_pipe (
     wire active_page_busy = e1_active | e2_active | e3_active | e4_active;
 
     assign fill_ok = active_valid & ~active_page_busy & (|way_free);
+    assign fill_e1_hold = e1_op & active_set_at[1];
 
     assign inval_page_busy = (e1_op & (e1_addr[39:6] == inval_page))
                            | (e2_op & (e2_addr[39:6] == inval_page))

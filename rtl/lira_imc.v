@@ -228,6 +228,7 @@ module lira_imc #(
 
     // Metadata pipeline
     wire         fill_ok;
+    wire         fill_e1_hold;
     wire         inval_page_busy;
     wire [1:0]   lines_e1_e3;
     wire         e4_write_req;
@@ -377,6 +378,20 @@ module lira_imc #(
         end
     end
 
+    // A fill write refused while a lookup of its set is in E1 holds new lines at E0
+    // until it goes. Its replay returns through the read port four or more cycles
+    // later, and a hold of the refused cycle alone would let a new lookup of the set
+    // reach E1 just ahead of it again.
+    reg fill_hold;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            fill_hold <= 1'b0;
+        end else begin
+            fill_hold <= ~e0_fill & ~active_written & (fill_hold | (rd_replay & ~replay_refuse & rd_fill & fill_e1_hold));
+        end
+    end
+
     // AHB slave and register file
     imc_regs u_regs (
         .hclk          (hclk),
@@ -504,8 +519,8 @@ module lira_imc #(
         .head_line         (head_line),
         .slot0_page        (slot0_page),
         .slot1_page        (slot1_page),
-        .slot0_blocked     (slot0_blocked | admit_hold),
-        .slot1_blocked     (slot1_blocked | admit_hold),
+        .slot0_blocked     (slot0_blocked | admit_hold | fill_hold),
+        .slot1_blocked     (slot1_blocked | admit_hold | fill_hold),
         .alloc_valid       (alloc_valid),
         .alloc_entry       (alloc_entry),
         .free_count        (free_count),
@@ -578,6 +593,7 @@ module lira_imc #(
         .active_record      (active_record),
         .active_tags        (active_tags),
         .fill_ok            (fill_ok),
+        .fill_e1_hold       (fill_e1_hold),
         .inval_page         (inval_page_held),
         .inval_page_busy    (inval_page_busy),
         .lines_e1_e3        (lines_e1_e3),

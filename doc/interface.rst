@@ -311,7 +311,9 @@ offset  name               type  reset  fields
 0x20    SPILL_BASE_LO      RW    0      ring base location bits 31:0 (3 LSBs
                                         ignored, 64-byte aligned)
 0x24    SPILL_BASE_HI      RW    0      4:0 ring base location bits 36:32
-0x28    SPILL_SIZE         RW    0      15:0 ring size in 64-byte slots
+0x28    SPILL_SIZE         RW    0      15:0 ring size in 64-byte slots; a write
+                                        empties the ring (``SPILL_RPTR`` and
+                                        ``SPILL_WPTR`` become 0)
 0x2C    SPILL_RPTR         RW    0      16:0 read pointer, written by software
 0x30    SPILL_WPTR         RO    0      16:0 write pointer
 0x34    SPILL_ROW          RW    0      3:0 row shown in the next three registers

@@ -195,10 +195,14 @@ location ``base + 8*slot``. A spill takes the slot of ``wptr`` and advances
 ``wptr``. It waits while the ring is full (``wptr - rptr`` equals the size,
 modulo twice the size) or the 16-row table is full. A ring of size 0 counts
 as not set up rather than full, and no line can spill until software has set
-one up. The slot, its location and the room left are registered from the
-write pointer, so a spill can follow the previous one only three cycles
-later. The table row holds the line address and the spill location. Probes
-and later writes of that line find the row. ``SPILL_COUNT`` counts new rows
+one up. A write of the size empties the ring by setting both pointers to 0,
+and rows already in the table keep their locations. A read pointer of twice
+the size or more is a software error that makes the room left wrong, but a
+spill still takes a slot of the ring. The slot, its location and the room
+left are registered from the write pointer and the size, so a spill can
+follow the previous one, or a write of the size, only three cycles later.
+The table row holds the line address and the spill location. Probes and
+later writes of that line find the row. ``SPILL_COUNT`` counts new rows
 only, so a later write of a line that already has a row is not counted.
 
 Slots are taken in E3 order, but a spilled line leaves on ``dw_`` through the
@@ -209,8 +213,8 @@ takes the older one first. A drain read that finds the DRAM write register
 held can also be overtaken by a younger spill. What holds is that each slot
 taken gets the raw write of its row's line, and that once no spilled line
 is left in the buffer, ``wptr`` has advanced once for each slot written
-since the ring was set up. Software therefore finds a spilled line through
-its row, not by its place in the ring.
+since the last write of the size. Software therefore finds a spilled line
+through its row, not by its place in the ring.
 
 The interrupt is asserted while the table is not empty and the interrupt is
 enabled. Software copies the spilled lines out, rewrites the page and its

@@ -302,6 +302,12 @@ ring       a ring of 16,400 slots filled by 1,025 pages of 16 spills    every sp
            next page spills                                             16,400
 =========  ===========================================================  ===============================================
 
+The run ``ring_resize`` makes nine spills in a 16-slot ring and lets
+software release them. It then disables the core, moves the ring to a new
+base with a size of 3, 2 and 1 slots in turn, and writes one more line that
+must spill. ``SPILL_RPTR`` and ``SPILL_WPTR`` must read 0 after the size
+write, and the spill must land in slot 0 of the new ring.
+
 With these cases, ``signoff run --only lock,design,bench,coverage,mutants``
 passes every run and reaches 99.3% of the RTL lines and 99.1% of its
 branches. The benches catch 28 of the 30 mutants drawn over all modules

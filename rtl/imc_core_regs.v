@@ -21,6 +21,7 @@ module imc_core_regs (
     output wire [36:0] spill_base,
     output wire [15:0] spill_size,
     output wire [16:0] spill_rptr,
+    output wire        spill_size_write,
     output wire [3:0]  spill_row_sel,
     output wire        inval_valid,
     output wire [33:0] inval_page,
@@ -194,7 +195,10 @@ module imc_core_regs (
                 end
                 SPILL_BASE_LO: base_lo <= acc_wdata[31:3];
                 SPILL_BASE_HI: base_hi <= acc_wdata[4:0];
-                SPILL_SIZE:    size_r <= acc_wdata[15:0];
+                SPILL_SIZE: begin
+                    size_r <= acc_wdata[15:0];
+                    rptr_r <= 17'd0;
+                end
                 SPILL_RPTR:    rptr_r <= acc_wdata[16:0];
                 SPILL_ROW:     row_sel <= acc_wdata[3:0];
                 INVAL_PAGE_LO: page_lo <= acc_wdata;
@@ -258,6 +262,7 @@ module imc_core_regs (
     assign spill_base = {base_hi, base_lo, 3'd0};
     assign spill_size = size_r;
     assign spill_rptr = rptr_r;
+    assign spill_size_write = write & (index == SPILL_SIZE);
     assign spill_row_sel = row_sel;
     assign inval_valid = inval_valid_r;
     assign inval_page = {page_hi, page_lo};

@@ -2,7 +2,7 @@
 // slot location in the ring. E2 and the probe pipeline each search the table, E3
 // takes a row and the next ring slot, and a page invalidate drops the page's rows.
 // The write pointer counts modulo twice the ring size, so a full ring is told apart
-// from an empty one.
+// from an empty one, and a size write empties the ring.
 module imc_spill (
     input  wire         clk,
     input  wire         rst,
@@ -11,6 +11,7 @@ module imc_spill (
     input  wire [36:0]  spill_base,
     input  wire [15:0]  spill_size,
     input  wire [16:0]  spill_rptr,
+    input  wire         size_write,
     output reg  [16:0]  spill_wptr,
 
     // searches
@@ -185,12 +186,16 @@ module imc_spill (
             ring_full <= 1'b0;
             table_room <= 1'b0;
         end else begin
-            if (alloc) begin
+            // A size write also holds spills off for three cycles, like an allocation,
+            // because the slot registers follow the pointer and the size late.
+            if (size_write) begin
+                spill_wptr <= 17'd0;
+            end else if (alloc) begin
                 spill_wptr <= wptr_step;
             end
             pick_valid <= |free_rows;
             pick_hot <= free_rows & ~(free_rows - 16'd1);
-            alloc_q1 <= alloc;
+            alloc_q1 <= alloc | size_write;
             alloc_q2 <= alloc_q1;
             alloc_q3 <= alloc_q2;
             ring_room <= (spill_size != 16'd0) & ({2'b00, spill_size} > ahead);

@@ -134,6 +134,7 @@ module lira_imc #(
     wire [36:0] spill_base;
     wire [15:0] spill_size;
     wire [16:0] spill_rptr;
+    wire        spill_size_write;
     wire [3:0]  spill_row_sel;
     wire        inval_valid;
     wire [33:0] inval_page;
@@ -421,6 +422,7 @@ module lira_imc #(
         .spill_base      (spill_base),
         .spill_size      (spill_size),
         .spill_rptr      (spill_rptr),
+        .spill_size_write (spill_size_write),
         .spill_row_sel   (spill_row_sel),
         .inval_valid     (inval_valid),
         .inval_page      (inval_page),
@@ -853,6 +855,7 @@ module lira_imc #(
         .spill_base (spill_base),
         .spill_size (spill_size),
         .spill_rptr (spill_rptr),
+        .size_write (spill_size_write),
         .spill_wptr (spill_wptr),
         .e2_line    (e2_search_line),
         .e2_hit     (e2_spill_hit),

@@ -3870,6 +3870,81 @@ module lira_imc_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // A ring made smaller after spills
+
+  // Software moves the ring with the core disabled and empty, in the interface's order:
+  // base, size, then a read pointer equal to the write pointer.
+  task automatic move_ring(longint base, int size);
+    logic [31:0] write_pointer;
+    reg_write(CTRL, 32'h0);
+    wait_quiet(4000, "ring move");
+    reg_expect(STATUS, 32'h007F_1F00, 32'h0, "no entry or row used before the ring moves");
+    reg_write(SPILL_BASE_LO, 32'(base));
+    reg_write(SPILL_BASE_HI, {27'd0, 5'(base >> 32)});
+    reg_write(SPILL_SIZE, 32'(size));
+    reg_expect(SPILL_RPTR, '1, 32'd0, "read pointer after a size write");
+    reg_read(SPILL_WPTR, write_pointer);
+    if (write_pointer != 0) begin
+      board.fail($sformatf("write pointer reads %0d after a size write", write_pointer));
+    end
+    reg_write(SPILL_RPTR, write_pointer);
+    board.ring_base = base;
+    board.ring_size = size;
+    board.ring_count = 0;
+    board.ring_next = int'(write_pointer);
+    board.ring_ahead.delete();
+    reg_write(CTRL, 32'h3);
+  endtask
+
+  // Nine spills in a 16-slot ring, released, then the ring moves and shrinks to 3, 2
+  // and 1 slots, and one more line spills into it.
+  task automatic test_ring_resize();
+    int sizes[3] = '{3, 2, 1};
+    board.max_cycles = 40000;
+    software_start(16);
+    for (int n = 0; n < 3 + keep_rolled; n++) begin
+      Page spillers[$];
+      Page last;
+      int line;
+      longint base = RING_AREA + 8 * 64 * (n + 1);
+      if (n > 0) begin
+        move_ring(RING_AREA, 16);
+      end
+      for (int j = 0; j < 3 + keep_rolled; j++) begin
+        spillers.push_back(board.new_page(40 + 4 * n + j, FULL));
+        warm_page(spillers[j]);
+      end
+      last = board.new_page(40 + 4 * n + 3, FULL);
+      warm_page(last);
+
+      // nine spills, released by software
+      for (int j = 0; j < 3 + keep_rolled; j++) begin
+        int used[$];
+        for (int k = 0; k < 3 + keep_rolled; k++) begin
+          line = board.find_line(spillers[j], 0, 0, 6, used);
+          used.push_back(line);
+          void'(board.offer_eviction(at(spillers[j], line), GROW));
+        end
+      end
+      wait_offers();
+      wait_quiet(4000, "nine spills");
+      reg_expect(SPILL_WPTR, 32'h1FFFF, 32'd9, "write pointer after nine spills");
+      handle_spills();
+
+      // the smaller ring takes the next spill
+      move_ring(base, sizes[n]);
+      line = board.find_line(last, 0, 0, 6, '{});
+      evict_now(at(last, line), GROW);
+      wait_quiet(4000, "spill into the smaller ring");
+      if (!board.in_ring(last.lines[line].spill_location)) begin
+        board.fail($sformatf("line %h did not spill into the %0d-slot ring at %h", at(last, line), sizes[n], base));
+      end
+      handle_spills();
+    end
+    final_checks();
+  endtask
+
+  // ------------------------------------------------------------------
   // The run
 
   logic [511:0] pool_file [0:POOL_MAX*10];
@@ -3920,11 +3995,11 @@ module lira_imc_tb;
       "latency": test_latency();
       "resets": test_resets();
       "mbist": test_mbist();
-      "review1", "review2", "review3", "random", "ring": ;
+      "review1", "review2", "review3", "random", "ring", "ring_resize": ;
       default: board.fail($sformatf("unknown test %s", board.test_name));
     endcase
     if (board.test_name != "review1" && board.test_name != "review2" && board.test_name != "review3" &&
-        board.test_name != "random" && board.test_name != "ring") begin
+        board.test_name != "random" && board.test_name != "ring" && board.test_name != "ring_resize") begin
       finish_run();
     end
   end
@@ -3965,6 +4040,14 @@ module lira_imc_tb;
     wait (go);
     if (board.test_name == "ring") begin
       test_ring();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (go);
+    if (board.test_name == "ring_resize") begin
+      test_ring_resize();
       finish_run();
     end
   end

@@ -1763,6 +1763,19 @@ module lira_imc_tb;
           undone.push_back(all_writes[id]);
         end
       end
+      // a move back with nothing to store has only its record update left
+      foreach (page.updates[k]) begin
+        if (!page.updates[k].has_write) begin
+          for (int i = 0; i < 64; i++) begin
+            foreach (page.lines[i].writes[v]) begin
+              if (page.lines[i].writes[v] != null && page.lines[i].writes[v].id == page.updates[k].write_id) begin
+                undone.push_back(page.lines[i].writes[v]);
+              end
+            end
+          end
+        end
+      end
+      undone.sort(write) with (write.id);
       foreach (undone[j]) begin
         deferred_address.push_back(undone[j].address);
         deferred_pool.push_back(undone[j].pool);
@@ -1795,7 +1808,7 @@ module lira_imc_tb;
           if (write.decision == SPILL) begin
             new_spills--;
           end
-        end else begin
+        end else if (!write.nothing) begin
           Slot slot = slots[write.location];
           foreach (slot.queue[k]) begin
             if (slot.queue[k] == write) begin
@@ -1818,9 +1831,11 @@ module lira_imc_tb;
           page.pending--;
           moves--;
         end
-        all_writes.delete(write.id);
-        writes_pending--;
-        page.pending--;
+        if (!write.nothing) begin
+          all_writes.delete(write.id);
+          writes_pending--;
+          page.pending--;
+        end
       end
       if (page.updates.size() != 0) begin
         fail($sformatf("page %h: %0d write-throughs still due after the invalidate", page.number,
@@ -3865,7 +3880,9 @@ module lira_imc_tb;
   // the cases of the second fault review, one after another with a core reset between them
   task automatic test_review4();
     test_fill_starve();
-    board.max_cycles = 300000;
+    board.max_cycles = 400000;
+    core_reset(10);
+    test_ring_resize();
     core_reset(10);
     test_hold();
   endtask
@@ -4269,6 +4286,80 @@ module lira_imc_tb;
       end
     end
     board.fill_latency = -1;
+    final_checks();
+  endtask
+
+  // ------------------------------------------------------------------
+  // A ring made smaller after spills
+
+  // Software moves the ring with the core disabled and empty, in the interface's order:
+  // base, size, then a read pointer equal to the write pointer.
+  task automatic move_ring(longint base, int size);
+    logic [31:0] write_pointer;
+    reg_write(CTRL, 32'h0);
+    wait_quiet(4000, "ring move");
+    reg_expect(STATUS, 32'h007F_1F00, 32'h0, "no entry or row used before the ring moves");
+    reg_write(SPILL_BASE_LO, 32'(base));
+    reg_write(SPILL_BASE_HI, {27'd0, 5'(base >> 32)});
+    reg_write(SPILL_SIZE, 32'(size));
+    reg_expect(SPILL_RPTR, '1, 32'd0, "read pointer after a size write");
+    reg_read(SPILL_WPTR, write_pointer);
+    if (write_pointer != 0) begin
+      board.fail($sformatf("write pointer reads %0d after a size write", write_pointer));
+    end
+    reg_write(SPILL_RPTR, write_pointer);
+    board.ring_base = base;
+    board.ring_size = size;
+    board.ring_count = 0;
+    board.ring_next = int'(write_pointer);
+    board.ring_ahead.delete();
+    reg_write(CTRL, 32'h3);
+  endtask
+
+  // Nine spills in a 16-slot ring, released, then the ring moves and shrinks to 3, 2
+  // and 1 slots, and one more line spills into it.
+  task automatic test_ring_resize();
+    int sizes[3] = '{3, 2, 1};
+    software_start(16);
+    for (int n = 0; n < 3 + keep_rolled; n++) begin
+      Page spillers[$];
+      Page last;
+      int line;
+      longint base = RING_AREA + 8 * 64 * (n + 1);
+      if (n > 0) begin
+        move_ring(RING_AREA, 16);
+      end
+      for (int j = 0; j < 3 + keep_rolled; j++) begin
+        spillers.push_back(board.new_page(40 + 4 * n + j, FULL));
+        warm_page(spillers[j]);
+      end
+      last = board.new_page(40 + 4 * n + 3, FULL);
+      warm_page(last);
+
+      // nine spills, released by software
+      for (int j = 0; j < 3 + keep_rolled; j++) begin
+        int used[$];
+        for (int k = 0; k < 3 + keep_rolled; k++) begin
+          line = board.find_line(spillers[j], 0, 0, 6, used);
+          used.push_back(line);
+          void'(board.offer_eviction(at(spillers[j], line), GROW));
+        end
+      end
+      wait_offers();
+      wait_quiet(4000, "nine spills");
+      reg_expect(SPILL_WPTR, 32'h1FFFF, 32'd9, "write pointer after nine spills");
+      handle_spills();
+
+      // the smaller ring takes the next spill
+      move_ring(base, sizes[n]);
+      line = board.find_line(last, 0, 0, 6, '{});
+      evict_now(at(last, line), GROW);
+      wait_quiet(4000, "spill into the smaller ring");
+      if (!board.in_ring(last.lines[line].spill_location)) begin
+        board.fail($sformatf("line %h did not spill into the %0d-slot ring at %h", at(last, line), sizes[n], base));
+      end
+      handle_spills();
+    end
     final_checks();
   endtask
 

@@ -189,7 +189,10 @@ Requests that meet
        Otherwise replays come first, then probes, then the drain. Only
        forward answers read the port. At 0.8 evictions per cycle about 0.12
        forwards per cycle are left, and a forward beyond that can take
-       longer than six cycles.
+       longer than six cycles. A forward that has waited 16 cycles for the
+       port takes it ahead of all of these, and ``ev_ready`` may then fall.
+       An answer therefore comes at most 104 cycles after its probe is
+       accepted, unless a probe waits for a buffer write of its line.
    * - a spill and a page invalidate
      - The invalidate takes an E0 slot like a line. A line of the page that
        took its slot earlier is placed on the old cached record and the old

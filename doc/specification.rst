@@ -459,6 +459,17 @@ free. A forced drain comes first, then replays, then retries, then probes,
 and last the drain. A probe takes the port from a drain that was not
 forced.
 
+A probe read never loses the port in more than 16 cycles running. After 15
+losses the next selection is left empty, and the probe takes the port in the
+cycle after, ahead of a forced drain, a replay or a retry. A forward thus
+holds the probe's read step for at most 17 cycles, and forwards take at most
+one port cycle in 17 from the write path, which keeps more than the 0.88
+that the sustained workload needs (see Buffer read port). With at most five
+probes ahead of it (two queued and three in the probe's steps), an answer
+comes at most 6 x 17 + 2 = 104 cycles after the probe is accepted, unless a
+probe waits for a buffer write of its line. The buffer may then fill, and
+``ev_ready`` holds evictions back.
+
 A drain read is not started once the DRAM write register has been held for
 two cycles running. A drain read that finds the register held leaves its
 entry ready, and the entry is a drain candidate again in the next cycle, so

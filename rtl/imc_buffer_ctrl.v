@@ -628,6 +628,26 @@ module imc_buffer_ctrl #(
         end
     end
 
+    // Probe read wait
+    // A probe read loses the port to forced drains, replays and retries in at most
+    // PROBE_WAIT cycles running. The selection runs a cycle ahead of the issue, so
+    // it is left empty one cycle before the limit, and the probe then has the port.
+    localparam [4:0] PROBE_WAIT = 5'd16;
+
+    reg  [4:0] probe_wait;
+    reg        probe_first;
+    wire       probe_lost = probe_read_req & ~probe_read_grant;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            probe_wait <= 5'd0;
+            probe_first <= 1'b0;
+        end else begin
+            probe_wait <= probe_lost ? probe_wait + 5'd1 : 5'd0;
+            probe_first <= probe_lost & (probe_wait == PROBE_WAIT - 5'd2);
+        end
+    end
+
     // Selection of the oldest candidate of one kind
     // The kind comes from last cycle's flags, so a kind whose only candidate was
     // picked in that cycle selects nothing now. A drain read that found the DRAM
@@ -639,7 +659,10 @@ module imc_buffer_ctrl #(
     reg  [DEPTH-1:0] candidates;
 
     always @(*) begin
-        if (forced & any_drain) begin
+        if (probe_first) begin
+            kind = 2'd0;
+            candidates = {DEPTH{1'b0}};
+        end else if (forced & any_drain) begin
             kind = K_DRAIN;
             candidates = drain_candidates;
         end else if (any_replay_q) begin

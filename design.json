@@ -69,7 +69,8 @@
       "+test=review3",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=ring"
+      "+test=ring",
+      "+test=probe_starve"
     ]
   },
   "spec": "doc/specification.rst",

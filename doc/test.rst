@@ -343,3 +343,11 @@ number  change                                  reason
                                                 the ports, and the specification gives the
                                                 hand-over no cycle count.
 ======  ======================================  ===================================================
+
+The run ``probe_starve`` holds ``dw_ready`` low while the buffer fills on
+eight cached pages, then offers a hit eviction in every cycle and a probe of
+a recent line in about every other cycle for 4,000 cycles, so that the
+drain stays forced. Every answer must come within the 104 cycles that the
+specification gives (In-flight buffer), and at most 17 cycles after the
+previous answer or after the cycle in which it would have come without
+contention, and evictions must go on at 16 in 17 cycles or more.

@@ -56,6 +56,7 @@ module lira_imc_tb;
   localparam int MIXED = 1;
   localparam int FULL = 2;
   localparam int SMALL = 3;
+  localparam int WIDE = 4;
 
   // Placement decisions, numbered as in the placement cases
   localparam int MOVE_BACK = 1;
@@ -746,6 +747,9 @@ module lira_imc_tb;
       int pick = random(100);
       if (style == SMALL) begin
         return (pick < 30) ? 0 : (pick < 60) ? 1 : (pick < 85) ? 2 : 3;
+      end
+      if (style == WIDE) begin
+        return 5;
       end
       if (pick < 4) return 0;
       if (pick < 12) return 1;
@@ -3870,6 +3874,89 @@ module lira_imc_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Forwarding probes against a drain kept forced by one eviction a cycle
+
+  task automatic test_probe_starve();
+    Page pages[$];
+    Offer asked[$];
+    // a forward holds the read step for at most 17 cycles, with five probes ahead
+    int step = 17;
+    int bound = 6 * step + 2;
+    int hold = 48 + 30;
+    int worst = 0;
+    int spacing = 0;
+    longint previous = 0;
+    int forwards = 0;
+    bit late = 0;
+    real rate;
+    int next = 0;
+    board.max_cycles = 30000;
+    software_start(64);
+    for (int j = 0; j < 8 + keep_rolled; j++) begin
+      pages.push_back(board.new_page(40 + j, WIDE));
+      warm_page(pages[j]);
+    end
+
+    // Lines are taken in turn over the eight pages, so a probed line is not written
+    // again while its probe is out, and data of class 2 or 3 always fits its slot.
+    board.force_dw = 0;
+    for (int k = 0; k < hold + 4000 + keep_rolled; k++) begin
+      if (k == hold) begin
+        board.force_dw = 1;
+        board.start_window();
+      end
+      if (board.ev_offers.size() < 2) begin
+        void'(board.offer_eviction(at(pages[next % 8], (next / 8) % 64), GIVEN,
+                                   board.pick_pool_of(2 + board.random(2))));
+        next++;
+      end
+
+      // A line accepted in the last eight cycles may still be in E0 to E4, where its
+      // probe waits for the buffer write, so only the older 16 of the last 24 are probed.
+      if (k >= hold && board.pr_offers.size() == 0 && !board.pr_valid && board.chance(500)) begin
+        asked.push_back(board.offer_probe(board.recent[board.recent.size() - 8 - board.random(16)].address));
+      end
+      @(posedge clk);
+      if (board.probes.size() > 0 && board.cycle - board.probes[0].accepted > bound && !late) begin
+        board.fail($sformatf("probe of %h not answered %0d cycles after it was accepted", board.probes[0].address,
+                             bound));
+        late = 1;
+      end
+    end
+    board.window_open = 0;
+    rate = real'(board.window_evictions) / real'(board.window_cycles);
+    stop_traffic();
+    wait_quiet(20000, "probe starve");
+
+    // Each answer comes at most one step after the previous one or after the cycle in
+    // which it would have come without contention.
+    foreach (asked[j]) begin
+      if (asked[j].probe != null && asked[j].probe.answered) begin
+        Probe probe = asked[j].probe;
+        longint answered = probe.accepted + probe.latency;
+        longint start = (previous > probe.accepted + 5) ? previous : probe.accepted + 5;
+        worst = (probe.latency > worst) ? probe.latency : worst;
+        spacing = (int'(answered - start) > spacing) ? int'(answered - start) : spacing;
+        forwards += int'(probe.kind == 1);
+        previous = answered;
+      end
+    end
+    $display("probe starve: %0d probes, %0d forwards, longest answer %0d cycles, %0d after the previous one",
+             asked.size(), forwards, worst, spacing);
+    $display("probe starve: %0.3f evictions per cycle", rate);
+    if (worst > bound) begin
+      board.fail($sformatf("a probe answer took %0d cycles, more than %0d", worst, bound));
+    end
+    if (spacing > step) begin
+      board.fail($sformatf("a probe answer came %0d cycles after the previous one, more than %0d", spacing, step));
+    end
+    if (rate < real'(step - 1) / real'(step)) begin
+      board.fail($sformatf("evictions fell to %0.3f per cycle behind the probes", rate));
+    end
+    final_checks();
+  endtask
+
+  // ------------------------------------------------------------------
   // The run
 
   logic [511:0] pool_file [0:POOL_MAX*10];
@@ -3920,6 +4007,7 @@ module lira_imc_tb;
       "latency": test_latency();
       "resets": test_resets();
       "mbist": test_mbist();
+      "probe_starve": test_probe_starve();
       "review1", "review2", "review3", "random", "ring": ;
       default: board.fail($sformatf("unknown test %s", board.test_name));
     endcase

@@ -109,4 +109,28 @@ if {[info exists ::grt_keep_budgets]} {
         error "grt_pre.tcl: no minimum input delay found in $grt_sdc_file"
     }
     puts "Input-port hold budgets lowered by $grt_input_hold_margin ps on $tightened constraint lines"
+
+    # SRAM input hold margin
+    # Route 9's extraction read -16.5 ps of hold at FF on 47 write-data pins
+    # of the record SRAMs, which this repair had left 15 ps above zero on the
+    # estimate (runs/route-9.rst), so the estimate is about 31 ps optimistic
+    # at the SRAM inputs. Every SRAM clock pin carries 30 ps more hold
+    # uncertainty for this repair, which puts the SRAM input paths 45 ps
+    # above zero hold on the estimate. flow/scripts/grt_post.tcl takes it off.
+    set grt_sram_hold_margin 30
+    set ::grt_sram_clock_pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set pin [get_pins -quiet "[$inst getName]/clk"]
+            if {$pin eq ""} {
+                error "grt_pre.tcl: no clk pin on SRAM [$inst getName]"
+            }
+            lappend ::grt_sram_clock_pins $pin
+        }
+    }
+    if {[llength $::grt_sram_clock_pins] != 18} {
+        error "grt_pre.tcl: [llength $::grt_sram_clock_pins] SRAM clock pins found, 18 expected"
+    }
+    set_clock_uncertainty -hold $grt_sram_hold_margin $::grt_sram_clock_pins
+    puts "Hold uncertainty of $grt_sram_hold_margin ps on [llength $::grt_sram_clock_pins] SRAM clock pins"
 }

@@ -89,11 +89,11 @@ ci-check-design: ci-place
 ci-check-scan-shift: ci-place
 	$(call ci_part,check-scan-shift,$(CI_MAKE) check-scan-shift)
 
-# Every check on the routed design after its ECO rounds; its report lands in build/signoff/lira_imc
+# Every check on the routed layout; its report lands in build/signoff/lira_imc
 signoff: $(LAYOUT_STAGE)
 	signoff run $(SIGNOFF_CONFIG)
 
-# Picture of the routed design after its ECO rounds
+# Picture of the routed layout
 .PHONY: route-picture
 route-picture: $(LAYOUT_STAGE)
 	klayout -zz -r flow/scripts/picture.py -rd source=$(LAYOUT_RESULTS)/6_final.def -rd lefs="$(PICTURE_LEFS)" \
@@ -162,8 +162,9 @@ check-design: $(DESIGN_STAGE)
 		grep FAIL $(CHECK_WORK)/design_slvt_swapped.log; \
 	fi
 
-# The same checks on the routed design after its ECO
+# The same checks on the routed layout, with its extracted wires
 checks-final: $(LAYOUT_STAGE)
+	$(LAYOUT_EXTRACT)
 	$(MAKE) check-design DESIGN_STAGE=$(LAYOUT_STAGE) DESIGN_ODB=$(LAYOUT_RESULTS)/6_final.odb \
 		DESIGN_SPEF=$(LAYOUT_SPEF) CHECK_WORK=build/checks-final
 	$(MAKE) check-scan-shift SCAN_STAGE=$(LAYOUT_STAGE) SCAN_ODB=$(LAYOUT_RESULTS)/6_final.odb CHECK_WORK=build/checks-final

@@ -15,15 +15,7 @@ ECO_INPUTS = flow/eco.mk flow/scripts/eco.tcl flow/scripts/layer_rc.tcl flow/rou
 # (libraries per corner, fill cells, routing settings) with make run.
 # Extraction and repair could not share one session on this kit, so the
 # timing step extracts and the repair step only reads the SPEF.
-# Heap settings of the router's process
-# In route 9's detailed routing, 36.7 GB of the router's 48 GB stood in
-# glibc's 64 MB per-thread arena heaps, and the first pass grew the process
-# with the share of the die routed. A fixed mmap threshold sends each large
-# block (a worker's grid graph) to its own mapping, which is returned to the
-# kernel when the worker ends, rather than to an arena that keeps it.
-ECO_MALLOC = MALLOC_MMAP_THRESHOLD_=131072 MALLOC_TRIM_THRESHOLD_=131072
-
-ECO_RUN = $(ECO_MALLOC) $(ORFS_LATE) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/eco.tcl
+ECO_RUN = $(ORFS_LATE) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/eco.tcl
 
 ECO_TIMING_BEFORE = $(ECO_RUN) RUN_LOG_NAME_STEM=6_0_timing_before ECO_STEP=timing ECO_LABEL=before \
 	ECO_ODB=$(ECO_BASE_ODB) ECO_SPEF=$(ECO_RESULTS)/6_0_before.spef

@@ -10,7 +10,7 @@ ECO2_BASE_DRC = $(ECO_REPORTS)/6_0_eco_drc.rpt
 
 ECO2_INPUTS = flow/eco2.mk $(ECO_INPUTS)
 
-ECO2_RUN = $(ECO_MALLOC) $(ORFS_LATE) FLOW_VARIANT=eco2 run RUN_SCRIPT=flow/scripts/eco.tcl
+ECO2_RUN = $(ORFS_LATE) FLOW_VARIANT=eco2 run RUN_SCRIPT=flow/scripts/eco.tcl
 
 ECO2_TIMING_BEFORE = $(ECO2_RUN) RUN_LOG_NAME_STEM=6_0_timing_before ECO_STEP=timing ECO_LABEL=before \
 	ECO_ODB=$(ECO_RESULTS)/6_final.odb ECO_SPEF=$(ECO2_RESULTS)/6_0_before.spef
@@ -31,8 +31,13 @@ ORFS_ECO2 = rm -rf $(ECO2_RESULTS) $(ECO2_LOGS) $(ECO2_REPORTS) && $(ECO2_TIMING
 $(eval $(call flow_stage,eco2,eco,$(ECO2_INPUTS),do-6_final.sdc do-6_report do-gds,ORFS_ECO2))
 
 # Layout for sign-off, views and the final checks
-# The routed layout leaves setup and hold misses that only the extraction
-# shows, so sign-off takes the first ECO round's layout.
-LAYOUT_STAGE   = eco
-LAYOUT_RESULTS = $(ECO_RESULTS)
-LAYOUT_SPEF    = $(ECO_RESULTS)/6_final.spef
+# The ECO rounds are kept for a layout that needs them, but none is handed
+# over: the layout of the routing stage's final step is the block's layout.
+LAYOUT_STAGE   = final
+LAYOUT_RESULTS = $(FLOW_RESULTS)
+LAYOUT_SPEF    = $(FLOW_RESULTS)/6_final.spef
+
+# Extraction of that layout for the final checks, by the ECO script's timing
+# step, which also prints the setup and hold of each corner
+LAYOUT_EXTRACT = $(ORFS_LATE) run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_2_extract \
+	ECO_STEP=timing ECO_LABEL=final ECO_ODB=$(LAYOUT_RESULTS)/6_final.odb ECO_SPEF=$(LAYOUT_SPEF)

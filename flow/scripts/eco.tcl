@@ -426,14 +426,13 @@ if {!$failing && ![llength $drc_nets] && !$slew_violations} {
     }
     puts "eco: detailed routing ended on attempt $attempt"
 
-    # Violations the router could not clear are counted and listed, and the
-    # stage goes on, as the routing stage does, so that sign-off judges the
-    # whole layout; open nets stop it.
+    # A round that leaves router violations or open nets writes no layout,
+    # so that no later step takes it for a clean one.
     set drc [drt::detailed_route_num_drvs]
     puts "eco: the detailed router left $drc violations (listed in $::env(REPORTS_DIR)/6_0_eco_drc.rpt)"
-    if {![design_is_routed]} {
+    if {$drc > 0 || ![design_is_routed]} {
         write_db $::env(RESULTS_DIR)/6_1_fill-failed.odb
-        error "eco: the design has unrouted nets"
+        error "eco: the round left $drc router violations or unrouted nets, so it writes no layout"
     }
     check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
 

@@ -272,10 +272,11 @@ the block to these order rules:
   no slot before the last one written was skipped and that ``SPILL_WPTR``
   counts the slots written.
 
-The runs ``review1`` to ``review3`` hold the cases of the design review. The
-cases below were added to them, the run ``ring`` was added for the
-largest spill ring slots, and the run ``fill_starve`` for a fill whose set is
-looked up in every cycle. They cover the tag copies of the miss entries, the
+The runs ``review1`` to ``review4`` hold the cases of the design reviews. The
+cases below were added to them, and the run ``ring`` was added for the
+largest spill ring slots. Sign-off takes at most twelve runs, so
+``review4`` runs its cases one after another with a core reset between
+them. They cover the tag copies of the miss entries, the
 spill bypass, the links and flags that each buffer entry keeps and the ring
 location adder:
 
@@ -306,17 +307,42 @@ review3      two lines that grow on pages with every overflow entry       the yo
 ring         a ring of 16,400 slots filled by 1,025 pages of 16 spills    every spill goes to the ring's next slot, also
              each, with software releasing a page's rows before the       from slot 16,384 on, and ``SPILL_WPTR`` reads
              next page spills                                             16,400
-fill_starve  four pages of one set cached with slot class 5, a hit of     the line's ``dw_`` write is accepted within 200
+review4      ``dw_ready`` low while the buffer fills on eight cached      every answer within 104 cycles of its probe and
+             pages, then a hit in every cycle and a probe of a recent     within 17 cycles of the previous one, and 16
+             line in about every other cycle for 4,000 cycles, with the   evictions or more in 17 cycles
+             drain forced throughout
+review4      four pages of one set cached with slot class 5, a hit of     the line's ``dw_`` write is accepted within 200
              class-2 data at a random line offered in every cycle for     cycles of its acceptance, while the hits go on
              4,000 cycles, and three cycles in a line of a fifth page of
              the set, whose fill returns 40 cycles after its request
+review4      nine spills in a 16-slot ring, released; with the core       both pointers read 0 after the size write, and
+             disabled the ring moves to a new base with 3, 2 and 1        the spill lands in slot 0 of the new ring
+             slots in turn, and one more line must spill
+review4      a line of a page with a spill row waits unattached (eight    the line is placed under the rebuilt record
+             misses with held fills) when software invalidates the        after the release, and nothing of the page
+             page after a tag test; a fill returns during the hold,       reaches ``dw_`` or ``mf_wb_`` during the hold
+             and software rebuilds the page and releases it
+review4      a spill written behind a ``dw_`` transfer held by            the invalidate stays busy until the spill is in
+             ``dw_ready`` (high one cycle, low 1 to 6 cycles, then high   the ring's only slot, and the next page's spill
+             every third cycle) in a one-slot ring, then the page's       then reuses the slot
+             rebuild and a spill of another page
+review4      a spilled line written again raw, or an overflow line        every line of the page reads back its newest
+             moved back, 2 cycles before to 2 cycles after the            data from the rebuilt layout
+             ``INVAL_PAGE_HI`` write that starts the page's rebuild
+review4      16 spill rows, then 56 lines that must spill, which fill     the hold completes with no line accepted, and
+             the buffer; software rebuilds the pages one by one           the channel moves again until every line is
+                                                                          placed
 ===========  ===========================================================  ===============================================
 
-The run ``ring_resize`` makes nine spills in a 16-slot ring and lets
-software release them. It then disables the core, moves the ring to a new
-base with a size of 3, 2 and 1 slots in turn, and writes one more line that
-must spill. ``SPILL_RPTR`` and ``SPILL_WPTR`` must read 0 after the size
-write, and the spill must land in slot 0 of the new ring.
+Software in the testbench rebuilds a page as the interface's Software
+section gives it: the invalidate, a wait for ``invalidate_busy`` low, the
+rebuild and ``PAGE_RELEASE``, with traffic to the page going on (the random
+runs do this for every page with spill rows). Once ``invalidate_busy`` is
+low, the scoreboard takes back the placement of every write of the page
+that has not reached memory, since the block holds it, and places those
+writes again, in acceptance order, against the rebuilt record at the
+release. It checks no probe answer of a held line other than a raw forward
+of a held version.
 
 With these cases, ``signoff run --only lock,design,bench,coverage,mutants``
 passes every run and reaches 99.3% of the RTL lines and 99.1% of its
@@ -359,11 +385,3 @@ number  change                                  reason
                                                 the ports, and the specification gives the
                                                 hand-over no cycle count.
 ======  ======================================  ===================================================
-
-The run ``probe_starve`` holds ``dw_ready`` low while the buffer fills on
-eight cached pages, then offers a hit eviction in every cycle and a probe of
-a recent line in about every other cycle for 4,000 cycles, so that the
-drain stays forced. Every answer must come within the 104 cycles that the
-specification gives (In-flight buffer), and at most 17 cycles after the
-previous answer or after the cycle in which it would have come without
-contention, and evictions must go on at 16 in 17 cycles or more.

@@ -233,6 +233,12 @@ class SpillRing:
         self.rows[address] = loc
         return loc
 
+    def resize(self, size):
+        """A write of the size empties the ring."""
+        self.size = size
+        self.wptr = 0
+        self.rptr = 0
+
     def drop_page(self, page):
         for address in [a for a in self.rows if a >> 6 == page]:
             del self.rows[address]
@@ -319,11 +325,12 @@ class WritePath:
         self.ring = ring if ring is not None else SpillRing()
         self.entries = []
         self.pending = {}
+        self.held = None
 
     def evict(self, address, data):
         page = address >> 6
         cls = compress(data)[0]
-        if page not in self.cached:
+        if page not in self.cached or page == self.held:
             entry = Entry(address, data, None, True)
             entry.cls = cls
             self.pending.setdefault(page, []).append(entry)
@@ -336,6 +343,7 @@ class WritePath:
         return entry
 
     def fill(self, page):
+        assert page != self.held, "no fill while the page is held"
         self.cached[page] = self.records[page].copy()
         for entry in self.pending.pop(page, []):
             entry.decision = place(self.cached[page], entry.address, entry.cls, self.ring)
@@ -363,8 +371,13 @@ class WritePath:
         self.entries.remove(entry)
 
     def invalidate(self, page):
+        """Holds the page: its lines wait raw until the release and a fill."""
         self.cached.pop(page, None)
-        self.ring.drop_page(page)
+        self.held = page
+
+    def release(self):
+        self.ring.drop_page(self.held)
+        self.held = None
 
     def probe(self, address):
         """(kind, class, loc, data) as the probe port answers."""
@@ -550,6 +563,24 @@ def selftest():
     check("probe filled", path.probe(address)[:3], (1, 1, 0x400 + 63))
     path.drain(waiting)
     check("stored word", path.stored_line(address), word * 8)
+
+    # a held page: its line waits through the rebuild and places from the new record
+    path.invalidate(other)
+    held = path.evict(address, bytes(range(64)))
+    check("probe held", path.probe(address), (1, 7, 0, bytes(range(64))))
+    path.records[other] = Record([7] * 64, base=0x900)
+    path.release()
+    path.fill(other)
+    check("placed after the release", path.probe(address)[:3], (1, 7, 0x4800 + 63 * 8))
+    path.drain(held)
+    check("stored after the release", path.stored_line(address), bytes(range(64)))
+
+    # a size write empties the ring
+    ring = SpillRing(base=0x100, size=16)
+    for spill in range(9):
+        ring.take(spill)
+    ring.resize(3)
+    check("slot after a resize", ring.take(0x40), 0x100)
 
     # round trip of every slot form over a few lines
     samples = [bytes(64), word * 8, bytes(range(64)),

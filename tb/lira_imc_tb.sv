@@ -2341,6 +2341,7 @@ module lira_imc_tb;
     end
     foreach (owners[k]) begin
       hold_page(owners[k], 2000);
+      read_rows(addresses, locations);
       foreach (addresses[j]) begin
         if (addresses[j][39:6] == owners[k].number) begin
           board.check_row(addresses[j], locations[j], "spill handler");
@@ -3871,8 +3872,46 @@ module lira_imc_tb;
     final_checks();
   endtask
 
+  // Lines of a held page wait without being retried, so evictions of other pages keep
+  // the full rate while the page is held.
+  task automatic hold_no_retry();
+    Page page = board.new_page(280, PLAIN);
+    Page busy[$];
+    int used[$];
+    longint start;
+    longint accepted;
+    warm_page(page);
+    for (int j = 0; j < 4 + keep_rolled; j++) begin
+      busy.push_back(board.new_page(281 + j, UNIFORM));
+      warm_page(busy[j]);
+    end
+    hold_page(page);
+    for (int k = 0; k < 4 + keep_rolled; k++) begin
+      int line = board.find_line(page, 0, 0, 7, used);
+      used.push_back(line);
+      void'(board.offer_eviction(at(page, line), FIT));
+    end
+    wait_offers();
+    wait_cycles(20);
+    start = board.cycle;
+    accepted = board.evictions;
+    for (int k = 0; k < 1000 + keep_rolled; k++) begin
+      void'(board.offer_eviction(at(busy[k % 4], board.random(64)), GIVEN, board.pick_pool_of(2)));
+    end
+    wait_offers();
+    if (real'(board.evictions - accepted) / real'(board.cycle - start) < 0.95) begin
+      board.fail($sformatf("hold: %0d evictions of other pages in %0d cycles while four lines are held",
+                           board.evictions - accepted, board.cycle - start));
+    end
+    board.rewrite_page(page);
+    release_page();
+    wait_quiet(4000, "hold: held lines after the release");
+    final_checks();
+  endtask
+
   task automatic test_hold();
     software_start(64);
+    hold_no_retry();
     hold_waiting_miss();
     hold_rewrite_in_traffic();
     hold_full_table();

@@ -112,7 +112,7 @@ First review
        in a 16-row table in the core, which probes search and from which the
        interrupt is derived. Only a full table or ring holds lines back.
      - ``+test=review3`` (filling a page's entries, spilling, releasing the
-       rows by page invalidate, a ring that wraps, a full spill table, a
+       rows by a page rebuild, a ring that wraps, a full spill table, a
        fabric reset with rows in the table and a spill pending, a spill
        waiting deep in the buffer, writes right behind a spill),
        ``+test=resets`` (a fabric reset with a row in the table)
@@ -157,31 +157,39 @@ The fixed plan was reviewed again in the same way.
        grows on the old cached record, and its write-through replaces the
        rebuilt record in memory. Both writes are lost.
      - high
-     - Open. The block has no atomic commit of a rebuilt page. A fix needs a
-       command that installs the new record and drops the rows only if no
-       write of the page was accepted since the rebuild began, and
-       otherwise fails so that software retries. Until then integration
-       keeps rule 1 of the integration notes, section Software: a page is
-       out of traffic from before software reads its rows until its rebuilt
-       record is in memory, and that record is written only after the
-       page invalidate has finished.
-     - none while open
+     - Fixed by the page hold. The page invalidate holds the page from its
+       E0 slot until software writes ``PAGE_RELEASE``. ``invalidate_busy``
+       falls only when every write of the page placed before the hold has
+       been accepted, so software reads the rows and copies the lines after
+       that. Writes of the page that wait or arrive during the rebuild are
+       held in the buffer and placed on the rebuilt record after the
+       release, which also drops the spill rows.
+     - ``+test=review4`` (writes of the page around the start of a rebuild,
+       a line waiting unattached, a spill behind a held drain, a full table
+       with a full buffer), ``+test=random`` (the spill handler rebuilds
+       pages under the hold while traffic goes on)
    * - B
      - Pages are full, so every growth spills, and at 0.04 growths per
        cycle the 16 rows fill in about 400 cycles. Every later spill waits
        in its buffer entry, and once waiting spills fill the buffer
-       ``ev_ready`` stays low. To release a row the handler must take the
-       page out of traffic (rule 1), which writes the page's dirty lines
-       back through this channel, and the handler's own evictions go there
-       too. None is accepted, no row is released, and the channel hangs.
+       ``ev_ready`` stays low. If releasing a row needs the page out of
+       traffic, the page's dirty lines are written back through this
+       channel, and the handler's own evictions go there too. None is
+       accepted, no row is released, and the channel hangs.
      - high
-     - Open. A fix would be an extension area per page managed by the
-       block, so that no growth waits for software. Until then integration
-       keeps rule 2 of the integration notes, section Software: the table
-       must never fill, so software keeps ``S x L`` well below 16 (interface
+     - Open in part. The hang is fixed, because the rebuild holds the page
+       in the block and needs no eviction. Acceptance still waits for
+       software while the table is full, because a record has room for four
+       overflow entries only and the table is bounded, so a growth on a
+       full page with a full table has nowhere to go without software. A
+       fix would be an extension area per page managed by the block.
+       Until then integration keeps rule 1 of the integration notes,
+       section Software: software keeps ``S x L`` well below 16 (interface
        document, section Spill rate) and lays pages out again before their
        four overflow entries are used up.
-     - none while open
+     - ``+test=review4`` (a rebuild with the table full and every buffer
+       entry waiting to spill, after which the channel moves again); none
+       for the open part
    * - C
      - A line moves back from overflow into a slot of class 0. It has
        nothing to write, so it never completes its move.
@@ -311,7 +319,7 @@ traffic.
      - high
      - Open. A fix would keep each row in memory beside its line, so that
        software can rebuild the table after a reset. Until then integration
-       keeps rule 3 of the integration notes, section Software: software
+       keeps rule 2 of the integration notes, section Software: software
        empties the table before any core reset it controls, and after any
        other core reset it treats every row as lost and recovers only the
        lines whose rows it had already read.

@@ -80,54 +80,48 @@ Software
 
 Software sets up the spill ring and enables the block after every core
 reset. It services the spill interrupt by rebuilding each page that has
-spilled lines and issuing a page invalidate for it. The spill rate that it
-must keep up with is derived in the interface document, section Spill rate.
-In short, with ``S`` spills per cycle and ``L`` cycles from a spill to its
-invalidate, the 16-row table fills when ``S x L`` reaches 16, and in full
-pages the sustained workload spills 0.04 lines per cycle, which fills the
-table in 400 cycles.
+spilled lines while the block holds the page: it issues the page
+invalidate, waits for ``STATUS.page_held``, writes the rebuilt page and its
+record, and writes ``PAGE_RELEASE``. The sequence is in the interface
+document, section Software. The page stays in traffic, and its writes
+during the rebuild wait in the block until the release.
 
-Cases A, B and N of the design review are open. Until the block closes
-them, software and the rest of the chip must keep these rules:
+The spill rate that software must keep up with is derived in the interface
+document, section Spill rate. In short, with ``S`` spills per cycle and
+``L`` cycles from a spill to the release of its page, the 16-row table
+fills when ``S x L`` reaches 16, and in full pages the sustained workload
+spills 0.04 lines per cycle, which fills the table in 400 cycles.
 
-1. A page is taken out of traffic before software rebuilds it, and until
-   it is returned no line of the page is evicted to the block or read by
-   anyone but the rebuild. Software reads the page's spill rows, and it
-   reads the page's lines through the read path, which follows the block's
-   probe answers to the newest data. It then issues the page invalidate and
-   waits until ``STATUS.invalidate_busy`` is low, because the invalidate
-   waits until no operation or record write-through of the page is left in
-   the block. Only then does it write the rebuilt lines into a new region
-   and the page's new record, because data writes of the page accepted
-   earlier can still land in the old layout. Last, it advances
-   ``SPILL_RPTR`` and returns the page to traffic. Without this rule a
-   write accepted during the rebuild is lost (case A).
-2. The spill table must never fill. Software keeps ``S x L`` well below 16
-   and lays pages out again with room to grow (slots of class 4 or 6, for
-   example) before their four overflow entries are used up. With the table
-   full, every eviction is held back once the buffer is full. If taking a
-   page out of traffic under rule 1 then needs evictions to this channel,
-   such as write-backs of the page's dirty lines or the handler's own, none
-   is accepted, no row is released and the channel hangs (case B).
-3. The spill table is held in flops and a core reset loses it, while the
+Case N of the design review is open, and so is part of case B. Until the
+block closes them, software and the rest of the chip must keep these rules:
+
+1. The spill table should not fill, because evictions then depend on
+   software's service. A full table does not hang the channel, since the
+   rebuild needs no eviction to this channel. But while the table is full
+   and software has not yet released a page, lines that must spill wait in
+   the buffer, and once they fill it ``ev_ready`` stays low until software
+   rebuilds a page. Software therefore keeps ``S x L`` well below 16 and
+   lays pages out again with room to grow (slots of class 4 or 6, for
+   example) before their four overflow entries are used up (case B).
+2. The spill table is held in flops and a core reset loses it, while the
    ring slots keep the lines without their addresses. Before a core reset
    that it controls, software empties the table: it clears
    ``CTRL.enable``, waits until no buffer entry is used, and rebuilds every
-   page that has a row under rule 1. After any other core reset it treats
-   every row as lost, recovers from the ring only the lines whose rows it
-   had already read, and rebuilds their pages before they are used again.
-   The lines of rows that it had not read are lost (case N).
+   page that has a row. After any other core reset it treats every row as
+   lost, recovers from the ring only the lines whose rows it had already
+   read, and rebuilds their pages before they are used again. The lines of
+   rows that it had not read are lost (case N).
 
 Memory BIST
 -----------
 
 All 18 SRAMs are tested by March C- at the full core clock, started from
 AHB while the block is disabled and idle, with its buffer and input queue
-empty and no page invalidate in progress. A run of all three groups takes
-about 11.5 us. The groups, the fail bits and the software sequence are in
-the memory BIST and scan document. The tags are initialized again after a
-test, so the block can be enabled again as soon as ``STATUS.init_done`` is
-set.
+empty, no page invalidate in progress and no page held. A run of all three
+groups takes about 11.5 us. The groups, the fail bits and the software
+sequence are in the memory BIST and scan document. The tags are
+initialized again after a test, so the block can be enabled again as soon
+as ``STATUS.init_done`` is set.
 
 Scan
 ----

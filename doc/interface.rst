@@ -130,11 +130,11 @@ kind         class                               location             data
 ===========  ==================================  ===================  ============
 
 A forward gives the location once it is known, and 0 while the line waits for
-its fill or a spill row. A line with nothing to store (a slot of class 0) is
-forwarded as class 0 with zero data until it has drained and, for a move
-back, its write-through has been accepted. A location answer means that the
-data write has been accepted but the record in memory is not yet current for
-the line, so the read path must use the location given.
+its fill, a spill row or the release of its page. A line with nothing to store
+(a slot of class 0) is forwarded as class 0 with zero data until it has
+drained and, for a move back, its write-through has been accepted. A location
+answer means that the data write has been accepted but the record in memory is
+not yet current for the line, so the read path must use the location given.
 
 An answer reflects every eviction of the line accepted on the same ``clk``
 edge as the probe or on an earlier one. An eviction accepted later may or
@@ -199,32 +199,47 @@ Requests that meet
        port takes it ahead of all of these, and ``ev_ready`` may then fall.
        An answer therefore comes at most 104 cycles after its probe is
        accepted, unless a probe waits for a buffer write of its line.
-   * - a spill and a page invalidate
-     - The invalidate takes an E0 slot like a line. A line of the page that
-       took its slot earlier is placed on the old cached record and the old
-       spill rows, and a row it creates is dropped with the others. A later
-       line misses and is placed on the record from memory. A spilled line
-       written again just before the invalidate therefore loses that write,
-       and a move placed before it writes the old record through over the
-       rebuilt one. This window is open (see Software).
+   * - an eviction and a page invalidate
+     - The invalidate takes an E0 slot like a line. A line of the page
+       placed before it, on the old cached record and spill rows, has its
+       ``dw_`` write and write-through accepted before
+       ``STATUS.invalidate_busy`` falls, so software's copy of the page
+       holds it. A line of the page that still waits for a spill or a miss
+       entry at that slot, or whose lookup comes later, is held until
+       ``PAGE_RELEASE`` and is then placed on the record in memory, which
+       is the rebuilt one. No write is lost.
+   * - a probe and a held page
+     - A held line is forwarded raw as class 7, as any waiting line. A spill
+       row of the page answers until the release, and from then on a line
+       of the page with no buffered write answers miss.
    * - a page invalidate and an open miss of the page
      - The invalidate does not cancel the miss. It waits until the miss has
        been replayed and closed, and then drops the record that the fill
        installed.
    * - two page invalidates
-     - A write of ``INVAL_PAGE_LO`` or ``INVAL_PAGE_HI`` while the previous
-       invalidate has not been taken by the core is held with wait states
-       until it has been, so no invalidate is lost or changed.
+     - The core holds one invalidate in progress, until its page is
+       released, and one waiting. A write of ``INVAL_PAGE_LO`` or
+       ``INVAL_PAGE_HI`` is held with wait states only while an invalidate
+       is waiting, until the one in progress finishes, so a second pair of
+       writes completes while the first invalidate still holds its page and
+       no invalidate is lost or changed. The slave takes no other access
+       while it holds a write, so a third pair written before the release
+       of the first page would hold the AHB slave for good (see Software).
+   * - a page release and a page invalidate
+     - A release written while the invalidate is still busy takes effect as
+       soon as the page is held. A release with no invalidate in progress
+       is ignored.
    * - an MBIST start and traffic
      - A start is taken only while ``CTRL.enable`` is low, the buffer and
-       the input queue are empty, no page invalidate is in progress and no
-       test is running. A write of ``MBIST_CTRL`` whose start is refused
-       still writes the groups field, and a running test keeps the groups it
-       started with. A start with no group selected tests nothing, is busy
-       for one cycle and then sets ``done``, and the tag init follows as
-       after a test. ``ev_ready`` is low while a test runs and during the
-       tag init after it. ``pr_ready`` falls two ``clk`` cycles after
-       ``busy`` rises and is then low until that tag init has ended.
+       the input queue are empty, no page invalidate is in progress, no page
+       is held and no test is running. A write of ``MBIST_CTRL`` whose start
+       is refused still writes the groups field, and a running test keeps
+       the groups it started with. A start with no group selected tests
+       nothing, is busy for one cycle and then sets ``done``, and the tag
+       init follows as after a test. ``ev_ready`` is low while a test runs
+       and during the tag init after it. ``pr_ready`` falls two ``clk``
+       cycles after ``busy`` rises and is then low until that tag init has
+       ended.
    * - an AHB access and a core reset
      - The slave sees the core reset two or three ``clk`` edges plus two or
        three ``hclk`` edges after ``rst_n`` falls. An access that ends before
@@ -315,9 +330,14 @@ offset  name               type  reset  fields
 0x04    STATUS             RO    --     0 ``init_done`` (low during a test),
                                         1 ``spill_full`` (table full, or ring
                                         full with a size other than 0),
-                                        2 ``invalidate_busy``,
-                                        3 ``mbist_busy``, 12:8 spill rows used,
-                                        22:16 buffer entries used
+                                        2 ``invalidate_busy`` (an invalidate
+                                        waits, or one is in progress and its
+                                        page is not yet held),
+                                        3 ``mbist_busy``,
+                                        4 ``page_held`` (the invalidated page
+                                        is held until ``PAGE_RELEASE``),
+                                        12:8 spill rows used, 22:16 buffer
+                                        entries used
 0x08    EVICT_COUNT        RO    0      lines accepted
 0x0C    PROBE_COUNT        RO    0      probes accepted
 0x10    MISS_COUNT         RO    0      metadata lookups that missed, retries
@@ -341,7 +361,10 @@ offset  name               type  reset  fields
 0x40    SPILL_ROW_LOC      RO    --     spill location bits 31:0 (3 LSBs zero)
 0x44    INVAL_PAGE_LO      RW    0      page bits 31:0
 0x48    INVAL_PAGE_HI      WO    --     1:0 page bits 33:32; a write issues the
-                                        page invalidate
+                                        page invalidate, which holds the page
+                                        until ``PAGE_RELEASE``
+0x4C    PAGE_RELEASE       WO    --     any data; a write releases the held
+                                        page and drops its spill rows
 0x50    MBIST_CTRL         RW    0      2:0 groups to test (G0, G1, G2); a write
                                         with bit 8 set starts the test
 0x54    MBIST_STATUS       RO    0      0 busy, 1 done, 6:4 fail per group
@@ -350,15 +373,14 @@ offset  name               type  reset  fields
 ======  =================  ====  =====  ===========================================
 
 Unused bits read as 0. A write to a read-only register is ignored and ends
-with OKAY, and ``INVAL_PAGE_HI`` reads as 0. An access that is not 32 bits
-wide (``ahb_hsize`` 2) or not aligned (``ahb_haddr[1:0]`` 0) ends with
-ERROR. The counters are 32 bits wide, wrap around and are cleared only by
-the core reset. A read returns the value at one ``clk`` edge, and a counter
-shows an event one ``clk`` cycle after it. ``MBIST_STATUS.done`` stays set
-until the next start or core reset, and
-the fail bits are cleared by a start. ``ahb_irq`` is ``irq_enable`` and a
-non-empty spill table, passed through a synchronizer, so it follows the
-table a few ``hclk`` cycles late.
+with OKAY, and ``INVAL_PAGE_HI`` and ``PAGE_RELEASE`` read as 0. An access
+that is not 32 bits wide (``ahb_hsize`` 2) or not aligned (``ahb_haddr[1:0]``
+0) ends with ERROR. The counters are 32 bits wide, wrap around and are cleared
+only by the core reset. A read returns the value at one ``clk`` edge, and a
+counter shows an event one ``clk`` cycle after it. ``MBIST_STATUS.done`` stays
+set until the next start or core reset, and the fail bits are cleared by a
+start. ``ahb_irq`` is ``irq_enable`` and a non-empty spill table, passed
+through a synchronizer, so it follows the table a few ``hclk`` cycles late.
 
 Software
 --------
@@ -375,17 +397,37 @@ memory do not name them. Software must treat every row as gone after a core
 reset and recover the spilled lines from the ring before it uses their pages
 again. This is an open item.
 
-On the interrupt, software reads each valid spill row (``SPILL_ROW``, then
-the three row registers), copies the spilled lines out of the ring, rewrites
-the page and its record in memory and writes ``INVAL_PAGE_LO`` and
-``INVAL_PAGE_HI``. The invalidate drops the page's cached record and every
-spill row of the page. Software then advances ``SPILL_RPTR`` over the ring
-slots whose rows are gone, counting modulo twice the size.
+On the interrupt, software reads the valid spill rows (``SPILL_ROW``, then
+the three row registers) to find the pages that have rows, and rebuilds
+each of them:
 
-This rebuild is not atomic. A write of the page accepted while software
-rebuilds it can be lost, as described under Requests that meet, and the
-block has no command that would install the new record only if the page was
-not written meanwhile. This is an open item.
+1. Write ``INVAL_PAGE_LO`` and ``INVAL_PAGE_HI`` with the page, and poll
+   ``STATUS`` until ``invalidate_busy`` is low (``page_held`` is then
+   high). Every write of the page that the block placed before the hold is
+   now in the ring or in the page's region, and the later ones are held.
+2. Read the page's spill rows, which now include those of every write
+   placed before the hold, copy the spilled lines out of the ring and read
+   the page's other lines.
+3. Write the rebuilt lines into a new region and the page's new record.
+4. Write ``PAGE_RELEASE``. The block drops the page's spill rows and places
+   the writes of the page that it held on the new record.
+
+Software then advances ``SPILL_RPTR`` over the ring slots whose rows are
+gone, counting modulo twice the size. It must not advance it earlier,
+because a new spill could then take a slot that a row still names.
+
+No page has to be taken out of traffic. Writes of the page during the
+rebuild wait in the block and are placed on the new record after the
+release. They keep their buffer entries, so a long rebuild of a busy page
+can hold ``ev_ready`` low until the release. The hold needs no eviction to
+be accepted, so it completes also with the buffer full of lines waiting to
+spill. A page whose new record is already in memory can be invalidated by
+writing ``INVAL_PAGE_LO``, ``INVAL_PAGE_HI`` and ``PAGE_RELEASE`` back to
+back.
+
+One page is held at a time. Software must release the held page before it
+issues more than one further invalidate (see Requests that meet, two page
+invalidates).
 
 Spill rate
 ~~~~~~~~~~
@@ -414,9 +456,9 @@ matched by a growth (``g = b``), the entries do not run out on average, and a
 page spills only while more than four of its lines are out of their slots at
 the same time.
 
-A row stays in the table from its spill until the page invalidate that drops
-it. With ``L`` the cycles that software needs from a spill to that
-invalidate, the table fills when::
+A row stays in the table from its spill until the release of its page. With
+``L`` the cycles that software needs from a spill to that release, the table
+fills when::
 
     S x L >= 16
 
@@ -430,6 +472,8 @@ room to grow (slots of class 4 or 6, for example), before their four entries
 are used up.
 
 With the table or the ring full, a line that must spill waits in its buffer
-entry. Once the buffer is full ``ev_ready`` stays low, and if the handler's
-own evictions go to this channel they are refused as well, so the channel
-hangs. The block has no way out of this, and it is an open item.
+entry. Once such lines fill the buffer, ``ev_ready`` stays low until
+software has rebuilt and released a page with rows and, for a full ring,
+advanced ``SPILL_RPTR``. The rebuild needs no eviction to this channel, so
+the channel does not hang, but its evictions then wait for software's
+service.

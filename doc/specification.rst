@@ -220,15 +220,19 @@ since the last write of the size. Software therefore finds a spilled line
 through its row, not by its place in the ring.
 
 The interrupt is asserted while the table is not empty and the interrupt is
-enabled. Software copies the spilled lines out, rewrites the page and its
-record in memory, and then issues a page invalidate, which drops the page's
-cached record and every spill row of the page.
+enabled. Software rebuilds each page that has rows while the block holds
+the page (see Page invalidate). It copies the spilled lines out, rewrites
+the page and its record in memory, and then releases the page, which drops
+every spill row of the page.
 
 A line that must spill while the table or the ring is full, or less than
 four cycles after the previous spill, stays in its buffer entry, raw, and is
 retried through the pipeline once a spill is possible again (see Misses and
-replays). ``ev_ready`` falls only when the buffer is full. The table is lost
-at a core reset, which is an open item of the design review.
+replays). ``ev_ready`` falls only when the buffer is full, and with the
+buffer full of such lines it stays low until software has released a page
+with rows. The page hold needs no free buffer entry, so software can always
+do that. The table is lost at a core reset, which is an open item of the
+design review.
 
 Units
 -----
@@ -238,7 +242,8 @@ unit               job
 =================  ==============================================================
 lira_imc           top: ports, reset synchronizers, unit instances
 imc_ingress        ``ev_`` handshake, two-entry input queue, E0 slot arbitration
-                   (record and tag writes, tag init, replays, invalidate, new lines)
+                   (record and tag writes, tag init, replays, invalidate, new
+                   lines), page invalidate and page hold
 imc_compressor     three stages beside E1 to E3: deltas and zero and repeat
                    tests; range checks and smallest encoding; slot-form packing
 imc_meta_pipe      one-cycle lookup (SRAM read, tag compare, way select), prefix
@@ -247,16 +252,17 @@ imc_meta_pipe      one-cycle lookup (SRAM read, tag compare, way select), prefix
 imc_miss_queue     eight page misses, ``mf_req_``, ``mf_fill_``, the set's tag
                    words, replay release in acceptance order
 imc_spill          16-row spill table, ring pointers, search by probes and
-                   evictions, page-invalidate row drop
+                   evictions, row drop at a page release
 imc_buffer_ctrl    48 entries (``BUFFER_DEPTH``), entry states, age order,
                    two-port line search, replay and drain selection, buffer
-                   read-port arbitration
+                   read-port arbitration, held lines of the held page
 imc_probe          probe pipeline and answers, in request order
 imc_write_out      ``dw_`` output queue and ``mf_wb_`` write-through queue
 imc_regs           AHB-Lite slave on ``hclk``, register access handshake to the
                    core, interrupt synchronizer
 imc_core_regs      the register file in the core domain: control, status,
-                   counters, spill ring, page-invalidate and MBIST commands
+                   counters, spill ring, page invalidate and release, MBIST
+                   commands
 imc_mbist          March C- controller on ``clk``, collar control, pass and
                    fail per SRAM
 imc_sram_meta      ``fakeram_256x128`` with its BIST collar
@@ -403,9 +409,12 @@ spill wait          a spill is possible (a free row, room in the ring and
 ==================  =======================================================
 
 A spill wait is not retried while a miss entry is filled, replaying or
-closing, and neither kind while a page invalidate is pending. An unattached
-miss needs no such hold, because its page has no miss entry (the entry that
-opens for the page attaches it). A lookup whose line has an older write still
+closing. An unattached miss needs no such hold, because its page has no
+miss entry (the entry that opens for the page attaches it). Neither kind is
+retried from the write of ``INVAL_PAGE_HI`` until the invalidate has left E4
+and searched the buffer, and a line of a held page is neither retried nor
+attached until the release makes it an unattached miss (see Page
+invalidate). A lookup whose line has an older write still
 waiting or being retried goes back to waiting with that write's flags, so
 the writes of one line are placed in acceptance order.
 
@@ -445,7 +454,8 @@ state       meaning
 ==========  =======================================================================
 free        not allocated
 pipe        between E0 and E4; a probe that finds it waits until the buffer write
-waiting     raw line stored, waiting for a fill, a miss entry or a spill row
+waiting     raw line stored, waiting for a fill, a miss entry, a spill row or
+            the release of its page
 ready       stored form and location known; waiting for the drain
 output      read into the DRAM write register, data write not yet accepted
 written     data write accepted, the record write-through of a move or move
@@ -523,15 +533,53 @@ kind  name      answer
 Page invalidate
 ---------------
 
-A write of ``INVAL_PAGE_HI`` issues the invalidate, and from then on new
-lines of the page are held at E0. The invalidate waits until the page has
-been clear for five cycles, that is, with no operation of the page in E1 to
-E4, no miss entry of the page and no write-through of the page queued. The
-five cycles cover retries that were picked before the hold and may still be
-on their way to E1. The invalidate then takes the E0 slot, below replays.
-Its lookup clears the valid bit of the hit way with a tag-word write in the
-E4 write slot, and at E4 it drops every spill row of the page, also when the
-page was not cached.
+Software rebuilds a page while the block holds it. A write of
+``INVAL_PAGE_HI`` issues the invalidate of page P, which starts the hold, and
+a write of ``PAGE_RELEASE`` ends it. Writes of P that arrive meanwhile wait
+in the buffer and are placed on the rebuilt record after the release.
+
+From the write of ``INVAL_PAGE_HI`` on, new lines of P wait at E0 and no
+waiting line of any page is retried. The invalidate waits until P has been
+clear for five cycles, that is, with no operation of P in E1 to E4, no miss
+entry of P and no write-through of P queued. The five cycles cover retries
+that were picked before and may still be on their way to E1. The invalidate
+then takes the E0 slot, below replays. Its lookup clears the valid bit of the
+hit way with a tag-word write in the E4 write slot.
+
+P is held from that E0 slot on. While the invalidate is in flight, one search
+of the buffer marks every waiting line of P as held (spill waits and
+unattached misses, since P has no miss entry). The search takes the
+eviction-side line search port for one cycle, as an attach search does. Once
+the invalidate has left E4 and the search is done, new lines of P take E0
+again and retries of other pages go on. Every later lookup of P waits as a
+held line: its raw line is written to its buffer entry at E4 with no record
+change, no miss entry and no spill. Held lines are not retried, and a probe
+forwards them raw as class 7 like any waiting line. They keep their buffer
+entries, so a long hold of a busy page can fill the buffer and hold
+``ev_ready`` low until the release.
+
+``STATUS.invalidate_busy`` stays high until no entry of P is ready, in the
+DRAM write register or written, that is, until every data write and
+write-through of P placed before the hold has been accepted. Then
+``STATUS.page_held`` is set. The spill rows of P, their ring slots and P's
+region in memory now hold every write of P placed before the hold, and they
+do not change until the release. The hold needs no free buffer entry, miss
+entry or spill row, so it completes also while the buffer is full of lines
+waiting to spill, as long as the channel accepts writes.
+
+A write of ``PAGE_RELEASE`` releases P. Every spill row of P is dropped and
+the held marks are cleared, so P's held lines are retried as unattached
+misses. Each of them misses, since the tag was cleared, opens or joins a
+miss entry and is placed on the record then in memory, in acceptance order.
+From the release on, a probe of a spilled line of P with no buffered write
+answers miss, so software writes the rebuilt lines and record before the
+release. A release written while the invalidate is still busy takes effect
+as soon as P is held, and a release with no invalidate in progress is
+ignored.
+
+One page is held at a time. A second invalidate is taken and waits, with
+``STATUS.invalidate_busy`` high, until P is released, and new lines of its
+page take E0 meanwhile.
 
 Throughput
 ----------
@@ -557,9 +605,9 @@ cycle after it. ``MISS_COUNT`` counts every lookup that missed, retries
 included. The register map is in the interface document.
 
 The core is idle when ``CTRL.enable`` is low, the buffer and the input queue
-are empty and no page invalidate is in progress. Clearing ``enable`` stops
-only the acceptance of new lines, and the lines already accepted go on to
-completion. While a test runs the core acts as disabled.
+are empty, no page invalidate is in progress and no page is held. Clearing
+``enable`` stops only the acceptance of new lines, and the lines already
+accepted go on to completion. While a test runs the core acts as disabled.
 
 MBIST runs March C- at ``clk`` speed on three groups started from AHB: G0 the
 eight record macros, G1 the two tag macros, G2 the eight buffer macros

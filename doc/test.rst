@@ -45,10 +45,12 @@ bit per group, set when any macro of the group failed.
 Software runs the test as follows:
 
 1. Clear ``CTRL.enable`` and wait until ``STATUS`` shows no buffer entries
-   used (bits 22:16) and no page invalidate busy (bit 2).
+   used (bits 22:16), no page invalidate busy (bit 2) and no page held
+   (bit 4).
 2. Write ``MBIST_CTRL`` with the groups in bits 2:0 and bit 8 set. The start
    is taken only while ``enable`` is low, the buffer and the input queue are
-   empty, no page invalidate is in progress and no test is running. A
+   empty, no page invalidate is in progress, no page is held and no test is
+   running. A
    refused start still writes the groups field, and a running test keeps the
    groups it started with. A start with no group selected tests nothing,
    sets ``done`` one cycle later and is followed by the tag init.
@@ -274,10 +276,12 @@ the block to these order rules:
 
 The runs ``review1`` to ``review3`` hold the cases of the design review. The
 cases below were added to them, the run ``ring`` was added for the
-largest spill ring slots, and the run ``fill_starve`` for a fill whose set is
-looked up in every cycle. They cover the tag copies of the miss entries, the
-spill bypass, the links and flags that each buffer entry keeps and the ring
-location adder:
+largest spill ring slots, and the run ``review4`` for the fixes made after
+the second review. ``review4`` runs its cases one after another with a core
+reset between them: ``probe_starve``, ``fill_starve``, ``ring_resize`` and
+the page hold. The cases cover the tag copies of the miss entries, the
+spill bypass, the links and flags that each buffer entry keeps, the ring
+location adder and the page hold:
 
 ===========  ===========================================================  ===============================================
 run          case                                                         expected
@@ -306,13 +310,24 @@ review3      two lines that grow on pages with every overflow entry       the yo
 ring         a ring of 16,400 slots filled by 1,025 pages of 16 spills    every spill goes to the ring's next slot, also
              each, with software releasing a page's rows before the       from slot 16,384 on, and ``SPILL_WPTR`` reads
              next page spills                                             16,400
-fill_starve  four pages of one set cached with slot class 5, a hit of     the line's ``dw_`` write is accepted within 200
+review4      four pages of one set cached with slot class 5, a hit of     the line's ``dw_`` write is accepted within 200
              class-2 data at a random line offered in every cycle for     cycles of its acceptance, while the hits go on
              4,000 cycles, and three cycles in a line of a fifth page of
              the set, whose fill returns 40 cycles after its request
+review4      a page rebuilt while one of its lines waits unattached       the line is held, and after the release it is
+             behind eight misses whose fills are held, one fill           placed on the rebuilt record
+             returning before the release
+review4      a write of a spilled line, or of another line of its page,   a write placed before the hold is in the ring or
+             offered from two cycles before to two cycles after the       the old layout that software copies, a later one
+             invalidate of the page                                       is placed on the rebuilt record
+review4      the spill table full and every buffer entry waiting to       no line is accepted while the buffer is full, the
+             spill, then a rebuild of one page                            hold completes, and the channel moves again
+review4      a spill whose data write waits behind a held DRAM write      ``invalidate_busy`` stays high until the spill
+             while software rebuilds its page in a one-slot ring          write is accepted, and the next spill takes the
+                                                                          ring's only slot
 ===========  ===========================================================  ===============================================
 
-The run ``ring_resize`` makes nine spills in a 16-slot ring and lets
+The case ``ring_resize`` makes nine spills in a 16-slot ring and lets
 software release them. It then disables the core, moves the ring to a new
 base with a size of 3, 2 and 1 slots in turn, and writes one more line that
 must spill. ``SPILL_RPTR`` and ``SPILL_WPTR`` must read 0 after the size
@@ -360,7 +375,7 @@ number  change                                  reason
                                                 hand-over no cycle count.
 ======  ======================================  ===================================================
 
-The run ``probe_starve`` holds ``dw_ready`` low while the buffer fills on
+The case ``probe_starve`` holds ``dw_ready`` low while the buffer fills on
 eight cached pages, then offers a hit eviction in every cycle and a probe of
 a recent line in about every other cycle for 4,000 cycles, so that the
 drain stays forced. Every answer must come within the 104 cycles that the

@@ -224,7 +224,7 @@ Requests that meet
        writes completes while the first invalidate still holds its page and
        no invalidate is lost or changed. The slave takes no other access
        while it holds a write, so a third pair written before the release
-       of the first page would hold the AHB slave for good (see Software).
+       of the first page would hold the AHB slave for good.
    * - a page release and a page invalidate
      - A release written while the invalidate is still busy takes effect as
        soon as the page is held. A release with no invalidate in progress

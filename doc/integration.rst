@@ -81,8 +81,8 @@ Software
 Software sets up the spill ring and enables the block after every core
 reset. It services the spill interrupt by rebuilding each page that has
 spilled lines while the block holds the page: it issues the page
-invalidate, waits for ``STATUS.page_held``, writes the rebuilt page and its
-record, and writes ``PAGE_RELEASE``. The sequence is in the interface
+invalidate, waits until ``STATUS.invalidate_busy`` is low, writes the
+rebuilt page and its record, and writes ``PAGE_RELEASE``. The sequence is in the interface
 document, section Software. The page stays in traffic, and its writes
 during the rebuild wait in the block until the release.
 

@@ -45,10 +45,12 @@ bit per group, set when any macro of the group failed.
 Software runs the test as follows:
 
 1. Clear ``CTRL.enable`` and wait until ``STATUS`` shows no buffer entries
-   used (bits 22:16) and no page invalidate busy (bit 2).
+   used (bits 22:16), no page invalidate busy (bit 2) and no page held
+   (bit 4).
 2. Write ``MBIST_CTRL`` with the groups in bits 2:0 and bit 8 set. The start
    is taken only while ``enable`` is low, the buffer and the input queue are
-   empty, no page invalidate is in progress and no test is running. A
+   empty, no page invalidate is in progress, no page is held and no test is
+   running. A
    refused start still writes the groups field, and a running test keeps the
    groups it started with. A start with no group selected tests nothing,
    sets ``done`` one cycle later and is followed by the tag init.
@@ -332,18 +334,9 @@ review4      a spilled line written again raw, or an overflow line        every 
 review4      16 spill rows, then 56 lines that must spill, which fill     the hold completes with no line accepted, and
              the buffer; software rebuilds the pages one by one           the channel moves again until every line is
                                                                           placed
-===========  ===========================================================  ===============================================
-
-Software in the testbench rebuilds a page as the interface's Software
-section gives it: the invalidate, a wait for ``invalidate_busy`` low, the
-rebuild and ``PAGE_RELEASE``, with traffic to the page going on (the random
-runs do this for every page with spill rows). Once ``invalidate_busy`` is
-low, the scoreboard takes back the placement of every write of the page
-that has not reached memory, since the block holds it, and places those
-writes again, in acceptance order, against the rebuilt record at the
-release. It checks no probe answer of a held line other than a raw forward
-of a held version.
-
+review4      a page held with four of its lines waiting, and 1,000 hits   0.95 evictions a cycle or more while the page is
+             of other pages offered one a cycle                           held, since held lines are not retried
+===========  ===========================================================  ========================================
 With these cases, ``signoff run --only lock,design,bench,coverage,mutants``
 passes every run and reaches 99.3% of the RTL lines and 99.1% of its
 branches. The benches catch 28 of the 30 mutants drawn over all modules

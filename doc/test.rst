@@ -282,9 +282,9 @@ them. They cover the tag copies of the miss entries, the
 spill bypass, the links and flags that each buffer entry keeps and the ring
 location adder:
 
-===========  ===========================================================  ===============================================
+===========  ===========================================================  ================================================
 run          case                                                         expected
-===========  ===========================================================  ===============================================
+===========  ===========================================================  ================================================
 review1      three pages cached in one set, a miss of the set waiting     only the invalidated page is fetched again
              for its fill, an invalidate of each cached way in turn,
              then a line of every page
@@ -336,7 +336,18 @@ review4      16 spill rows, then 56 lines that must spill, which fill     the ho
                                                                           placed
 review4      a page held with four of its lines waiting, and 1,000 hits   0.95 evictions a cycle or more while the page is
              of other pages offered one a cycle                           held, since held lines are not retried
-===========  ===========================================================  ========================================
+===========  ===========================================================  ================================================
+
+Software in the testbench rebuilds a page as the interface's Software
+section gives it: the invalidate, a wait for ``invalidate_busy`` low, the
+rebuild and ``PAGE_RELEASE``, with traffic to the page going on (the random
+runs do this for every page with spill rows). Once ``invalidate_busy`` is
+low, the scoreboard takes back the placement of every write of the page
+that has not reached memory, since the block holds it, and places those
+writes again, in acceptance order, against the rebuilt record at the
+release. It checks no probe answer of a held line other than a raw forward
+of a held version.
+
 With these cases, ``signoff run --only lock,design,bench,coverage,mutants``
 passes every run and reaches 99.3% of the RTL lines and 99.1% of its
 branches. The benches catch 28 of the 30 mutants drawn over all modules

@@ -349,17 +349,18 @@ release. It checks no probe answer of a held line other than a raw forward
 of a held version.
 
 With these cases, ``signoff run --only lock,design,bench,coverage,mutants``
-passes every run and reaches 99.3% of the RTL lines and 99.1% of its
-branches. The benches catch 28 of the 30 mutants drawn over all modules
-(27 by the main testbench alone) and all 20 in control logic, one of which the check
-proved to change no output. Mutant 101
-clears the same-line link of buffer entry 45 whenever two entries are freed in
-one cycle. The first ``review2`` case stopped reaching entry 45 once lines with
-nothing to store completed beside the drain, because their entries are freed
-at once, and the second case was added for it. Mutant 20 needs more than
-16,384 spills, which the run ``ring`` makes in about 140,000 cycles. Two
-mutants survive, and no stimulus at the ports can catch them, because they
-change nothing that the specification lets the ports show:
+on the RTL of 66de1cb passes every run and reaches 99.5% of the RTL lines
+and 99.2% of its branches. The benches catch 27 of the 30 mutants drawn
+over all modules (26 by the main testbench alone) and 19 of the 20 in
+control logic, one of which the check proved to change no output. Mutant
+25 (the held flag of a line that enters during a page hold stuck at 0) let
+held lines be retried while the page was held, which halved the rate of
+other pages' evictions, and the held-lines case of ``review4`` was added
+for it. Mutant 20 needs more than 16,384 spills, which the run ``ring``
+makes in about 140,000 cycles. Four mutants survive. No stimulus at the
+ports can catch three of them, because they change nothing that the
+specification lets the ports show, and the fourth needs a model of the
+victim LFSR that the testbench does not have:
 
 ======  ======================================  ===================================================
 number  change                                  reason
@@ -373,7 +374,7 @@ number  change                                  reason
                                                 the entry waits until the buffer write (Probes).
                                                 From the next cycle on both versions hold the same
                                                 values.
-26      bit 1 of the active entry's number      The compare holds the hand-over to the closing slot
+27      bit 1 of the active entry's number      The compare holds the hand-over to the closing slot
         stuck at 0 in the compare that keeps    in a cycle in which a line of the active entry goes
         the active miss entry open              back to waiting at E4. By the order rules of Misses
                                                 and replays this never happens after the fill
@@ -388,4 +389,18 @@ number  change                                  reason
                                                 in time but changes no answer, write or order at
                                                 the ports, and the specification gives the
                                                 hand-over no cycle count.
+110     entry 1 of the miss queue never         The active entry is named by its own register, so
+        enters the active state                 entry 1 still replays when it is chosen. Its state
+                                                stays filled, so it can be chosen again at its own
+                                                hand-over, passes through the closing slot a
+                                                second time and closes a few cycles later. The
+                                                replays, fill writes and answers are the same, and
+                                                only the time at which the entry closes moves.
+2       bit 1 of the victim LFSR stuck at 0     When some way of the set is held, the fill takes
+        in the rotation of the free ways        another way that is not held than the LFSR would
+                                                choose. Both are ways that the specification
+                                                allows, and telling them apart needs the LFSR's
+                                                state in the fill's cycle, which the testbench
+                                                does not model. Listed as a weakness of the
+                                                testbench.
 ======  ======================================  ===================================================

@@ -27,9 +27,18 @@ to M7. It routed with no router violation in 1.3 hours of detailed routing
 (route 8: 2.7 hours), and its extraction reads +15.8 ps of setup at SS
 (route 8: -55.8 ps) and no pin over the slew limit, with hold short by
 16.5 ps at FF on 47 write-data pins of the record SRAMs. Its ECO round
-(`make eco`, which now routes only the changed nets) was running when this
-was written, so neither that round nor the full `signoff run` has a figure
-for route 9 yet, and the table's sign-off figures are still route 8's.
+(`make eco`) left 6,374 router violations and wrote no usable layout.
+
+The RTL of 66de1cb mends six faults found after route 9: the page hold
+(a page invalidate now holds its page until a `PAGE_RELEASE` write, so no
+write of a page is lost while software rebuilds it and the rebuild needs
+no eviction), a bound on a forwarding probe's wait for the read port, a
+bound on a fill's wait for an E1 hold, and a spill ring that a size write
+empties. Route 10 takes that RTL to a layout, with 30 ps more hold margin
+at the SRAM inputs in the global-route repair. Sign-off, the views and
+`make checks-final` now take the routing stage's own final layout
+(`build/flow/results/asap7/lira_imc/base/6_final.odb` and `.gds`), which is
+the layout handed over; no ECO round is part of `make`.
 
 ## Targets and results
 
@@ -77,14 +86,18 @@ Open items stand in `signoff/pending`, each with its figure and cause:
 slack and electrical. The first readable final netlist named
 two lockup latches, 32 unread AHB inputs and the register handshake's
 crossings; they are listed in `signoff/lira_imc.toml` with their reasons.
-The second review's cases A and B (spill handling) and the loss of the spill
-table at a core reset are open in `doc/design_review.rst`. Spill writes leave `dw_` in drain order, not ring order
+The second review's case A is closed by the page hold. Case B is closed in
+part: a full spill table no longer hangs the channel, but while it is full
+and software has not rebuilt a page, lines that must spill wait in the
+buffer, and once they fill it `ev_ready` stays low. That and the loss of the
+spill table at a core reset are open in `doc/design_review.rst`. Spill writes leave `dw_` in drain order, not ring order
 (specification, Spill ring and spill table), so the testbench accepts a new
 spill write on any ring slot that a line still waiting for its first spill
 write can have taken, and ends every run by checking that no slot is left
 unwritten and that `SPILL_WPTR` counts the slots written; `review3` has a
 case in which the older of two spills leaves first. With it the test
-command passes (lock, design, bench, coverage and mutants; workload 0.817).
+command passes on 66de1cb (lock, design, bench, coverage and mutants;
+workload 0.805).
 `make check-scan-shift` traces the chains in the netlist of the database
 that it checks, not in the stitcher's chain list (`scan_chains.txt`), which
 the clock-tree stage rewrites after its scan reorder. It therefore checks
@@ -114,8 +127,12 @@ buffer's read port, and a drain read waits only after two cycles of
 per cycle against 0.8 (goals). The replay select is copied for each 32-bit
 slice of the line (b99e173), because route 8's sign-off run found its
 worst setup path (-55.8 ps at SS) behind the one register that drove all
-512 E0 selects (`runs/synthesis-sizes.rst`). None of them changes the
-outline.
+512 E0 selects (`runs/synthesis-sizes.rst`). Four mends followed for
+failing testbench cases, each of which fails on the RTL of 1b2b364 and is
+in the run `review4` (`doc/test.rst`): the page hold (a593f74), the probe's
+bound on the read port (33476e0), the fill's bound behind an E1 hold
+(c6fb324) and the ring emptied by a size write (abee668). None of them
+changes the outline.
 
 ## Project checks
 
@@ -170,13 +187,13 @@ The test command, which CI runs with the flow through global placement:
 | `make place` | synthesis, floorplan and global placement in `build/flow/` |
 | `make final` | on through the clock tree, routing, fill and GDS |
 | `make` | the same as `make final`: the routed layout that sign-off, the views and `checks-final` take |
-| `make eco` | ECO round on the routed layout: slew, setup and hold repair from the extraction, with only the changed nets and those of their neighbouring cells routed again (`flow/scripts/eco.tcl`), the flow's final report and GDS in `build/flow/results/asap7/lira_imc/eco/` |
-| `make eco2` | a second round of the same script on the first round's layout, in `eco2/` |
-| `make signoff` | every `signoff` check on the layout of the first ECO round |
+| `make eco` | ECO round on the routed layout, outside `make` and CI: slew, setup and hold repair from the extraction, with only the changed nets and those of their neighbouring cells routed again (`flow/scripts/eco.tcl`), in `build/flow/results/asap7/lira_imc/eco/`; it last ran at 1b2b364 on route 9, and a round that leaves router violations writes no layout |
+| `make eco2` | a second round of the same script on the first round's layout, in `eco2/`, outside `make` and CI |
+| `make signoff` | every `signoff` check on the routed layout |
 | `make views` | the hand-off views in `build/views/`: GDS, abstract LEF, netlist, SPEF, Liberty for the slow and fast corners, the SDC of each mode written resolved on the routed database, and the scan chain order |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan`, `check-design`, `check-scan-shift`, `check-xcheck` | the project checks above, on the placed database |
-| `make checks-final` | `check-design` and `check-scan-shift` on the routed database; `check-design` reads the ECO round's extraction there in place of the placement estimate |
+| `make checks-final` | `check-design` and `check-scan-shift` on the routed layout; `check-design` reads that layout's extraction (the ECO script's timing step) in place of the placement estimate |
 | `make ci` | the test command, the flow through global placement, the four project checks and the early check, side by side where they are independent, as `.ci/run` does |
 | `make model` | the two Murphi models (outside CI) |
 

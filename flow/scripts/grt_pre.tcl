@@ -117,20 +117,29 @@ if {[info exists ::grt_keep_budgets]} {
     # at the SRAM inputs. Every SRAM clock pin carries 30 ps more hold
     # uncertainty for this repair, which puts the SRAM input paths 45 ps
     # above zero hold on the estimate. flow/scripts/grt_post.tcl takes it off.
+    # The register files clock their writes on wclk and their reads on rclk.
     set grt_sram_hold_margin 30
     set ::grt_sram_clock_pins {}
+    set grt_srams 0
     foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] isBlock]} {
-            set pin [get_pins -quiet "[$inst getName]/clk"]
-            if {$pin eq ""} {
-                error "grt_pre.tcl: no clk pin on SRAM [$inst getName]"
+            set found 0
+            foreach name {clk wclk rclk} {
+                set pin [get_pins -quiet "[$inst getName]/$name"]
+                if {$pin ne ""} {
+                    lappend ::grt_sram_clock_pins $pin
+                    incr found
+                }
             }
-            lappend ::grt_sram_clock_pins $pin
+            if {$found == 0} {
+                error "grt_pre.tcl: no clock pin on SRAM [$inst getName]"
+            }
+            incr grt_srams
         }
     }
-    if {[llength $::grt_sram_clock_pins] != 18} {
-        error "grt_pre.tcl: [llength $::grt_sram_clock_pins] SRAM clock pins found, 18 expected"
+    if {$grt_srams != 18} {
+        error "grt_pre.tcl: $grt_srams SRAMs found, 18 expected"
     }
     set_clock_uncertainty -hold $grt_sram_hold_margin $::grt_sram_clock_pins
-    puts "Hold uncertainty of $grt_sram_hold_margin ps on [llength $::grt_sram_clock_pins] SRAM clock pins"
+    puts "Hold uncertainty of $grt_sram_hold_margin ps on [llength $::grt_sram_clock_pins] clock pins of $grt_srams SRAMs"
 }

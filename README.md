@@ -207,7 +207,10 @@ machine, beside a global-route repair on up to eight threads, against the
 20 minutes aimed at and 3,181 s for the checks one after another. The flow
 through global placement takes 1,010 s of it, the checks of the placed
 database add 153 s (the scan shift), and the test command (310 s) runs
-beside the flow.
+beside the flow. On a clean clone of 6e8a539, `make ci` with
+four flow threads and three test jobs passed all 7 parts in 1,283 s beside
+two layout runs (route 10's global-route repair and route 11's tree), with
+the test command taking 733 s of it.
 
 `make check-views` holds the views to each other and to the layout (ports,
 LEF pins and size, GDS top cell and box, the supply pins of both Liberty

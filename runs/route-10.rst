@@ -1,0 +1,83 @@
+Route 10: the mended RTL, SRAM hold margin at global route
+==========================================================
+
+Route 10 is ``make final FLOW_THREADS=8`` from an empty build folder on the
+RTL of 66de1cb (started at 2009d7b, which has the same RTL, constraints and
+flow up to the tree; the global-route stage ran from c87ff69). It carries
+the RTL round that followed route 9 (page hold, the probe's bound on the
+read port, the fill's bound behind an E1 hold, the ring emptied by a size
+write) and one flow change:
+
+- SRAM hold margin. Route 9's extraction read -16.5 ps of hold at FF on 47
+  write-data pins of the record SRAMs, which the global-route repair had
+  left 15 ps above zero on the estimate. For that repair every SRAM clock
+  pin (``clk``, and ``wclk`` and ``rclk`` of the register files, 26 pins)
+  now carries 30 ps more hold uncertainty, taken off again after it
+  (``flow/scripts/grt_pre.tcl``, ``grt_post.tcl``). The first start of the
+  stage stopped at once, because the script looked for ``clk`` only and the
+  register files have none; c87ff69 takes all three names.
+
+Stages
+------
+
+=================================  ========  ===========
+step (flow logs)                   elapsed   peak memory
+=================================  ========  ===========
+synthesis (1_2_yosys)              3.3 min   0.5 GB
+floorplan (2_1 to 2_4)             2.6 min   1.2 GB
+global placement (3_1 to 3_3)      12.1 min  2.3 GB
+legalization (3_4, 3_5)            2.3 min   1.4 GB
+clock tree and repair (4_1)        31.5 min  3.7 GB
+=================================  ========  ===========
+
+The tree stage and the first part of the global-route stage ran beside a
+second layout of a timing variant (route 11 below) and a ``make ci`` on a
+clean clone.
+
+Placement and clock tree
+------------------------
+
+On the placed database (``3_place.odb``, ``flow/scripts/mode_timing.tcl``)
+func reads -87.3 ps of setup (TNS -55,031 ps) and +0.8 ps of hold. The
+worst paths run from the input queue's page bits through the miss queue's
+page compare, the E0 admission and the take of a buffer entry into every
+entry's flags::
+
+    u_buffer_ctrl/entry[45].retry_entry_q$_SDFFE_PP0P_/D   945.80 1033.13  -87.33 (VIOLATED)
+    u_buffer_ctrl/entry[34].pred_ok$_SDFFE_PP0P_/D         946.87 1033.60  -86.74 (VIOLATED)
+
+The take arrives at about 640 ps and fans out to the flags and links of all
+48 entries. The tree stage's repair then reached::
+
+    [INFO RSZ-0032] Inserted 10661 hold buffers.
+    worst slack max -30.34
+    worst slack min 8.34
+
+(route 9: -57.6 ps and 7,492 hold buffers).
+
+Global route
+------------
+
+Global routing before repair gave 1,860,181 um with no overflow (route 9:
+1,846,414 um). ``repair_design`` added 410 buffers in 263 nets. The setup
+repair, aiming at 50 ps, began at -91.8 ps and ended at +7.3 ps with 1,841
+endpoints under the margin (route 9: -76.9 to +8.5 ps)::
+
+    final |       0 |    1245 |       97 |     11 |    60 |    +0.1% |    7.332 |   -36351.4 |        0.0 |   1841 | u_write_out/dw_data\[227\]$_DFFE_PP_/D
+
+The hold repair found 4,182 endpoints under its margin with the SRAM
+uncertainty on, and spent more than an hour on them: the worst, at
+``u_buf_0/u_macro/wdata_in[8]``, stood at -10.5 ps against the 30 ps
+uncertainty from its 370th iteration to beyond its 2,500th, while the
+total fell from -7,288 to -46 ps.
+
+Route 11
+--------
+
+Route 11 ran the same flow on six threads with one RTL change on top
+(3ee4f65, not on main): buffer entries clear their flags and links when
+freed rather than when taken, which takes the late take out of most of the
+entries' logic. Its tree stage read -29.2 ps and +9.2 ps, and its
+global-route setup repair went from -110.9 to +5.6 ps. It was stopped in
+its hold repair, once route 10's setup repair had ended within 2 ps of it,
+so that route 10 could go on alone.

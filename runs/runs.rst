@@ -50,6 +50,10 @@ route-8    36d5a98     detail rt.   -55.8        -313            -5.0      --   
 route-8    336b117     ECO round 1  +3.87        0.0             -11.56    --         0       --            12
 route-9    b99e173     clock tree   -57.59       -13,293         +6.99     --         --      --            8
 route-9    b99e173     global rt.   +8.51        --              +15.0     0          --      --            8
+route-10   2009d7b     placement    -87.33       -55,031         +0.78     --         --      --            8
+route-10   2009d7b     clock tree   -30.34       --              +8.34     --         --      --            8
+route-11   3ee4f65     clock tree   -29.22       --              +9.17     --         --      --            6
+route-11   697b51c     global rt.   +5.65        --              --        0          --      --            6
 =========  ==========  ===========  ===========  ==============  ========  =========  ======  ============  =======
 
 place-1 ran on the core RTL as first written, before its first commit (0909ff4).
@@ -80,6 +84,12 @@ on the layer parasitics fitted to route 8's extraction
 (``flow/scripts/layer_rc.tcl``), so they read lower than the earlier
 routes' lines on the platform's values; its global-routing repair aimed
 at 50 ps of setup and 15 ps of hold.
+Route 10's placement line is ``flow/scripts/mode_timing.tcl`` on its
+legalized database (``3_place.odb``), its tree line the flow's own figures
+on the same fitted parasitics. Route 11 ran the same flow with buffer
+entries that clear their flags when freed (3ee4f65, not on main); its
+global-routing line is the setup repair's last figure, and it was stopped
+in the hold repair that followed.
 The records: ``place-1.rst``, ``place-2.rst``, ``place-3.rst``,
 ``place-5.rst``, ``place-6.rst``, ``place-7.rst`` (the frozen RTL, from a CI
 rehearsal), ``route-1.rst``, ``route-3.rst`` (the frozen RTL through the clock
@@ -88,8 +98,9 @@ tree), ``route-4.rst`` (the frozen RTL with setup repair after the tree),
 ``route-5-eco.rst`` (its two ECO rounds), ``route-6.rst`` (the RTL after the
 sign-off fixes, routed and signed off without an ECO round), ``route-7.rst``
 and ``route-8.rst`` (the buffer group's power grid), ``route-9.rst``
-(estimates fitted to route 8's extraction, the replay select split) and
-``buffer-depth.rst``.
+(estimates fitted to route 8's extraction, the replay select split),
+``route-10.rst`` (the RTL after the fault round, with route 11's figures)
+and ``buffer-depth.rst``.
 
 RTL freeze
 ----------

@@ -66,10 +66,19 @@ endpoints under the margin (route 9: -76.9 to +8.5 ps)::
     final |       0 |    1245 |       97 |     11 |    60 |    +0.1% |    7.332 |   -36351.4 |        0.0 |   1841 | u_write_out/dw_data\[227\]$_DFFE_PP_/D
 
 The hold repair found 4,182 endpoints under its margin with the SRAM
-uncertainty on, and spent more than an hour on them: the worst, at
-``u_buf_0/u_macro/wdata_in[8]``, stood at -10.5 ps against the 30 ps
-uncertainty from its 370th iteration to beyond its 2,500th, while the
-total fell from -7,288 to -46 ps.
+uncertainty on. Its worst, at ``u_buf_0/u_macro/wdata_in[8]``, stood at
+-10.5 ps from its 370th iteration to beyond its 2,500th while the total
+fell from -7,288 to -46 ps, and it ended after 4,320 iterations at +9.0 ps
+with the uncertainty still on, that is 39 ps above zero hold at the SRAM
+inputs on the estimate, short of its 15 ps margin there::
+
+    final |       0 |     131 |            0 |    +1.3% |   9.029 |   0.000 | u_buf_0/u_macro/wdata_in[16]
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    Took 8392 seconds: repair_timing -setup_margin 50 -hold_margin 15 -repair_tns 20 -skip_last_gasp -verbose
+
+The stage took 2.6 hours (route 9: 1.5), 2.3 of them in this repair, and
+ended at 139,911 cells with no overflow and no antenna violation. Detailed
+routing started at 19:28.
 
 Route 11
 --------

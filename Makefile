@@ -164,7 +164,6 @@ check-design: $(DESIGN_STAGE)
 
 # The same checks on the routed layout, with its extracted wires
 checks-final: $(LAYOUT_STAGE)
-	$(LAYOUT_EXTRACT)
 	$(MAKE) check-design DESIGN_STAGE=$(LAYOUT_STAGE) DESIGN_ODB=$(LAYOUT_RESULTS)/6_final.odb \
 		DESIGN_SPEF=$(LAYOUT_SPEF) CHECK_WORK=build/checks-final
 	$(MAKE) check-scan-shift SCAN_STAGE=$(LAYOUT_STAGE) SCAN_ODB=$(LAYOUT_RESULTS)/6_final.odb CHECK_WORK=build/checks-final

@@ -35,9 +35,5 @@ $(eval $(call flow_stage,eco2,eco,$(ECO2_INPUTS),do-6_final.sdc do-6_report do-g
 # over: the layout of the routing stage's final step is the block's layout.
 LAYOUT_STAGE   = final
 LAYOUT_RESULTS = $(FLOW_RESULTS)
+# The final stage's report writes the extraction of that layout.
 LAYOUT_SPEF    = $(FLOW_RESULTS)/6_final.spef
-
-# Extraction of that layout for the final checks, by the ECO script's timing
-# step, which also prints the setup and hold of each corner
-LAYOUT_EXTRACT = $(ORFS_LATE) run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_2_extract \
-	ECO_STEP=timing ECO_LABEL=final ECO_ODB=$(LAYOUT_RESULTS)/6_final.odb ECO_SPEF=$(LAYOUT_SPEF)

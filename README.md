@@ -193,7 +193,7 @@ The test command, which CI runs with the flow through global placement:
 | `make views` | the hand-off views in `build/views/`: GDS, abstract LEF, netlist, SPEF, Liberty for the slow and fast corners, the SDC of each mode written resolved on the routed database, and the scan chain order |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan`, `check-design`, `check-scan-shift`, `check-xcheck` | the project checks above, on the placed database |
-| `make checks-final` | `check-design` and `check-scan-shift` on the routed layout; `check-design` reads that layout's extraction (the ECO script's timing step) in place of the placement estimate |
+| `make checks-final` | `check-design` and `check-scan-shift` on the routed layout; `check-design` reads the extraction that the final stage writes (`6_final.spef`) in place of the placement estimate |
 | `make ci` | the test command, the flow through global placement, the four project checks and the early check, side by side where they are independent, as `.ci/run` does |
 | `make model` | the two Murphi models (outside CI) |
 

@@ -28,6 +28,9 @@ floorplan (2_1 to 2_4)             2.6 min   1.2 GB
 global placement (3_1 to 3_3)      12.1 min  2.3 GB
 legalization (3_4, 3_5)            2.3 min   1.4 GB
 clock tree and repair (4_1)        31.5 min  3.7 GB
+global route and repair (5_1)      155.0 min 6.0 GB
+detailed route (5_2)               77.5 min  49.0 GB
+fill, merge and final report       9.3 min   5.7 GB
 =================================  ========  ===========
 
 The tree stage and the first part of the global-route stage ran beside a
@@ -77,8 +80,16 @@ inputs on the estimate, short of its 15 ps margin there::
     Took 8392 seconds: repair_timing -setup_margin 50 -hold_margin 15 -repair_tns 20 -skip_last_gasp -verbose
 
 The stage took 2.6 hours (route 9: 1.5), 2.3 of them in this repair, and
-ended at 139,911 cells with no overflow and no antenna violation. Detailed
-routing started at 19:28.
+ended at 139,911 cells with no overflow and no antenna violation.
+
+Detailed route
+--------------
+
+The detailed router cleared every violation in nine passes (51,432,
+11,057, 9,363, 369, 19, 5, 2, 2 and 0) in 77.5 minutes on eight threads,
+with 1,620,656 um of wire and 1,766,985 vias (route 9: twelve passes,
+82.7 minutes, 1,612,716 um). It peaked at 49.0 GB, about 6 GB of it in
+swap. The layout picture is ``runs/route-10.png``.
 
 Route 11
 --------

@@ -11,7 +11,13 @@ OpenROAD-flow-scripts at a 1.0 GHz core clock.
 
 ![route 8: the 18 SRAMs (blue) in the north row, the standard-cell area (grey) and the M5 to M9 supply straps over all](runs/route-8-block.png)
 
-The design is **not signed off**. The flow runs from RTL to GDS with its own
+The design is **not signed off**. Route 10 (`runs/route-10.rst`) is the
+layout of the current RTL: it routed with no router violation, and sign-off's
+slack, electrical and clocks checks on it leave one miss, hold short by
+0.05 ps at FF on one input-port endpoint (`signoff/pending`). The full
+`signoff run` has not run on it.
+
+The flow runs from RTL to GDS with its own
 floorplan, power grid, clock-tree, scan and repair hooks. Route 8 took the
 RTL of b38f8d1 to a routed layout with no router violation
 (`runs/route-8.rst`), and the full `signoff run` on it passed 26 checks,
@@ -42,7 +48,11 @@ the layout handed over; no ECO round is part of `make`.
 
 ## Targets and results
 
-Routed figures come from the `signoff run` on route 8's layout (RTL of
+Figures that name route 10 come from `signoff run --only
+slack,electrical,clocks` on route 10's layout (RTL of 66de1cb, flow of
+c87ff69, `runs/route-10.rst`), the layout handed over. The full `signoff
+run` has not run on route 10, so the other routed figures come from the
+`signoff run` on route 8's layout (RTL of
 b38f8d1, flow of 36d5a98, `runs/route-8.rst`), called "sign-off on route 8"
 below; its main figures are in `runs/signoff.csv`. Figures that name ECO
 round 1 come from `signoff run --only slack,electrical` on the layout of
@@ -60,10 +70,10 @@ has not run on route 8.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock at SS, 5% OCV | 1.0 GHz, setup met | route 9: +15.8 ps at SS on the ECO stage's extraction of the routed layout (+8.5 ps on the fitted global-route estimate); route 8: -55.8 ps (16 endpoints) before its ECO round, met after it | route 9 (`runs/route-9.rst`); sign-off on route 8 and --only slack,electrical on its ECO round 1 |
+| core clock at SS, 5% OCV | 1.0 GHz, setup met | route 10: met in every mode and corner, +14.9 ps at SS (`u_ingress/u_queue/slot1[27]` to `u_buffer_ctrl/entry[9].pred_ok`); route 9: +15.8 ps on the ECO stage's extraction; route 8: -55.8 ps before its ECO round | sign-off --only slack,electrical,clocks on route 10 (`runs/route-10.rst`); route 9 (`runs/route-9.rst`); sign-off on route 8 |
 | fabric clock | 500 MHz | met: the worst `hclk` path has +725 ps at SS in func | sign-off on route 8 |
-| scan shift | 100 MHz | setup met in shift mode at every corner; hold misses by 5.0 ps at FF, at the same scan-in pins as in func | sign-off on route 8 |
-| hold (SS and FF) | met | route 9: **-16.5 ps** at FF on 47 record-SRAM write-data pins (`u_rec_7/u_macro/wd_in[67]` the worst), +7.2 ps at SS, on the ECO stage's extraction before its repair; route 8 after ECO round 1: -11.6 ps at FF on 4 endpoints | route 9 (`runs/route-9.rst`); sign-off --only slack,electrical on route 8's ECO round 1 |
+| scan shift | 100 MHz | route 10: setup met in shift mode at every corner; hold misses by 0.05 ps at FF at the same input-port endpoint as in func | sign-off --only slack,electrical,clocks on route 10 |
+| hold (SS and FF) | met | route 10: +17.9 ps at SS; at FF **-0.05 ps** on one endpoint in each mode (`ev_data[80]` to `u_ingress/u_queue/slot1[120]`), every SRAM input met; route 9: -16.5 ps at FF on 47 record-SRAM write-data pins | sign-off --only slack,electrical,clocks on route 10; route 9 |
 | modes | func, mbist, shift | one SDC each; sdc (33 of 33), constrained (26 of 26) and exceptions pass, 14 exceptions over 1,138 endpoints | sign-off on route 8 |
 | starting utilization | 52% | 51.2% at the first synthesis (outline 386.10 x 154.44 um); 55.9% of the core at placement, 58.9% routed | place-3, route 6 (`make checks-final`) |
 | SLVT share | at most 35% of cells | 14.4% of cells at placement; 13.3% routed (9.1% of area) | route 6 (`make checks-final`) |
@@ -72,15 +82,15 @@ has not run on route 8.
 | scan chains | 16, balanced within 2% | 16 chains of 1,428 to 1,429 flops (0.07%); the shift simulation passes through all of them on the routed netlist | route 6 (`make checks-final`) |
 | control outputs after reset | never unknown (four-state) | none unknown in Icarus | `make check-xcheck` |
 | march test from AHB | passes, and finds a failing SRAM | passes on all 18 SRAMs; stuck bits in three macros are reported in the right fail bits | bench `+test=mbist`, `tests/mbist_fault_tb.sv` (a second bench top, which counts for coverage and mutants but not for gatesim or a release) |
-| sustained workload | 0.8 evictions per cycle | 0.817 (0.800 to 0.817 over nine seeds) | bench `+test=workload`, sign-off on route 8 |
+| sustained workload | 0.8 evictions per cycle | 0.805 on the default seed (0.798 to 0.830 over nine seeds, one under 0.8) | bench `+test=workload` on 66de1cb (test command) |
 | peak throughput | one eviction and one probe per cycle | 1.000 and 0.997 | bench `+test=peak` |
 | probe answer without contention | at most 6 cycles | 6 cycles | bench `+test=latency` |
 | size | about 50,000 cells (estimate); signoff counts at most 1.5 times 100,000 | 110,001 cells at synthesis (signoff `size` passes) | route 6, sign-off on route 6 |
-| coverage | 90% of lines and branches | 99.3% of lines, 99.1% of branches | sign-off on route 8 |
-| mutants | 85% of 30, 70% of 20 in control | 90.0% (27 of 30) and 100% (20 of 20) by the main bench alone; 28 of 30 with the MBIST fault bench, and the two survivors are argued in the test document | sign-off on route 8 |
+| coverage | 90% of lines and branches | 99.5% of lines, 99.2% of branches | test command on 66de1cb |
+| mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30) and 95% (19 of 20) by the main bench alone; 27 of 30 with the MBIST fault bench, and the four survivors are argued in the test document | test command on 66de1cb |
 | final netlist | the same logic as the RTL and the synthesized netlist | equal to both (79 of 72,496 points against the RTL rest on 20,000 random cycles); the bench passes every run on it | sign-off on route 6 |
-| slew | 320 ps at every corner | route 9: no pin over the limit on the ECO stage's extraction; route 8 after ECO round 1: 1 pin at 326.1 ps | route 9 (`runs/route-9.rst`); sign-off --only slack,electrical on route 8's ECO round 1 |
-| layout | clean routing, drc and lvs | no router violation, and sign-off finds no rule violation, open or short over 132,528 signal nets (routing); drc and lvs pass | sign-off on route 8 |
+| slew | 320 ps at every corner | route 10: sign-off's electrical check passes every item (slew, capacitance) | sign-off --only slack,electrical,clocks on route 10 |
+| layout | clean routing, drc and lvs | route 10: no router violation after nine passes; sign-off's routing, drc and lvs have not run on route 10; route 8: sign-off found no rule violation, open or short, and drc and lvs passed | route 10 (`runs/route-10.rst`); sign-off on route 8 |
 
 Open items stand in `signoff/pending`, each with its figure and cause:
 slack and electrical. The first readable final netlist named

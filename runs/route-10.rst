@@ -101,3 +101,42 @@ entries' logic. Its tree stage read -29.2 ps and +9.2 ps, and its
 global-route setup repair went from -110.9 to +5.6 ps. It was stopped in
 its hold repair, once route 10's setup repair had ended within 2 ps of it,
 so that route 10 could go on alone.
+
+Sign-off
+--------
+
+``signoff run signoff/lira_imc.toml --only slack,electrical,clocks -j 10``
+on the final layout (``base/6_final.odb``, with the extraction that sign-off
+makes itself). Setup is met in every mode and corner, hold at SS too, and
+hold at FF misses by 0.05 ps on one endpoint in each mode, an input-port
+path through the input buffer (route 9: -16.5 ps at FF on 47 SRAM pins;
+every SRAM input now meets hold)::
+
+    OPEN  slack        51 of 54 items passed, 933 s
+            fail hold/func/FF: -5e-05 ns (at least 0), ev_data[80] to u_ingress/u_queue/slot1[120]$_DFF_P_/D; 1 of 47987 endpoints miss
+    FAIL  electrical   19 of 20 items passed, 931 s
+            fail pending/*: nothing fails under the pending row lira_imc:electrical: remove the row
+
+======  ======================================================  ==================
+corner  worst setup (func)                                      worst hold (func)
+======  ======================================================  ==================
+SS      +14.9 ps, ``slot1[27]`` to ``entry[9].pred_ok``         +17.9 ps
+FF      +224.7 ps                                               -0.05 ps
+======  ======================================================  ==================
+
+The worst setup path is the one that placement showed: the page compare
+of the input queue against the miss entries, the E0 admission and the
+take of a buffer entry into its links. Electrical passes every item, so its
+pending row went. The missed hold path is ``ev_data[80]`` through
+``input1134`` (BUFx2, LVT) into ``slot1[120]``, whose input budget the
+global-route repair had lowered by 10 ps; a Vt swap of that buffer or one
+hold buffer would cover it, and no ECO round has run on route 10.
+
+A ``make checks-final FLOW_THREADS=4`` started beside sign-off took the
+thread count as a changed setting and began to rebuild the flow from
+synthesis in the same build folder. It was stopped in global placement.
+Its synthesis and floorplan matched route 10's (the same database hashes,
+``dd0f1d4e`` and ``6dcd2d33``), and the routed layout and its files were
+not touched, but the placement files and the stage stamps in that build
+folder now belong to the stopped run, so ``make checks-final`` has not run
+on route 10.

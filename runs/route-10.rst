@@ -20,18 +20,18 @@ write) and one flow change:
 Stages
 ------
 
-=================================  ========  ===========
-step (flow logs)                   elapsed   peak memory
-=================================  ========  ===========
-synthesis (1_2_yosys)              3.3 min   0.5 GB
-floorplan (2_1 to 2_4)             2.6 min   1.2 GB
-global placement (3_1 to 3_3)      12.1 min  2.3 GB
-legalization (3_4, 3_5)            2.3 min   1.4 GB
-clock tree and repair (4_1)        31.5 min  3.7 GB
-global route and repair (5_1)      155.0 min 6.0 GB
-detailed route (5_2)               77.5 min  49.0 GB
-fill, merge and final report       9.3 min   5.7 GB
-=================================  ========  ===========
+=================================  =========  ===========
+step (flow logs)                   elapsed    peak memory
+=================================  =========  ===========
+synthesis (1_2_yosys)              3.3 min    0.5 GB
+floorplan (2_1 to 2_4)             2.6 min    1.2 GB
+global placement (3_1 to 3_3)      12.1 min   2.3 GB
+legalization (3_4, 3_5)            2.3 min    1.4 GB
+clock tree and repair (4_1)        31.5 min   3.7 GB
+global route and repair (5_1)      155.0 min  6.0 GB
+detailed route (5_2)               77.5 min   49.0 GB
+fill, merge and final report       9.3 min    5.7 GB
+=================================  =========  ===========
 
 The tree stage and the first part of the global-route stage ran beside a
 second layout of a timing variant (route 11 below) and a ``make ci`` on a

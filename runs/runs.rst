@@ -52,6 +52,8 @@ route-9    b99e173     clock tree   -57.59       -13,293         +6.99     --   
 route-9    b99e173     global rt.   +8.51        --              +15.0     0          --      --            8
 route-10   2009d7b     placement    -87.33       -55,031         +0.78     --         --      --            8
 route-10   2009d7b     clock tree   -30.34       --              +8.34     --         --      --            8
+route-10   c87ff69     global rt.   +7.33        --              +9.03     0          --      --            8
+route-10   c87ff69     detail rt.   +14.9        0.0             -0.05     --         0       --            8
 route-11   3ee4f65     clock tree   -29.22       --              +9.17     --         --      --            6
 route-11   697b51c     global rt.   +5.65        --              --        0          --      --            6
 =========  ==========  ===========  ===========  ==============  ========  =========  ======  ============  =======
@@ -86,7 +88,10 @@ routes' lines on the platform's values; its global-routing repair aimed
 at 50 ps of setup and 15 ps of hold.
 Route 10's placement line is ``flow/scripts/mode_timing.tcl`` on its
 legalized database (``3_place.odb``), its tree line the flow's own figures
-on the same fitted parasitics. Route 11 ran the same flow with buffer
+on the same fitted parasitics. Its global-routing hold is the repair's own
+figure with 30 ps more hold uncertainty on the SRAM clock pins, and its
+detailed-routing line is sign-off's timing of the routed layout (SS setup,
+FF hold), with the router's count after nine passes. Route 11 ran the same flow with buffer
 entries that clear their flags when freed (3ee4f65, not on main); its
 global-routing line is the setup repair's last figure, and it was stopped
 in the hold repair that followed.

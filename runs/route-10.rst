@@ -140,3 +140,25 @@ Its synthesis and floorplan matched route 10's (the same database hashes,
 not touched, but the placement files and the stage stamps in that build
 folder now belong to the stopped run, so ``make checks-final`` has not run
 on route 10.
+
+The other checks ran as a second ``signoff run --only`` with ``-j 12`` and a
+folder of its own (every check but lock, design, bench, coverage, mutants,
+slack, electrical and clocks). These passed on route 10's layout::
+
+    PASS  size         2 of 2 items passed, 52 s
+    PASS  placement    4 of 4 items passed, 57 s
+    PASS  structure    7 of 7 items passed, 67 s
+    PASS  grid         7 of 7 items passed, 162 s
+    PASS  crossings    9 of 9 items passed, 219 s
+    PASS  equiv        6 of 6 items passed, 367 s
+    PASS  gatesim      24 of 24 items passed, 1006 s
+    PASS  macros       15 of 15 items passed, 1282 s
+    PASS  drc          3 of 3 items passed, 1289 s
+    PASS  lvs          7 of 7 items passed, 1330 s
+    PASS  parasitics   3 of 3 items passed, 1408 s
+    PASS  corners      14 of 14 items passed, 1408 s
+    PASS  power        4 of 4 items passed, 1411 s
+    PASS  rtl          7 of 7 items passed, 1464 s
+
+Rebuilt and frozen are not applicable (no view and nothing frozen), and so
+is antenna (the kit has no antenna rules).

@@ -12,10 +12,13 @@ OpenROAD-flow-scripts at a 1.0 GHz core clock.
 ![route 8: the 18 SRAMs (blue) in the north row, the standard-cell area (grey) and the M5 to M9 supply straps over all](runs/route-8-block.png)
 
 The design is **not signed off**. Route 10 (`runs/route-10.rst`) is the
-layout of the current RTL: it routed with no router violation, and sign-off's
-slack, electrical and clocks checks on it leave one miss, hold short by
-0.05 ps at FF on one input-port endpoint (`signoff/pending`). The full
-`signoff run` has not run on it.
+layout of the current RTL: it routed with no router violation, and
+sign-off's slack and electrical checks on it leave one miss, hold short by
+0.05 ps at FF on one input-port endpoint (`signoff/pending`). Its
+equivalence, gate simulation, drc, lvs, crossings, macros, grid, power,
+corners, parasitics, rtl, size, structure and placement checks pass. Its
+clocks, routing, ir and constraint-audit checks had not finished when this
+was written.
 
 The flow runs from RTL to GDS with its own
 floorplan, power grid, clock-tree, scan and repair hooks. Route 8 took the
@@ -90,7 +93,7 @@ has not run on route 8.
 | mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30) and 95% (19 of 20) by the main bench alone; 27 of 30 with the MBIST fault bench, and the four survivors are argued in the test document | test command on 66de1cb |
 | final netlist | the same logic as the RTL and the synthesized netlist | equal to both (79 of 72,496 points against the RTL rest on 20,000 random cycles); the bench passes every run on it | sign-off on route 6 |
 | slew | 320 ps at every corner | route 10: sign-off's electrical check passes every item (slew, capacitance) | sign-off --only slack,electrical,clocks on route 10 |
-| layout | clean routing, drc and lvs | route 10: no router violation after nine passes; sign-off's routing, drc and lvs have not run on route 10; route 8: sign-off found no rule violation, open or short, and drc and lvs passed | route 10 (`runs/route-10.rst`); sign-off on route 8 |
+| layout | clean routing, drc and lvs | route 10: no router violation after nine passes, and drc and lvs pass; sign-off's routing check had not finished on route 10; route 8: no rule violation, open or short | sign-off --only on route 10 (`runs/route-10.rst`); sign-off on route 8 |
 
 Open items stand in `signoff/pending`, each with its figure and cause:
 slack and electrical. The first readable final netlist named

@@ -74,7 +74,7 @@ has not run on route 8.
 | target | required | measured | run |
 |---|---|---|---|
 | core clock at SS, 5% OCV | 1.0 GHz, setup met | route 10: met in every mode and corner, +14.9 ps at SS (`u_ingress/u_queue/slot1[27]` to `u_buffer_ctrl/entry[9].pred_ok`); route 9: +15.8 ps on the ECO stage's extraction; route 8: -55.8 ps before its ECO round | sign-off --only slack,electrical,clocks on route 10 (`runs/route-10.rst`); route 9 (`runs/route-9.rst`); sign-off on route 8 |
-| fabric clock | 500 MHz | met: the worst `hclk` path has +725 ps at SS in func | sign-off on route 8 |
+| fabric clock | 500 MHz | route 10: setup met in every mode and corner; route 8: the worst `hclk` path has +725 ps at SS in func | sign-off --only slack,electrical,clocks on route 10; sign-off on route 8 |
 | scan shift | 100 MHz | route 10: setup met in shift mode at every corner; hold misses by 0.05 ps at FF at the same input-port endpoint as in func | sign-off --only slack,electrical,clocks on route 10 |
 | hold (SS and FF) | met | route 10: +17.9 ps at SS; at FF **-0.05 ps** on one endpoint in each mode (`ev_data[80]` to `u_ingress/u_queue/slot1[120]`), every SRAM input met; route 9: -16.5 ps at FF on 47 record-SRAM write-data pins | sign-off --only slack,electrical,clocks on route 10; route 9 |
 | modes | func, mbist, shift | one SDC each; sdc (33 of 33), constrained (26 of 26) and exceptions pass, 14 exceptions over 1,138 endpoints | sign-off on route 8 |
@@ -91,7 +91,7 @@ has not run on route 8.
 | size | about 50,000 cells (estimate); signoff counts at most 1.5 times 100,000 | 110,001 cells at synthesis (signoff `size` passes) | route 6, sign-off on route 6 |
 | coverage | 90% of lines and branches | 99.5% of lines, 99.2% of branches | test command on 66de1cb |
 | mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30) and 95% (19 of 20) by the main bench alone; 27 of 30 with the MBIST fault bench, and the four survivors are argued in the test document | test command on 66de1cb |
-| final netlist | the same logic as the RTL and the synthesized netlist | equal to both (79 of 72,496 points against the RTL rest on 20,000 random cycles); the bench passes every run on it | sign-off on route 6 |
+| final netlist | the same logic as the RTL and the synthesized netlist | route 10: sign-off's equiv (6 of 6), rtl (7 of 7) and gatesim (24 of 24, every bench run on the synthesized and final netlists) pass; route 6: equal to both, 79 of 72,496 points against the RTL resting on 20,000 random cycles | sign-off --only on route 10; sign-off on route 6 |
 | slew | 320 ps at every corner | route 10: sign-off's electrical check passes every item (slew, capacitance) | sign-off --only slack,electrical,clocks on route 10 |
 | layout | clean routing, drc and lvs | route 10: no router violation after nine passes, and drc and lvs pass; sign-off's routing check had not finished on route 10; route 8: no rule violation, open or short | sign-off --only on route 10 (`runs/route-10.rst`); sign-off on route 8 |
 

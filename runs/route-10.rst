@@ -162,3 +162,11 @@ slack, electrical and clocks). These passed on route 10's layout::
 
 Rebuilt and frozen are not applicable (no view and nothing frozen), and so
 is antenna (the kit has no antenna rules).
+
+The clocks check ended after 99 minutes with 22 of 24 items passed. The
+port registers spread beyond the 50 ps limit at SS::
+
+    fail port_skew/func/SS/clk: 0.056338 ns (at most 0.05), u_write_out/dw_data[10]$_DFFE_PP_/CLK at 0.5095, mean 0.5659; 218 of 3334 port registers over
+
+The same holds in mbist (route 8: 49.8 ps). The tree balances every flop to
+one target, and the port registers have no spine of their own.

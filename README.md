@@ -13,12 +13,12 @@ OpenROAD-flow-scripts at a 1.0 GHz core clock.
 
 The design is **not signed off**. Route 10 (`runs/route-10.rst`) is the
 layout of the current RTL: it routed with no router violation, and
-sign-off's slack and electrical checks on it leave one miss, hold short by
-0.05 ps at FF on one input-port endpoint (`signoff/pending`). Its
+sign-off's slack, electrical and clocks checks on it leave two misses:
+hold short by 0.05 ps at FF on one input-port endpoint, and a port-register
+skew of 56.3 ps at SS against 50 ps (`signoff/pending`). Its
 equivalence, gate simulation, drc, lvs, crossings, macros, grid, power,
-corners, parasitics, rtl, size, structure and placement checks pass. Its
-clocks, routing, ir and constraint-audit checks had not finished when this
-was written.
+corners, parasitics, rtl, size, structure and placement checks pass. Its routing, ir and constraint-audit checks had not finished when this was
+written.
 
 The flow runs from RTL to GDS with its own
 floorplan, power grid, clock-tree, scan and repair hooks. Route 8 took the
@@ -81,7 +81,7 @@ has not run on route 8.
 | starting utilization | 52% | 51.2% at the first synthesis (outline 386.10 x 154.44 um); 55.9% of the core at placement, 58.9% routed | place-3, route 6 (`make checks-final`) |
 | SLVT share | at most 35% of cells | 14.4% of cells at placement; 13.3% routed (9.1% of area) | route 6 (`make checks-final`) |
 | static IR drop | 3% per rail | 2.10% on VSS, 2.06% on VDD (14.7 and 14.5 mV) at the north-east corner of the core, at TT with the workload's activity (route 6: 11.2% at `u_buf_2`) | sign-off on route 8 |
-| clock tree | port registers within 50 ps of their mean, clock-pin slew 60 ps at typical | 30.9 ps at slow (26.3 typical, 25.6 fast), clock-pin slew 51.0 ps at typical, on the extracted wires; sign-off's clocks check on route 8: port skew 49.8 ps at SS over 3,335 clk port registers (`u_write_out/out_record[174]`, 0.2 ps inside the limit), 42.0 ps at TT, clock-pin slew 52.8 ps at TT | route 6 (`make checks-final`), sign-off on route 8 |
+| clock tree | port registers within 50 ps of their mean, clock-pin slew 60 ps at typical | route 10: **56.3 ps** at SS in func and mbist (`u_write_out/dw_data[10]` at 509.5 ps against a mean of 565.9 ps, 218 of 3,334 port registers outside), the other 22 clocks items pass; route 8: 49.8 ps at SS, clock-pin slew 52.8 ps at TT | sign-off --only slack,electrical,clocks on route 10 (`runs/route-10.rst`); sign-off on route 8 |
 | scan chains | 16, balanced within 2% | 16 chains of 1,428 to 1,429 flops (0.07%); the shift simulation passes through all of them on the routed netlist | route 6 (`make checks-final`) |
 | control outputs after reset | never unknown (four-state) | none unknown in Icarus | `make check-xcheck` |
 | march test from AHB | passes, and finds a failing SRAM | passes on all 18 SRAMs; stuck bits in three macros are reported in the right fail bits | bench `+test=mbist`, `tests/mbist_fault_tb.sv` (a second bench top, which counts for coverage and mutants but not for gatesim or a release) |

@@ -29,11 +29,3 @@ ORFS_ECO2 = rm -rf $(ECO2_RESULTS) $(ECO2_LOGS) $(ECO2_REPORTS) && $(ECO2_TIMING
 	&& $(ECO2_TIMING_AFTER) && $(ECO2_SUMMARY) && $(ORFS_LATE) FLOW_VARIANT=eco2
 
 $(eval $(call flow_stage,eco2,eco,$(ECO2_INPUTS),do-6_final.sdc do-6_report do-gds,ORFS_ECO2))
-
-# Layout for sign-off, views and the final checks
-# The ECO rounds are kept for a layout that needs them, but none is handed
-# over: the layout of the routing stage's final step is the block's layout.
-LAYOUT_STAGE   = final
-LAYOUT_RESULTS = $(FLOW_RESULTS)
-# The final stage's report writes the extraction of that layout.
-LAYOUT_SPEF    = $(FLOW_RESULTS)/6_final.spef

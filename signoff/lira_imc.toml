@@ -5,8 +5,8 @@ patience = 4
 
 [files]
 synth = "build/flow/results/asap7/lira_imc/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/lira_imc/base/6_final.odb"
-gds = "build/flow/results/asap7/lira_imc/base/6_final.gds"
+odb = "build/flow/results/asap7/lira_imc/vt/6_final.odb"
+gds = "build/flow/results/asap7/lira_imc/vt/6_final.gds"
 
 [[mode]]
 name = "func"

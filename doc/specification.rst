@@ -705,8 +705,15 @@ and 3 mW per other macro (70 mW of macros in all, estimates).
 Threshold voltage
 ~~~~~~~~~~~~~~~~~
 
-Flops and clock buffers are LVT. SLVT is used on critical paths only, for at
-most 35% of the cells.
+Flops are LVT, and so are the clock buffers but for one group: the tree
+balances the three gated branches of the port registers (the ingress slot
+registers and the DRAM write register) about 45 ps ahead of the rest, so
+the routed layout's threshold-swap ECO slows the leaf buffers of those
+branches, and a few of their parents, to RVT, which brings the port
+registers within the port skew limit with no wire changed (97 clock
+buffers in the layout of route 10). The same ECO makes four data buffers
+on input hold paths RVT. SLVT is used on critical paths only, for at most
+35% of the cells.
 
 Derivation of the main sizes
 ----------------------------

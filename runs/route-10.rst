@@ -170,3 +170,66 @@ port registers spread beyond the 50 ps limit at SS::
 
 The same holds in mbist (route 8: 49.8 ps). The tree balances every flop to
 one target, and the port registers have no spine of their own.
+
+Threshold-swap ECO (flow variant ``vt``)
+----------------------------------------
+
+Both misses were mended on the routed database by ``make vt``
+(``flow/vt.mk``, ``flow/scripts/vt_eco.tcl``), which changes cells only to
+their twins of another threshold flavour. ASAP7's twins share footprint,
+pins and pin shapes, so no cell moved and no wire changed; the flow's final
+steps then wrote the variant's extraction and GDS. The stage reads the
+routing stage's extraction (``base/6_final.spef``) for the slow and the fast
+corner; its own figures before any swap equal sign-off's at SS (setup
++14.93 ps, port registers from 509.52 ps against a mean of 565.89 ps) and
+read hold at FF 0.64 ps worse (-0.69 ps).
+
+The early port registers are the three gated branches of the tree:
+``u_ingress/u_queue/u_gate0`` and ``u_gate1`` (the slot registers, 394 and
+386 of them under 525 ps) and ``u_write_out/u_gate_dw`` (the DRAM write
+register, 376), which the tree builder balanced about 45 ps ahead of the
+free branches. An LVT-to-RVT swap of a leaf buffer of these branches
+delays its registers by about 8.5 ps at SS. Four rounds swapped 97 clock
+buffers (the 86 leaves of the first round, then eight, two and one more,
+a swapped leaf passing the next swap to its parent)::
+
+    vt: clk at slow: ... from 509.52 ps (u_write_out/dw_data[10]$_DFFE_PP_/CLK) ... port skew 56.37 ps; 619 early ... by more than 46.00 ps
+    vt: clk at slow: mean arrival 566.23 ps ... from 520.27 ps (u_ingress/u_queue/slot0[440]$_DFF_P_/CLK) to 598.39 ps ...; port skew 45.96 ps; 0 early and 0 late by more than 46.00 ps
+
+The later capture at the slot registers took 2.4 ps of hold from two
+input paths at FF. The hold round then swapped four buffers to RVT: the
+input buffers ``input1134`` (``ev_data[80]``) and ``input976`` and the
+hold buffers ``hold49669`` and ``hold48735``. ``slot0[120]`` stays under the
+stage's 3 ps margin, since its path has no other cell. The stage's log
+(``build/flow/logs/asap7/lira_imc/vt/6_0_vt.log``)::
+
+    vt before  slow  setup WNS    14.93 ps  TNS       0.00 ps  hold WNS    17.33 ps  TNS       0.00 ps
+    vt before  fast  setup WNS   224.36 ps  TNS       0.00 ps  hold WNS    -0.69 ps  TNS      -0.69 ps
+    vt skew    slow  setup WNS    14.96 ps  TNS       0.00 ps  hold WNS     9.72 ps  TNS       0.00 ps
+    vt skew    fast  setup WNS   224.34 ps  TNS       0.00 ps  hold WNS    -3.10 ps  TNS      -3.68 ps
+    vt: no cell on the hold path to u_ingress/u_queue/slot0[120]$_DFF_P_/D could be swapped
+    vt after   slow  setup WNS    14.96 ps  TNS       0.00 ps  hold WNS    21.54 ps  TNS       0.00 ps
+    vt after   fast  setup WNS   224.34 ps  TNS       0.00 ps  hold WNS     0.57 ps  TNS       0.00 ps
+    vt: port skew of clk at slow after the swaps: 45.96 ps (limit 50 ps)
+    vt: pins over their slew limit: 0 before, 0 after
+
+The 101 swaps are listed in
+``build/flow/reports/asap7/lira_imc/vt/6_0_vt_swaps.txt``. The stage took
+about 5 minutes on eight threads, the flow's final report (with its new
+extraction) 9 minutes and the GDS merge 22 seconds.
+
+Before it runs, the stage requires every driver that has a load to be
+annotated by the extraction. On route 10 it finds 2,261 unannotated
+drivers, all without a load: 2,229 dummy loads of the tree, whose outputs
+have no net, and 32 unread AHB inputs. Run on a copy of the extraction
+with the net of ``input1134`` left out (as the variant ``vtbad``), it
+stopped with an error::
+
+    vt: 2262 unannotated and 0 partially annotated drivers; 1 of them drive a net with loads
+    Error: vt_eco.tcl, 106 vt: no full parasitics for input1134/Y in .../bad_missing_net.spef
+
+The build folder's placement and tree files, which the stopped
+``checks-final`` had overwritten, were rebuilt with ``make cts
+FLOW_THREADS=8``: its tree stage again inserted 10,661 hold buffers, and
+the stamps of every stage from synthesis to the final stage read the
+hashes of route 10's own, so ``make`` takes route 10 as built.

@@ -154,7 +154,7 @@ if {[info exists ::env(REPORT_CORNER)]} {
         exit 1
     }
     set tag [dict get $tags $corner]
-    foreach vt {LVT SLVT} {
+    foreach vt {LVT SLVT RVT} {
         foreach group {AO INVBUF OA SIMPLE} {
             read_liberty [lindex [glob $libs/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*] 0]
         }
@@ -245,6 +245,7 @@ set physical_area 0.0
 set cells 0
 set slvt 0
 set slvt_area 0.0
+set rvt 0
 set other_vt 0
 set flops {}
 foreach inst [$block getInsts] {
@@ -260,6 +261,8 @@ foreach inst [$block getInsts] {
         if {[string match *_ASAP7_75t_SL [$master getName]]} {
             incr slvt
             set slvt_area [expr {$slvt_area + $area}]
+        } elseif {[string match *_ASAP7_75t_R [$master getName]]} {
+            incr rvt
         } elseif {![string match *_ASAP7_75t_L [$master getName]]} {
             incr other_vt
         }
@@ -273,11 +276,12 @@ puts "core [format %.1f [um2 $core_area]] um2, standard cells [format %.1f [um2 
     macros [format %.1f [um2 $macro_area]] um2, taps and fillers [format %.1f [um2 $physical_area]] um2 (not counted)"
 check utilization [expr {$cells > 0 && $utilization < 100}] "[format %.1f $utilization]% of the core in standard cells and macros"
 
-# SLVT share
+# SLVT share. The requirements bound SLVT alone; RVT, which the
+# threshold-swap ECO uses as the slower twin of LVT, is counted and printed.
 set share [expr {$cells ? 100.0 * $slvt / $cells : 100.0}]
 set area_share [expr {$cell_area > 0 ? 100 * $slvt_area / $cell_area : 100.0}]
 check slvt_share [expr {$share <= 35.0 && $other_vt == 0}] \
-    "$slvt of $cells cells, [format %.1f $share]% by count (at most 35%), [format %.1f $area_share]% by area, $other_vt of neither LVT nor SLVT"
+    "$slvt of $cells cells, [format %.1f $share]% by count (at most 35%), [format %.1f $area_share]% by area, $rvt RVT, $other_vt of neither LVT, SLVT nor RVT"
 
 # Scan chains from scan_in through SI, QN, buffers, inverters and lockup latches to scan_out
 proc scan_loads {net depth} {

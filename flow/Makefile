@@ -86,8 +86,10 @@ check-floorplan: place
 	fi
 
 PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
+# The RVT cells are the vt layout's (flow/vt.mk)
 PICTURE_LEFS = $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
-	$(PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_LEF)/fakeram_256x128.lef \
+	$(PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
+	$(PLATFORM_LEF)/fakeram_256x128.lef \
 	$(PLATFORM_LEF)/fakeram_256x64.lef $(PLATFORM_LEF)/fakeregfile_64x64.lef
 
 # Picture and per-mode timing of the placed design

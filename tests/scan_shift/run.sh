@@ -55,9 +55,10 @@ else
     mv "$work/$case/intact.v" "$work/$case/netlist.v"
 fi
 
-# Cell models from the kit's Liberty at the typical corner, macros as black boxes
+# Cell models from the kit's Liberty at the typical corner (RVT for the vt
+# layout's swapped cells), macros as black boxes
 cells=""
-for vt in LVT SLVT; do
+for vt in LVT SLVT RVT; do
     for group in AO OA SIMPLE INVBUF; do
         cells="$cells $(ls $libs/asap7sc7p5t_${group}_${vt}_TT_nldm_*.lib.gz | head -1)"
     done

@@ -11,14 +11,17 @@ OpenROAD-flow-scripts at a 1.0 GHz core clock.
 
 ![route 8: the 18 SRAMs (blue) in the north row, the standard-cell area (grey) and the M5 to M9 supply straps over all](runs/route-8-block.png)
 
-The design is **not signed off**. Route 10 (`runs/route-10.rst`) is the
-layout of the current RTL: it routed with no router violation, and
-sign-off's slack, electrical and clocks checks on it leave two misses:
-hold short by 0.05 ps at FF on one input-port endpoint, and a port-register
-skew of 56.3 ps at SS against 50 ps (`signoff/pending`). Its
-equivalence, gate simulation, drc, lvs, crossings, macros, grid, power,
-corners, parasitics, rtl, size, structure and placement checks pass. Its routing, ir and constraint-audit checks had not finished when this was
-written.
+The design is **not signed off** yet. Route 10 (`runs/route-10.rst`) is
+the layout of the current RTL: it routed with no router violation, and
+sign-off on it left two misses, hold short by 0.05 ps at FF on one
+input-port endpoint and a port-register skew of 56.3 ps at SS against
+50 ps. The threshold-swap ECO (`make vt`) mends both on the routed
+database: 97 leaf buffers of the three gated clock branches that the tree
+left about 45 ps early, and four buffers on input hold paths, change to
+their RVT twins, which share footprint and pins, so no wire changed. Its
+own figures read a port skew of 46.0 ps and hold at FF of +0.57 ps, with
+setup unchanged (+14.96 ps at SS). The full `signoff run` on that layout
+was running when this was written; its figures so far are below.
 
 The flow runs from RTL to GDS with its own
 floorplan, power grid, clock-tree, scan and repair hooks. Route 8 took the
@@ -44,10 +47,11 @@ write of a page is lost while software rebuilds it and the rebuild needs
 no eviction), a bound on a forwarding probe's wait for the read port, a
 bound on a fill's wait for an E1 hold, and a spill ring that a size write
 empties. Route 10 takes that RTL to a layout, with 30 ps more hold margin
-at the SRAM inputs in the global-route repair. Sign-off, the views and
-`make checks-final` now take the routing stage's own final layout
-(`build/flow/results/asap7/lira_imc/base/6_final.odb` and `.gds`), which is
-the layout handed over; no ECO round is part of `make`.
+at the SRAM inputs in the global-route repair. The layout handed over is
+the vt variant's (`build/flow/results/asap7/lira_imc/vt/6_final.odb` and
+`.gds`): route 10 after the threshold-swap ECO, which `make` builds as its
+last stage and which sign-off, the views and `make checks-final` take. The
+ECO rounds of `make eco` and `make eco2` are not part of `make`.
 
 ## Targets and results
 
@@ -156,7 +160,7 @@ input, and each target also runs a bad case that must fail.
 | target | checks | bad case |
 |---|---|---|
 | `make check-floorplan` | outline, utilization, keep-outs, pin sides and order, macro orientation, chains, routing layers | one pin moved |
-| `make check-design` | utilization, SLVT share, chain balance; with a built tree, skew and insertion delay at the port registers and SRAM pins at each corner, and clock-pin slew at the typical corner (before the tree that part prints NOT RUN and is not judged) | cells swapped to SLVT |
+| `make check-design` | utilization, SLVT share (RVT cells counted beside it), chain balance; with a built tree, skew and insertion delay at the port registers and SRAM pins at each corner, and clock-pin slew at the typical corner (before the tree that part prints NOT RUN and is not judged) | cells swapped to SLVT |
 | `make check-scan-shift` | a flush and a pattern through every chain of the gate netlist, with the chains traced in that netlist, chain length and balance | one chain cut |
 | `make check-xcheck` | four-state Icarus run: no control output unknown after reset, no data output unknown while its valid is high | write-out stage without reset |
 
@@ -199,7 +203,8 @@ The test command, which CI runs with the flow through global placement:
 | `make test` | the test command above |
 | `make place` | synthesis, floorplan and global placement in `build/flow/` |
 | `make final` | on through the clock tree, routing, fill and GDS |
-| `make` | the same as `make final`: the routed layout that sign-off, the views and `checks-final` take |
+| `make vt` | the threshold-swap ECO on the routed layout, in `build/flow/results/asap7/lira_imc/vt/`: clock buffers of port registers outside the port skew window, and cells on the last hold paths, change to their twins of another threshold flavour, with no wire changed; then the flow's own final report, extraction and GDS (`flow/vt.mk`, `flow/scripts/vt_eco.tcl`) |
+| `make` | the same as `make vt`: the layout that sign-off, the views and `checks-final` take |
 | `make eco` | ECO round on the routed layout, outside `make` and CI: slew, setup and hold repair from the extraction, with only the changed nets and those of their neighbouring cells routed again (`flow/scripts/eco.tcl`), in `build/flow/results/asap7/lira_imc/eco/`; it last ran at 1b2b364 on route 9, and a round that leaves router violations writes no layout |
 | `make eco2` | a second round of the same script on the first round's layout, in `eco2/`, outside `make` and CI |
 | `make signoff` | every `signoff` check on the routed layout |

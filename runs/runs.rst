@@ -54,6 +54,7 @@ route-10   2009d7b     placement    -87.33       -55,031         +0.78     --   
 route-10   2009d7b     clock tree   -30.34       --              +8.34     --         --      --            8
 route-10   c87ff69     global rt.   +7.33        --              +9.03     0          --      --            8
 route-10   c87ff69     detail rt.   +14.9        0.0             -0.05     --         0       --            8
+route-10   94f3b33     vt ECO       +14.96       0.0             +2.20     --         0       --            8
 route-11   3ee4f65     clock tree   -29.22       --              +9.17     --         --      --            6
 route-11   697b51c     global rt.   +5.65        --              --        0          --      --            6
 =========  ==========  ===========  ===========  ==============  ========  =========  ======  ============  =======
@@ -91,7 +92,9 @@ legalized database (``3_place.odb``), its tree line the flow's own figures
 on the same fitted parasitics. Its global-routing hold is the repair's own
 figure with 30 ps more hold uncertainty on the SRAM clock pins, and its
 detailed-routing line is sign-off's timing of the routed layout (SS setup,
-FF hold), with the router's count after nine passes. Route 11 ran the same flow with buffer
+FF hold), with the router's count after nine passes. Its vt ECO line is
+sign-off's timing of the layout after the threshold-swap ECO, whose
+wires are route 10's. Route 11 ran the same flow with buffer
 entries that clear their flags when freed (3ee4f65, not on main); its
 global-routing line is the setup repair's last figure, and it was stopped
 in the hold repair that followed.
@@ -104,7 +107,8 @@ tree), ``route-4.rst`` (the frozen RTL with setup repair after the tree),
 sign-off fixes, routed and signed off without an ECO round), ``route-7.rst``
 and ``route-8.rst`` (the buffer group's power grid), ``route-9.rst``
 (estimates fitted to route 8's extraction, the replay select split),
-``route-10.rst`` (the RTL after the fault round, with route 11's figures)
+``route-10.rst`` (the RTL after the fault round, its threshold-swap ECO,
+and route 11's figures)
 and ``buffer-depth.rst``.
 
 RTL freeze

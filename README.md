@@ -77,16 +77,16 @@ has not run on route 8.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock at SS, 5% OCV | 1.0 GHz, setup met | route 10: met in every mode and corner, +14.9 ps at SS (`u_ingress/u_queue/slot1[27]` to `u_buffer_ctrl/entry[9].pred_ok`); route 9: +15.8 ps on the ECO stage's extraction; route 8: -55.8 ps before its ECO round | sign-off --only slack,electrical,clocks on route 10 (`runs/route-10.rst`); route 9 (`runs/route-9.rst`); sign-off on route 8 |
-| fabric clock | 500 MHz | route 10: setup met in every mode and corner; route 8: the worst `hclk` path has +725 ps at SS in func | sign-off --only slack,electrical,clocks on route 10; sign-off on route 8 |
-| scan shift | 100 MHz | route 10: setup met in shift mode at every corner; hold misses by 0.05 ps at FF at the same input-port endpoint as in func | sign-off --only slack,electrical,clocks on route 10 |
-| hold (SS and FF) | met | route 10: +17.9 ps at SS; at FF **-0.05 ps** on one endpoint in each mode (`ev_data[80]` to `u_ingress/u_queue/slot1[120]`), every SRAM input met; route 9: -16.5 ps at FF on 47 record-SRAM write-data pins | sign-off --only slack,electrical,clocks on route 10; route 9 |
+| core clock at SS, 5% OCV | 1.0 GHz, setup met | vt layout: met in every mode and corner, +14.96 ps at SS (`u_ingress/u_queue/slot1[27]` to `u_buffer_ctrl/entry[9].pred_ok`), as in route 10 (+14.9 ps); route 8: -55.8 ps before its ECO round | sign-off on the vt layout (`runs/route-10.rst`); sign-off on route 8 |
+| fabric clock | 500 MHz | vt layout: setup met in every mode and corner; route 8: the worst `hclk` path has +725 ps at SS in func | sign-off on the vt layout; sign-off on route 8 |
+| scan shift | 100 MHz | vt layout: setup met in shift mode at every corner (+352 ps at SS), hold as in func | sign-off on the vt layout |
+| hold (SS and FF) | met | vt layout: +24.1 ps at SS, +11.7 ps at TT and **+2.2 ps** at FF (`ev_data[80]` to `u_ingress/u_queue/slot0[120]`), in every mode; route 10 before the ECO: -0.05 ps at FF on one endpoint | sign-off on the vt layout; sign-off --only slack,electrical,clocks on route 10 |
 | modes | func, mbist, shift | one SDC each; sdc (33 of 33), constrained (26 of 26) and exceptions pass, 14 exceptions over 1,138 endpoints | sign-off on route 8 |
 | starting utilization | 52% | 51.2% at the first synthesis (outline 386.10 x 154.44 um); 55.9% of the core at placement, 58.9% routed | place-3, route 6 (`make checks-final`) |
-| SLVT share | at most 35% of cells | 14.4% of cells at placement; 13.3% routed (9.1% of area) | route 6 (`make checks-final`) |
+| SLVT share | at most 35% of cells | vt layout: 13.1% of cells (18,350 of 139,911; 9.3% of area), and 101 RVT cells; 14.4% of cells at placement | `make checks-final` on the vt layout; placement 7 |
 | static IR drop | 3% per rail | 2.10% on VSS, 2.06% on VDD (14.7 and 14.5 mV) at the north-east corner of the core, at TT with the workload's activity (route 6: 11.2% at `u_buf_2`) | sign-off on route 8 |
 | clock tree | port registers within 50 ps of their mean, clock-pin slew 60 ps at typical | route 10: **56.3 ps** at SS in func and mbist (`u_write_out/dw_data[10]` at 509.5 ps against a mean of 565.9 ps, 218 of 3,334 port registers outside), the other 22 clocks items pass; route 8: 49.8 ps at SS, clock-pin slew 52.8 ps at TT | sign-off --only slack,electrical,clocks on route 10 (`runs/route-10.rst`); sign-off on route 8 |
-| scan chains | 16, balanced within 2% | 16 chains of 1,428 to 1,429 flops (0.07%); the shift simulation passes through all of them on the routed netlist | route 6 (`make checks-final`) |
+| scan chains | 16, balanced within 2% | vt layout: 16 chains of 1,436 to 1,437 flops (0.07%); the shift simulation flushes every chain and passes the pattern on the final netlist | `make checks-final` on the vt layout |
 | control outputs after reset | never unknown (four-state) | none unknown in Icarus | `make check-xcheck` |
 | march test from AHB | passes, and finds a failing SRAM | passes on all 18 SRAMs; stuck bits in three macros are reported in the right fail bits | bench `+test=mbist`, `tests/mbist_fault_tb.sv` (a second bench top, which counts for coverage and mutants but not for gatesim or a release) |
 | sustained workload | 0.8 evictions per cycle | 0.805 on the default seed (0.798 to 0.830 over nine seeds, one under 0.8) | bench `+test=workload` on 66de1cb (test command) |
@@ -95,8 +95,8 @@ has not run on route 8.
 | size | about 50,000 cells (estimate); signoff counts at most 1.5 times 100,000 | 110,001 cells at synthesis (signoff `size` passes) | route 6, sign-off on route 6 |
 | coverage | 90% of lines and branches | 99.5% of lines, 99.2% of branches | test command on 66de1cb |
 | mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30) and 95% (19 of 20) by the main bench alone; 27 of 30 with the MBIST fault bench, and the four survivors are argued in the test document | test command on 66de1cb |
-| final netlist | the same logic as the RTL and the synthesized netlist | route 10: sign-off's equiv (6 of 6), rtl (7 of 7) and gatesim (24 of 24, every bench run on the synthesized and final netlists) pass; route 6: equal to both, 79 of 72,496 points against the RTL resting on 20,000 random cycles | sign-off --only on route 10; sign-off on route 6 |
-| slew | 320 ps at every corner | route 10: sign-off's electrical check passes every item (slew, capacitance) | sign-off --only slack,electrical,clocks on route 10 |
+| final netlist | the same logic as the RTL and the synthesized netlist | vt layout: sign-off's equiv (6 of 6), rtl (7 of 7; 79 of 72,926 points rest on 20,000 random cycles) and gatesim (24 of 24, every bench run on the synthesized and final netlists) pass | sign-off on the vt layout |
+| slew | 320 ps at every corner | vt layout: sign-off's electrical check passes every item (19 of 19: slew, capacitance) | sign-off on the vt layout |
 | layout | clean routing, drc and lvs | route 10: no router violation after nine passes, and drc and lvs pass; sign-off's routing check had not finished on route 10; route 8: no rule violation, open or short | sign-off --only on route 10 (`runs/route-10.rst`); sign-off on route 8 |
 
 Open items stand in `signoff/pending`, each with its figure and cause:

@@ -233,3 +233,44 @@ The build folder's placement and tree files, which the stopped
 FLOW_THREADS=8``: its tree stage again inserted 10,661 hold buffers, and
 the stamps of every stage from synthesis to the final stage read the
 hashes of route 10's own, so ``make`` takes route 10 as built.
+
+Final checks and views on the vt layout
+---------------------------------------
+
+``make checks-final FLOW_THREADS=8`` on the vt layout (the stage stamps
+unchanged, so no stage ran again). ``check-design`` passed 14 of 15 items::
+
+    pass  utilization (60.6% of the core in standard cells and macros)
+    pass  slvt_share (18350 of 139911 cells, 13.1% by count (at most 35%), 9.3% by area, 101 RVT, 0 of neither LVT, SLVT nor RVT)
+    pass  scan_balance (chains of 1436 to 1437 flops, spread 0.07% (at most 2%))
+    pass  clock pin slew typ (worst 57.1 ps at u_probe/u_gate_answer/u_icg/CLK over 23164 pins (at most 60 ps))
+    FAIL  port registers clk slow: 3308 registers, latency 554.2 to 634.5 ps, mean 584.3 ps, furthest 50.2 ps from the mean at u_probe/slot1\[1\]$_DFFE_PP_/CLK (at most 50.0 ps)
+
+The failing item is the project's own port-register measure: the late
+latency of its 3,308 port registers against their own mean. The ECO moved
+1,160 early registers about 9 ps later, which raised that mean by about
+3 ps, and the latest register (``u_probe/slot1[1]``, untouched) now reads
+0.2 ps beyond 50 ps from it. Sign-off's port skew measures each register's
+arrival against the mean of all the clock's registers, which the port
+budgets count from; that figure is 46.0 ps. The item stays in as a listed
+miss. At typical and fast it passes (38.3 and 32.1 ps).
+
+``make check-scan-shift`` on the vt layout (run by hand after
+``check-design`` stopped ``checks-final``) passed: 16 chains of 1,436 to
+1,437 flops traced in the final netlist, each flushed and shifted with a
+pattern; the copy with chain 7 cut failed.
+
+``make views FLOW_THREADS=8`` then ``make check-views`` on the vt layout
+wrote every view and passed 17 of 17 checks (ports of the DEF, LEF, both
+Liberty views, netlist and pin order; supply pins; chain list; LEF size and
+pins; GDS top and box; clock-to-output 960.1 ps at ``dw_loc[2]``, leaving
+472.6 ps outside against the 380 ps budget; input setup leaving 426.5 ps
+outside). The LEF with ``ev_addr[5]`` moved and the chain list with a flop
+renamed failed, as they must.
+
+A ``make views FLOW_THREADS=4`` started first took the thread count as a
+changed setting and began synthesis again, deleting the synthesis results
+for about four minutes while the first sign-off run went on (its equiv and
+gatesim had already passed). It was stopped, and ``make synth
+FLOW_THREADS=8`` wrote the same database again (``dd0f1d4e``), so every
+stage stamp again reads route 10's hash.

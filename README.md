@@ -55,25 +55,20 @@ ECO rounds of `make eco` and `make eco2` are not part of `make`.
 
 ## Targets and results
 
+Figures that name the vt layout come from the full `signoff run` on the
+layout handed over, route 10 after the threshold-swap ECO (RTL of 66de1cb,
+flow of 94f3b33, `runs/route-10.rst`), or from `make checks-final` on it.
 Figures that name route 10 come from `signoff run --only
-slack,electrical,clocks` on route 10's layout (RTL of 66de1cb, flow of
-c87ff69, `runs/route-10.rst`), the layout handed over. The full `signoff
-run` has not run on route 10, so the other routed figures come from the
-`signoff run` on route 8's layout (RTL of
-b38f8d1, flow of 36d5a98, `runs/route-8.rst`), called "sign-off on route 8"
-below; its main figures are in `runs/signoff.csv`. Figures that name ECO
-round 1 come from `signoff run --only slack,electrical` on the layout of
-route 8's first ECO round (flow of 336b117, `runs/route-8-eco.rst`). Figures
-that name route 9 come from the ECO stage's own extraction and timing of
-route 9's routed layout (func at each corner alone, the flow's extraction
-rules), which read exactly sign-off's figures on route 8. Figures that name
-route 6 come from the complete run on route 6's layout (`runs/route-6.rst`). Bench, coverage and
-mutant figures come from the same run unless they name another.
-Placement figures come from placement 7 (`runs/place-7.rst`), global
-placement with ideal clocks and no repair. Clock-tree and global-routing
-figures are the flow's own view in route 8. Figures that name `make
-checks-final` are from route 6's layout (`runs/route-6.rst`); that target
-has not run on route 8.
+slack,electrical,clocks` on route 10's layout before the ECO. Older routed
+figures come from the `signoff run` on route 8's layout (RTL of b38f8d1,
+flow of 36d5a98, `runs/route-8.rst`), called "sign-off on route 8" below;
+its main figures are in `runs/signoff.csv`. Figures that name route 9 come
+from the ECO stage's own extraction and timing of route 9's routed layout,
+and those that name route 6 from the complete run on route 6's layout
+(`runs/route-6.rst`). Bench, coverage and mutant figures come from the test
+command on 66de1cb unless they name another. Placement figures come from
+placement 7 (`runs/place-7.rst`), global placement with ideal clocks and no
+repair.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -82,7 +77,7 @@ has not run on route 8.
 | scan shift | 100 MHz | vt layout: setup met in shift mode at every corner (+352 ps at SS), hold as in func | sign-off on the vt layout |
 | hold (SS and FF) | met | vt layout: +24.1 ps at SS, +11.7 ps at TT and **+2.2 ps** at FF (`ev_data[80]` to `u_ingress/u_queue/slot0[120]`), in every mode; route 10 before the ECO: -0.05 ps at FF on one endpoint | sign-off on the vt layout; sign-off --only slack,electrical,clocks on route 10 |
 | modes | func, mbist, shift | one SDC each; sdc (33 of 33), constrained (26 of 26) and exceptions pass, 14 exceptions over 1,138 endpoints | sign-off on route 8 |
-| starting utilization | 52% | 51.2% at the first synthesis (outline 386.10 x 154.44 um); 55.9% of the core at placement, 58.9% routed | place-3, route 6 (`make checks-final`) |
+| starting utilization | 52% | 51.2% at the first synthesis (outline 386.10 x 154.44 um); 55.9% of the core at placement; 60.6% of the core in the vt layout (standard cells and macros) | place-3; `make checks-final` on the vt layout |
 | SLVT share | at most 35% of cells | vt layout: 13.1% of cells (18,350 of 139,911; 9.3% of area), and 101 RVT cells; 14.4% of cells at placement | `make checks-final` on the vt layout; placement 7 |
 | static IR drop | 3% per rail | 2.10% on VSS, 2.06% on VDD (14.7 and 14.5 mV) at the north-east corner of the core, at TT with the workload's activity (route 6: 11.2% at `u_buf_2`) | sign-off on route 8 |
 | clock tree | port registers within 50 ps of their mean, clock-pin slew 60 ps at typical | route 10: **56.3 ps** at SS in func and mbist (`u_write_out/dw_data[10]` at 509.5 ps against a mean of 565.9 ps, 218 of 3,334 port registers outside), the other 22 clocks items pass; route 8: 49.8 ps at SS, clock-pin slew 52.8 ps at TT | sign-off --only slack,electrical,clocks on route 10 (`runs/route-10.rst`); sign-off on route 8 |

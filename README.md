@@ -228,22 +228,16 @@ the test command taking 733 s of it.
 `make check-views` holds the views to each other and to the layout (ports,
 LEF pins and size, GDS top cell and box, the supply pins of both Liberty
 views, the scan chain list against the netlist and the ports, and the slow
-Liberty's port timing against the 380 ps budgets). On views written from
-route 8's layout it passed 11 checks and failed 2, because both Liberty
-views gave `VDD` and `VSS` as signal input pins. `write_timing_model` makes
-a signal pin of every port and writes no voltage map, so
-`flow/scripts/views_liberty.tcl` now rewrites its output. `VDD` and `VSS`
-become supply pins at the voltage of the corner's cell libraries (0.63 V
-slow, 0.77 V fast), and every signal pin is related to them. No routed
-layout has been at hand since, so the new Liberty step and the chain list
-have run only on a clock-tree database with placement parasitics. There the
-check passes 16 and fails 1, the setup budget of that unrouted database
-(358.5 ps left outside against 380 ps at `mf_wb_ready`). A copy of those
-views with the old supply pins fails the port and supply checks of both
-Liberty views, and a chain list with one flop renamed fails
-`scan_chain_cells`. Earlier, `make views` ran on route 5's second ECO round and wrote every view (GDS,
-LEF, netlist, SPEF, slow and fast Liberty, the three SDCs); it has not run
-on route 6, and the views were not checked against the layout.
+Liberty's port timing against the 380 ps budgets). On the views of the vt
+layout (`make views FLOW_THREADS=8`) it passes 17 of 17: the slow view's
+worst clock-to-output (960.1 ps at `dw_loc[2]`) leaves 472.6 ps outside,
+and its worst input setup 426.5 ps, against 380 ps. A copy of the LEF with
+`ev_addr[5]` moved and a chain list with one flop renamed fail, as they
+must (`runs/route-10.rst`). `write_timing_model` makes a signal pin of every
+port and writes no voltage map, so `flow/scripts/views_liberty.tcl`
+rewrites its output: `VDD` and `VSS` become supply pins at the voltage of
+the corner's cell libraries (0.63 V slow, 0.77 V fast), and every signal
+pin is related to them.
 Each Liberty view is written in an OpenROAD session of its own corner, since
 with both corners loaded the fast view took the slow clock-to-output (660 ps
 against 435 ps at one south output).

@@ -94,8 +94,13 @@ repair.
 | slew | 320 ps at every corner | vt layout: sign-off's electrical check passes every item (19 of 19: slew, capacitance) | sign-off on the vt layout |
 | layout | clean routing, drc and lvs | route 10: no router violation after nine passes, and drc and lvs pass; sign-off's routing check had not finished on route 10; route 8: no rule violation, open or short | sign-off --only on route 10 (`runs/route-10.rst`); sign-off on route 8 |
 
-Open items stand in `signoff/pending`, each with its figure and cause:
-slack and electrical. The first readable final netlist named
+`signoff/pending` is empty: route 10's slack and clocks rows went with the
+threshold-swap ECO. The project's own `check-design` misses one item on the
+vt layout, its port-register measure against the port registers' own mean
+(50.2 ps at SS against 50 ps; sign-off's port skew, against the mean of all
+registers, reads 46.0 ps). The vt layout has 97 RVT clock buffers and four
+RVT data buffers, where the specification's plan was LVT clock buffers. The
+first readable final netlist named
 two lockup latches, 32 unread AHB inputs and the register handshake's
 crossings; they are listed in `signoff/lira_imc.toml` with their reasons.
 The second review's case A is closed by the page hold. Case B is closed in

@@ -274,3 +274,66 @@ for about four minutes while the first sign-off run went on (its equiv and
 gatesim had already passed). It was stopped, and ``make synth
 FLOW_THREADS=8`` wrote the same database again (``dd0f1d4e``), so every
 stage stamp again reads route 10's hash.
+
+Full sign-off on the vt layout
+------------------------------
+
+``signoff run signoff/lira_imc.toml -j 12`` with its own ``--out``, on the
+vt layout (``vt/6_final.odb`` and ``.gds``) and an empty
+``signoff/pending``, 01:14 to 03:06 UTC. A first full run, started with
+route 10's two pending rows, was stopped after 25 checks once its slack
+check had passed every item and asked for the slack row to go. Every check
+of the second run passes but ``record``, whose figures in
+``runs/signoff.csv`` were route 8's::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 63 s
+    PASS  placement    4 of 4 items passed, 63 s
+    PASS  structure    7 of 7 items passed, 76 s
+    PASS  design       14 of 14 items passed, 82 s
+    PASS  bench        16 of 16 items passed, 152 s
+    PASS  crossings    9 of 9 items passed, 264 s
+    PASS  coverage     3 of 3 items passed, 279 s
+    PASS  grid         7 of 7 items passed, 540 s
+    PASS  lvs          7 of 7 items passed, 607 s
+    PASS  gatesim      24 of 24 items passed, 799 s
+    PASS  equiv        6 of 6 items passed, 816 s
+    PASS  drc          3 of 3 items passed, 1160 s
+    PASS  macros       15 of 15 items passed, 1213 s
+    PASS  mutants      2 of 2 items passed, 1242 s
+    PASS  power        4 of 4 items passed, 1248 s
+    PASS  rtl          7 of 7 items passed, 1342 s
+    PASS  parasitics   3 of 3 items passed, 1443 s
+    PASS  electrical   19 of 19 items passed, 1444 s
+    PASS  slack        54 of 54 items passed, 1448 s
+    PASS  corners      14 of 14 items passed, 1448 s
+    PASS  ir           2 of 2 items passed, 1533 s
+    PASS  exceptions   3 of 3 items passed, 6133 s
+    PASS  constrained  26 of 26 items passed, 6134 s
+    PASS  clocks       24 of 24 items passed, 6134 s
+    PASS  sdc          33 of 33 items passed, 6137 s
+    PASS  routing      6 of 6 items passed, 6701 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        6 of 6 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    FAIL  record       17 of 20 items passed, 0 s
+            fail cell_area_um2: 20551, recorded as 19710 (within 394)
+            fail excepted_endpoints: 1260, recorded as 1138 (within 0.02)
+            fail setup_slack_ns: 0.014962, recorded as -0.055836 (within 0.02)
+    SIGNOFF FAIL lira_imc (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Main figures: setup +14.96 ps at SS and hold +2.20 ps at FF, in every mode
+(``ev_data[80]`` to ``u_ingress/u_queue/slot0[120]``); port skew 45.93 ps at
+SS in func and mbist (``u_ingress/u_queue/slot0[440]`` at 520.3 ps against a
+mean of 566.2 ps, 0 of 3,334 port registers over), clock-pin slew 48.1 ps
+at TT; static IR drop 2.05% on VDD and 1.84% on VSS; 202.1 mW on the
+workload at TT; 1,620,656 um of wire, no open, short or rule violation;
+1,260 endpoints under 14 exceptions (route 8: 1,138). The layout picture is
+route 10's (``route-10.png``), since no wire changed.
+
+The ``record`` figures were then renewed for the three checks that moved
+(placement, slack, exceptions) by ``signoff run --only
+placement,slack,exceptions --record``; see below.

@@ -11,17 +11,21 @@ OpenROAD-flow-scripts at a 1.0 GHz core clock.
 
 ![route 8: the 18 SRAMs (blue) in the north row, the standard-cell area (grey) and the M5 to M9 supply straps over all](runs/route-8-block.png)
 
-The design is **not signed off** yet. Route 10 (`runs/route-10.rst`) is
+The design is **not signed off**: the full `signoff run` on the layout
+handed over passed 28 checks and failed only `record`, whose figures in
+`runs/signoff.csv` were still route 8's. Route 10 (`runs/route-10.rst`) is
 the layout of the current RTL: it routed with no router violation, and
 sign-off on it left two misses, hold short by 0.05 ps at FF on one
 input-port endpoint and a port-register skew of 56.3 ps at SS against
-50 ps. The threshold-swap ECO (`make vt`) mends both on the routed
-database: 97 leaf buffers of the three gated clock branches that the tree
-left about 45 ps early, and four buffers on input hold paths, change to
-their RVT twins, which share footprint and pins, so no wire changed. Its
-own figures read a port skew of 46.0 ps and hold at FF of +0.57 ps, with
-setup unchanged (+14.96 ps at SS). The full `signoff run` on that layout
-was running when this was written; its figures so far are below.
+50 ps. The threshold-swap ECO (`make vt`) mended both on the routed
+database: 97 leaf and branch buffers of the three gated clock branches that
+the tree left about 45 ps early, and four buffers on input hold paths,
+changed to their RVT twins, which share footprint and pins, so no wire
+changed. On that layout (the vt layout) sign-off reads setup +14.96 ps at
+SS, hold +2.2 ps at FF, port skew 45.9 ps, and passes routing, drc, lvs,
+equivalence, gate simulation, IR drop, the constraint audits and every
+other check. The record was renewed afterwards with `signoff run --only
+placement,slack,exceptions --record`; a full run after that has not run.
 
 The flow runs from RTL to GDS with its own
 floorplan, power grid, clock-tree, scan and repair hooks. Route 8 took the
@@ -76,11 +80,11 @@ repair.
 | fabric clock | 500 MHz | vt layout: setup met in every mode and corner; route 8: the worst `hclk` path has +725 ps at SS in func | sign-off on the vt layout; sign-off on route 8 |
 | scan shift | 100 MHz | vt layout: setup met in shift mode at every corner (+352 ps at SS), hold as in func | sign-off on the vt layout |
 | hold (SS and FF) | met | vt layout: +24.1 ps at SS, +11.7 ps at TT and **+2.2 ps** at FF (`ev_data[80]` to `u_ingress/u_queue/slot0[120]`), in every mode; route 10 before the ECO: -0.05 ps at FF on one endpoint | sign-off on the vt layout; sign-off --only slack,electrical,clocks on route 10 |
-| modes | func, mbist, shift | one SDC each; sdc (33 of 33), constrained (26 of 26) and exceptions pass, 14 exceptions over 1,138 endpoints | sign-off on route 8 |
+| modes | func, mbist, shift | one SDC each; on the vt layout sdc (33 of 33), constrained (26 of 26) and exceptions (3 of 3) pass, 14 exceptions over 1,260 endpoints | sign-off on the vt layout |
 | starting utilization | 52% | 51.2% at the first synthesis (outline 386.10 x 154.44 um); 55.9% of the core at placement; 60.6% of the core in the vt layout (standard cells and macros) | place-3; `make checks-final` on the vt layout |
 | SLVT share | at most 35% of cells | vt layout: 13.1% of cells (18,350 of 139,911; 9.3% of area), and 101 RVT cells; 14.4% of cells at placement | `make checks-final` on the vt layout; placement 7 |
-| static IR drop | 3% per rail | 2.10% on VSS, 2.06% on VDD (14.7 and 14.5 mV) at the north-east corner of the core, at TT with the workload's activity (route 6: 11.2% at `u_buf_2`) | sign-off on route 8 |
-| clock tree | port registers within 50 ps of their mean, clock-pin slew 60 ps at typical | route 10: **56.3 ps** at SS in func and mbist (`u_write_out/dw_data[10]` at 509.5 ps against a mean of 565.9 ps, 218 of 3,334 port registers outside), the other 22 clocks items pass; route 8: 49.8 ps at SS, clock-pin slew 52.8 ps at TT | sign-off --only slack,electrical,clocks on route 10 (`runs/route-10.rst`); sign-off on route 8 |
+| static IR drop | 3% per rail | vt layout: 2.05% on VDD and 1.84% on VSS (14.3 and 12.9 mV, under `u_compressor`'s stage-2 clock leaves), at TT with the workload's activity, 202.1 mW | sign-off on the vt layout |
+| clock tree | port registers within 50 ps of their mean, clock-pin slew 60 ps at typical | vt layout: 45.9 ps at SS in func and mbist (`u_ingress/u_queue/slot0[440]` at 520.3 ps against a mean of 566.2 ps, 0 of 3,334 port registers outside), clock-pin slew 48.1 ps at TT, 24 of 24 items; route 10 before the ECO: 56.3 ps | sign-off on the vt layout (`runs/route-10.rst`) |
 | scan chains | 16, balanced within 2% | vt layout: 16 chains of 1,436 to 1,437 flops (0.07%); the shift simulation flushes every chain and passes the pattern on the final netlist | `make checks-final` on the vt layout |
 | control outputs after reset | never unknown (four-state) | none unknown in Icarus | `make check-xcheck` |
 | march test from AHB | passes, and finds a failing SRAM | passes on all 18 SRAMs; stuck bits in three macros are reported in the right fail bits | bench `+test=mbist`, `tests/mbist_fault_tb.sv` (a second bench top, which counts for coverage and mutants but not for gatesim or a release) |
@@ -92,13 +96,13 @@ repair.
 | mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30) and 95% (19 of 20) by the main bench alone; 27 of 30 with the MBIST fault bench, and the four survivors are argued in the test document | test command on 66de1cb |
 | final netlist | the same logic as the RTL and the synthesized netlist | vt layout: sign-off's equiv (6 of 6), rtl (7 of 7; 79 of 72,926 points rest on 20,000 random cycles) and gatesim (24 of 24, every bench run on the synthesized and final netlists) pass | sign-off on the vt layout |
 | slew | 320 ps at every corner | vt layout: sign-off's electrical check passes every item (19 of 19: slew, capacitance) | sign-off on the vt layout |
-| layout | clean routing, drc and lvs | route 10: no router violation after nine passes, and drc and lvs pass; sign-off's routing check had not finished on route 10; route 8: no rule violation, open or short | sign-off --only on route 10 (`runs/route-10.rst`); sign-off on route 8 |
+| layout | clean routing, drc and lvs | vt layout: routing 6 of 6 (no open, short or rule violation, 1,620,656 um), drc 3 of 3, lvs 7 of 7; route 10 routed with no router violation after nine passes | sign-off on the vt layout (`runs/route-10.rst`) |
 
 `signoff/pending` is empty: route 10's slack and clocks rows went with the
 threshold-swap ECO. The project's own `check-design` misses one item on the
 vt layout, its port-register measure against the port registers' own mean
 (50.2 ps at SS against 50 ps; sign-off's port skew, against the mean of all
-registers, reads 46.0 ps). The vt layout has 97 RVT clock buffers and four
+registers, reads 45.9 ps). The vt layout has 97 RVT clock buffers and four
 RVT data buffers, where the specification's plan was LVT clock buffers. The
 first readable final netlist named
 two lockup latches, 32 unread AHB inputs and the register handshake's

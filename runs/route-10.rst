@@ -213,8 +213,8 @@ stage's 3 ps margin, since its path has no other cell. The stage's log
     vt: port skew of clk at slow after the swaps: 45.96 ps (limit 50 ps)
     vt: pins over their slew limit: 0 before, 0 after
 
-The 101 swaps are listed in
-``build/flow/reports/asap7/lira_imc/vt/6_0_vt_swaps.txt``. The stage took
+The 101 swaps are listed in ``route-10-vt-swaps.txt`` (copied from
+``build/flow/reports/asap7/lira_imc/vt/6_0_vt_swaps.txt``). The stage took
 about 5 minutes on eight threads, the flow's final report (with its new
 extraction) 9 minutes and the GDS merge 22 seconds.
 

@@ -337,3 +337,10 @@ route 10's (``route-10.png``), since no wire changed.
 The ``record`` figures were then renewed for the three checks that moved
 (placement, slack, exceptions) by ``signoff run --only
 placement,slack,exceptions --record``; see below.
+
+``signoff run --only placement,slack,exceptions --record -j 12``, 03:19 to
+04:54 UTC, renewed those checks' figures in ``runs/signoff.csv`` (setup
+0.014962 ns, hold 0.002196 ns, cell area 20,551.4 um2, 1,260 excepted
+endpoints) and passed placement (4 of 4), slack (54 of 54) and exceptions
+(3 of 3). With the renewed figures the full run's three record misses lie
+within their bounds; no full run has run since.

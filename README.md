@@ -66,7 +66,8 @@ Figures that name route 10 come from `signoff run --only
 slack,electrical,clocks` on route 10's layout before the ECO. Older routed
 figures come from the `signoff run` on route 8's layout (RTL of b38f8d1,
 flow of 36d5a98, `runs/route-8.rst`), called "sign-off on route 8" below;
-its main figures are in `runs/signoff.csv`. Figures that name route 9 come
+`runs/signoff.csv` holds the recorded figures, those of placement, slack
+and exceptions renewed on the vt layout. Figures that name route 9 come
 from the ECO stage's own extraction and timing of route 9's routed layout,
 and those that name route 6 from the complete run on route 6's layout
 (`runs/route-6.rst`). Bench, coverage and mutant figures come from the test

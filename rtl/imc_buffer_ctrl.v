@@ -692,6 +692,27 @@ module imc_buffer_ctrl #(
         end
     end
 
+    // Replay and retry wait
+    // A forced drain wins the port ahead of replays and retries, and full-rate
+    // evictions can keep the drain forced for good. After RETRY_WAIT cycles of it
+    // with a replay or retry waiting, they take the port once. A cycle taken by a
+    // probe leaves the turn pending, so the wait stays bounded.
+    localparam [3:0] RETRY_WAIT = 4'd15;
+
+    reg  [3:0] retry_wait;
+    reg        retry_first;
+    wire       retry_lost = forced & (any_replay_q | any_retry_q) & ~(retry_first & ~probe_first);
+
+    always @(posedge clk) begin
+        if (rst) begin
+            retry_wait <= 4'd0;
+            retry_first <= 1'b0;
+        end else begin
+            retry_wait <= retry_lost ? retry_wait + {3'd0, retry_wait != RETRY_WAIT} : 4'd0;
+            retry_first <= retry_lost & (retry_wait >= RETRY_WAIT - 4'd1);
+        end
+    end
+
     // Selection of the oldest candidate of one kind
     // The kind comes from last cycle's flags, so a kind whose only candidate was
     // picked in that cycle selects nothing now. A drain read that found the DRAM
@@ -706,7 +727,7 @@ module imc_buffer_ctrl #(
         if (probe_first) begin
             kind = 2'd0;
             candidates = {DEPTH{1'b0}};
-        end else if (forced & any_drain) begin
+        end else if (forced & ~retry_first & any_drain) begin
             kind = K_DRAIN;
             candidates = drain_candidates;
         end else if (any_replay_q) begin

@@ -153,12 +153,14 @@ module imc_core_regs (
         endcase
     end
 
-    // A write to the invalidate page waits while the previous invalidate is pending,
-    // because inval_page must stay stable until it is taken.
+    // A write to the invalidate page ends with ERROR and changes nothing while an
+    // invalidate waits, because inval_page must stay stable until it is taken. Holding
+    // the write instead would stall the bus for good once the invalidate in progress
+    // waits for a PAGE_RELEASE through this same slave.
     wire inval_write = acc_write & ((index == INVAL_PAGE_LO) | (index == INVAL_PAGE_HI));
+    wire refused = inval_write & inval_valid_r;
     wire request = req_seen & ~ack & ~handshake_rst;
-    wire serve = request & ~(inval_write & inval_valid_r);
-    wire write = serve & acc_write & mapped;
+    wire write = request & acc_write & mapped & ~refused;
 
     // A reset that finds acc_ack low raises it with an error answer, so a request caught by the
     // reset ends with ERROR. An answer already given is left alone, since the fabric may be sampling it.
@@ -172,9 +174,9 @@ module imc_core_regs (
             if (!req_seen) begin
                 ack <= 1'b0;
             end
-        end else if (serve) begin
+        end else if (request) begin
             ack <= 1'b1;
-            error_r <= ~mapped;
+            error_r <= ~mapped | refused;
             rdata_r <= acc_write ? 32'd0 : read_value;
         end
     end

@@ -4490,6 +4490,199 @@ module lira_imc_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // A line waiting for a spill row against a drain kept forced by one hit a cycle
+
+  task automatic test_retry_starve();
+    int hold = 48 + 30;
+    // a waiting retry gets the port within 16 cycles, so this leaves a wide margin
+    int bound = 200;
+    Page full[$];
+    Page wide[$];
+    Page last;
+    Page rebuilt;
+    Write write;
+    logic [31:0] status;
+    longint freed = 0;
+    longint accepted = 0;
+    int line;
+    int next = 0;
+    bit stop = 0;
+    software_start(64);
+
+    // sixteen rows fill the spill table
+    for (int j = 0; j < 16 + keep_rolled; j++) begin
+      full.push_back(board.new_page(100 + j, FULL));
+      warm_page(full[j]);
+      evict_now(at(full[j], board.find_line(full[j], 0, 0, 6, '{})), RAW);
+    end
+    wait_quiet(8000, "retry starve: sixteen rows");
+    reg_expect(STATUS, 32'h1F02, 32'h1002, "retry starve: spill table full");
+
+    // the hit pages and the line that waits for a row
+    for (int j = 0; j < 8 + keep_rolled; j++) begin
+      wide.push_back(board.new_page(120 + j, WIDE));
+      warm_page(wide[j]);
+    end
+    last = board.new_page(116, FULL);
+    warm_page(last);
+    line = board.find_line(last, 0, 0, 6, '{});
+    evict_now(at(last, line), RAW);
+    wait_cycles(40);
+    write = last.lines[line].writes[$];
+    if (write == null || !write.spill || !board.all_writes.exists(write.id)) begin
+      board.fail($sformatf("retry starve: line %h is not waiting for a spill row", at(last, line)));
+      return;
+    end
+
+    // software rebuilds the page whose row names the first ring slot
+    foreach (full[j]) begin
+      for (int i = 0; i < 64; i++) begin
+        if (full[j].lines[i].spill_location == board.ring_base) begin
+          rebuilt = full[j];
+        end
+      end
+    end
+    if (rebuilt == null) begin
+      board.fail("retry starve: no spill row names the first ring slot");
+      return;
+    end
+
+    // Hits of class-2 and class-3 data into class-5 slots, one offered every cycle,
+    // first against a held DRAM port so that the buffer fills.
+    board.force_dw = 0;
+    fork
+      begin
+        for (int k = 0; !stop; k++) begin
+          if (k == hold) begin
+            board.force_dw = 1;
+          end
+          if (board.ev_offers.size() < 2) begin
+            void'(board.offer_eviction(at(wide[next % 8], (next / 8) % 64), GIVEN,
+                                       board.pick_pool_of(2 + board.random(2))));
+            next++;
+          end
+          @(posedge clk);
+        end
+      end
+      begin
+        wait_cycles(hold + 300);
+        reg_read(STATUS, status);
+        $display("retry starve: %0d buffer entries used before the rebuild", status[22:16]);
+        if (status[22:16] < 40) begin
+          board.fail($sformatf("retry starve: only %0d buffer entries used, so the drain is not forced",
+                               status[22:16]));
+        end
+        hold_page(rebuilt, 2000);
+        board.rewrite_page(rebuilt);
+        reg_write(PAGE_RELEASE, 32'd0);
+        board.hold_end();
+        freed = board.cycle;
+        accepted = board.evictions;
+        reg_write(SPILL_RPTR, 32'd1);
+        while (board.all_writes.exists(write.id) && board.cycle - freed <= bound) begin
+          @(posedge clk);
+        end
+        if (board.all_writes.exists(write.id)) begin
+          board.fail($sformatf("line %h not written %0d cycles after a spill row was freed, with %0d hits taken",
+                               write.address, bound, board.evictions - accepted));
+        end else begin
+          $display("retry starve: line %h written %0d cycles after its row was freed, %0d hits taken meanwhile",
+                   write.address, board.cycle - freed, board.evictions - accepted);
+        end
+        stop = 1;
+      end
+    join
+    stop_traffic();
+    wait_quiet(20000, "retry starve");
+    final_checks();
+  endtask
+
+  // ------------------------------------------------------------------
+  // A third page invalidate written while the first page is held
+
+  // An access with its own time-out, for a slave that may never answer
+  task automatic ahb_bounded(bit write, logic [7:0] offset, logic [31:0] wdata, int limit,
+                             output logic [31:0] rdata, output bit error, output bit done);
+    int waited = 0;
+    ahb_post(write, offset, wdata, 3'd2);
+    while (ahb_posted != ahb_served && waited < limit) begin
+      @(posedge hclk);
+      waited++;
+    end
+    done = ahb_posted == ahb_served;
+    rdata = ahb_rdata;
+    error = ahb_error;
+  endtask
+
+  task automatic test_third_invalidate();
+    int limit = 200;
+    Page pages[3];
+    int earlier[3];
+    logic [31:0] unused;
+    bit error;
+    bit done;
+    software_start(64);
+    for (int j = 0; j < 3 + keep_rolled; j++) begin
+      pages[j] = board.new_page(140 + j, PLAIN);
+      warm_page(pages[j]);
+      earlier[j] = pages[j].requests;
+    end
+
+    // the first page held, the second pair waiting
+    hold_page(pages[0]);
+    issue_hold(pages[1]);
+    reg_expect(STATUS, 32'h14, 32'h14, "third invalidate: second pair written while the first page is held");
+
+    // the third pair is refused
+    ahb_bounded(1, INVAL_PAGE_LO, pages[2].number[31:0], limit, unused, error, done);
+    if (!done) begin
+      board.fail($sformatf("write of INVAL_PAGE_LO with an invalidate waiting got no answer in %0d hclk cycles",
+                           limit));
+      // only a core reset ends the held access now
+      core_reset(10);
+      return;
+    end
+    if (!error) begin
+      board.fail("write of INVAL_PAGE_LO with an invalidate waiting ended with OKAY");
+    end
+    ahb_bounded(1, INVAL_PAGE_HI, {30'd0, pages[2].number[33:32]}, limit, unused, error, done);
+    if (!done || !error) begin
+      board.fail($sformatf("write of INVAL_PAGE_HI with an invalidate waiting: %s", !done ? "no answer" : "OKAY"));
+    end
+    reg_expect(INVAL_PAGE_LO, '1, pages[1].number[31:0], "third invalidate: waiting page after the refused writes");
+    reg_expect(STATUS, 32'h14, 32'h14, "third invalidate: after the refused writes");
+
+    // the first release lets the second invalidate proceed
+    reg_write(PAGE_RELEASE, 32'd0);
+    board.hold_end();
+    hold_page(pages[1], 200, 1);
+    release_page();
+
+    // the third pair written now is taken
+    hold_page(pages[2]);
+    release_page();
+
+    // each page was invalidated once
+    for (int j = 0; j < 3 + keep_rolled; j++) begin
+      evict_now(at(pages[j], 1), FIT);
+      wait_request(pages[j], earlier[j] + 1);
+      wait_page(pages[j]);
+      evict_now(at(pages[j], 2), FIT);
+      wait_page(pages[j]);
+      expect_requests(pages[j], earlier[j] + 1, "third invalidate: lines after the releases");
+    end
+    final_checks();
+  endtask
+
+  // the cases of the third fault review, with a core reset between them
+  task automatic test_review5();
+    board.max_cycles = 200000;
+    test_retry_starve();
+    core_reset(10);
+    test_third_invalidate();
+  endtask
+
+  // ------------------------------------------------------------------
   // The run
 
   logic [511:0] pool_file [0:POOL_MAX*10];
@@ -4540,11 +4733,12 @@ module lira_imc_tb;
       "latency": test_latency();
       "resets": test_resets();
       "mbist": test_mbist();
-      "review1", "review2", "review3", "review4", "random", "ring": ;
+      "review1", "review2", "review3", "review4", "review5", "random", "ring": ;
       default: board.fail($sformatf("unknown test %s", board.test_name));
     endcase
     if (board.test_name != "review1" && board.test_name != "review2" && board.test_name != "review3" &&
-        board.test_name != "random" && board.test_name != "ring" && board.test_name != "review4") begin
+        board.test_name != "random" && board.test_name != "ring" && board.test_name != "review4" &&
+        board.test_name != "review5") begin
       finish_run();
     end
   end
@@ -4585,6 +4779,14 @@ module lira_imc_tb;
     wait (go);
     if (board.test_name == "review4") begin
       test_review4();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (go);
+    if (board.test_name == "review5") begin
+      test_review5();
       finish_run();
     end
   end

@@ -278,9 +278,9 @@ The runs ``review1`` to ``review4`` hold the cases of the design reviews. The
 cases below were added to them, and the run ``ring`` was added for the
 largest spill ring slots. Sign-off takes at most twelve runs, so
 ``review4`` runs its cases one after another with a core reset between
-them. They cover the tag copies of the miss entries, the
-spill bypass, the links and flags that each buffer entry keeps and the ring
-location adder:
+them. Its last two cases can also be run alone as ``review5``. They cover
+the tag copies of the miss entries, the spill bypass, the links and flags
+that each buffer entry keeps and the ring location adder:
 
 ===========  ===========================================================  ================================================
 run          case                                                         expected
@@ -336,6 +336,16 @@ review4      16 spill rows, then 56 lines that must spill, which fill     the ho
                                                                           placed
 review4      a page held with four of its lines waiting, and 1,000 hits   0.95 evictions a cycle or more while the page is
              of other pages offered one a cycle                           held, since held lines are not retried
+review4      16 spill rows, eight pages cached with slot class 5, and a   the waiting line's spill write is accepted
+             raw line of a seventeenth page with every overflow entry     within 200 cycles of the ``PAGE_RELEASE`` write,
+             taken waiting for a row; ``dw_ready`` low for 78 cycles and  while the hits go on (21 cycles in ``review5``
+             then a hit in every cycle, and 300 cycles later software     on the RTL of c8cf1ed)
+             rebuilds the page of the first ring slot
+review4      three pages cached, the first invalidated and held and a     both writes end with ERROR within 200 ``hclk``
+             second invalidate pair written, then ``INVAL_PAGE_LO`` and   cycles and change nothing, the second invalidate
+             ``INVAL_PAGE_HI`` written with the third page                goes ahead at the first release, the third pair
+                                                                          written after the second release is taken, and
+                                                                          each page is fetched again once
 ===========  ===========================================================  ================================================
 
 Software in the testbench rebuilds a page as the interface's Software

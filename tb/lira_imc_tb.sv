@@ -3920,7 +3920,7 @@ module lira_imc_tb;
     hold_spill_behind_drain();
   endtask
 
-  // the cases of the second fault review, one after another with a core reset between them
+  // the cases of the second and third fault reviews, one after another with a core reset between them
   task automatic test_review4();
     board.max_cycles = 400000;
     test_probe_starve();
@@ -3930,6 +3930,8 @@ module lira_imc_tb;
     test_ring_resize();
     core_reset(10);
     test_hold();
+    core_reset(10);
+    test_review5();
   endtask
 
   task automatic test_review3();
@@ -4676,7 +4678,6 @@ module lira_imc_tb;
 
   // the cases of the third fault review, with a core reset between them
   task automatic test_review5();
-    board.max_cycles = 200000;
     test_retry_starve();
     core_reset(10);
     test_third_invalidate();

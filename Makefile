@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG = signoff/lira_imc.toml
 PLACED_ODB     = build/flow/results/asap7/lira_imc/base/3_3_place_gp.odb
 
-include flow/Makefile flow/eco.mk flow/eco2.mk flow/vt.mk flow/views.mk
+include flow/Makefile flow/eco.mk flow/eco2.mk flow/vt.mk flow/fix.mk flow/views.mk
 
 .PHONY: all test ci model early signoff
 all: $(LAYOUT_STAGE)

@@ -25,7 +25,13 @@ ORFS_LATE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # router's own thread count
 ORFS_ROUTE = $(ORFS_LATE) PRE_DETAIL_ROUTE_TCL=flow/scripts/drt_pre.tcl
 
-FLOW_RTL = $(sort $(wildcard rtl/*.v))
+# RTL of the routed layout
+# The layout was routed from the RTL of LAYOUT_RTL_COMMIT, and the fix stage
+# (flow/fix.mk) brings it to the RTL of this tree by a functional ECO. The
+# flow synthesizes that commit's RTL, taken from git into the build folder.
+LAYOUT_RTL_COMMIT = 70d1c29e29d4dc4975673349ae0f79636e0a3782
+LAYOUT_RTL_DIR    = $(FLOW_WORK)/layout_rtl
+FLOW_RTL = $(sort $(filter %.v,$(shell git ls-tree --name-only $(LAYOUT_RTL_COMMIT) rtl/)))
 PIN_ORDER_FILE ?= flow/pin_order.txt
 FLOW_SDC = $(sort $(wildcard constraints/*.sdc))
 
@@ -56,7 +62,19 @@ $(1): $(2)
 	fi
 endef
 
-$(eval $(call flow_stage,synth,,$(SYNTH_INPUTS),clean_synth synth))
+# Synthesis hashes the layout's RTL under its names in the tree
+.PHONY: synth
+synth:
+	@mkdir -p $(FLOW_STAMPS) && rm -rf $(LAYOUT_RTL_DIR) && mkdir -p $(LAYOUT_RTL_DIR)
+	@git archive $(LAYOUT_RTL_COMMIT) rtl | tar -x -C $(LAYOUT_RTL_DIR)
+	@hash=$$( { (cd $(LAYOUT_RTL_DIR) && sha256sum $(FLOW_RTL)); sha256sum $(FLOW_SDC) flow/config.mk; \
+		echo '$(FLOW_DONT_USE) $(FLOW_THREADS) clean_synth synth'; } | sha256sum | cut -d' ' -f1); \
+	if [ "$$hash" = "$$(cat $(FLOW_STAMPS)/synth 2>/dev/null)" ]; then \
+		echo "synth: inputs unchanged"; \
+	else \
+		rm -f $(FLOW_STAMPS)/synth && $(ORFS) VERILOG_FILES="$(addprefix $(LAYOUT_RTL_DIR)/,$(FLOW_RTL))" \
+			clean_synth synth && echo $$hash > $(FLOW_STAMPS)/synth; \
+	fi
 $(eval $(call flow_stage,floorplan,synth,$(FLOORPLAN_INPUTS),clean_floorplan do-floorplan))
 $(eval $(call flow_stage,place,floorplan,$(PLACE_INPUTS),clean_place do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp))
 $(eval $(call flow_stage,cts,place,$(CTS_INPUTS),clean_cts do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-4_1_cts do-4_cts,ORFS_LATE))

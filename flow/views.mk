@@ -18,7 +18,7 @@ VIEWS = $(addprefix $(VIEWS_WORK)/lira_imc,.gds .lef .v .spef _scan_chains.txt \
 # Liberty of each corner as the flow reads it, from flow/config.mk and the
 # platform, with the settings of the layout's variant: the vt layout has RVT
 # cells too (flow/vt.mk)
-VIEWS_LIB_SETTINGS = $(if $(filter vt,$(LAYOUT_STAGE)),$(VT_SETTINGS))
+VIEWS_LIB_SETTINGS = $(if $(filter vt fix,$(LAYOUT_STAGE)),$(VT_SETTINGS))
 VIEWS_LIBS_slow = $(shell $(ORFS) $(VIEWS_LIB_SETTINGS) print-SLOW_LIB_FILES | cut -d: -f2-)
 VIEWS_LIBS_fast = $(shell $(ORFS) $(VIEWS_LIB_SETTINGS) print-FAST_LIB_FILES | cut -d: -f2-)
 

@@ -27,9 +27,3 @@ ORFS_VT = rm -rf $(VT_RESULTS) $(VT_LOGS) $(VT_REPORTS) && $(VT_RUN) && $(ORFS_L
 
 $(eval $(call flow_stage,vt,final,$(VT_INPUTS),do-6_final.sdc do-6_report do-gds,ORFS_VT))
 
-# Layout for sign-off, views and the final checks: the vt variant's final
-# layout, with the extraction that its final report writes. The ECO rounds
-# of flow/eco.mk and flow/eco2.mk are kept for a layout that needs them.
-LAYOUT_STAGE   = vt
-LAYOUT_RESULTS = $(VT_RESULTS)
-LAYOUT_SPEF    = $(VT_RESULTS)/6_final.spef

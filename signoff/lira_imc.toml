@@ -4,9 +4,9 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/asap7/lira_imc/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/lira_imc/vt/6_final.odb"
-gds = "build/flow/results/asap7/lira_imc/vt/6_final.gds"
+synth = "build/flow/results/asap7/lira_imc/fix/1_2_yosys.v"
+odb = "build/flow/results/asap7/lira_imc/fix/6_final.odb"
+gds = "build/flow/results/asap7/lira_imc/fix/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -218,13 +218,13 @@ Requests that meet
        installed.
    * - two page invalidates
      - The core holds one invalidate in progress, until its page is
-       released, and one waiting. A write of ``INVAL_PAGE_LO`` or
-       ``INVAL_PAGE_HI`` is held with wait states only while an invalidate
-       is waiting, until the one in progress finishes, so a second pair of
-       writes completes while the first invalidate still holds its page and
-       no invalidate is lost or changed. The slave takes no other access
-       while it holds a write, so a third pair written before the release
-       of the first page would hold the AHB slave for good.
+       released, and one waiting. A second pair of writes completes while
+       the first invalidate still holds its page. A write of
+       ``INVAL_PAGE_LO`` or ``INVAL_PAGE_HI`` while an invalidate is
+       waiting ends at once with ERROR and changes nothing, so a third pair
+       written before the release of the first page is refused, and no
+       invalidate is lost or changed. Software writes it again once
+       ``invalidate_busy`` is low.
    * - a page release and a page invalidate
      - A release written while the invalidate is still busy takes effect as
        soon as the page is held. A release with no invalidate in progress
@@ -375,7 +375,10 @@ offset  name               type  reset  fields
 Unused bits read as 0. A write to a read-only register is ignored and ends
 with OKAY, and ``INVAL_PAGE_HI`` and ``PAGE_RELEASE`` read as 0. An access
 that is not 32 bits wide (``ahb_hsize`` 2) or not aligned (``ahb_haddr[1:0]``
-0) ends with ERROR. The counters are 32 bits wide, wrap around and are cleared
+0) ends with ERROR, as does a write of ``INVAL_PAGE_LO`` or ``INVAL_PAGE_HI``
+while an earlier invalidate still waits to be taken, which changes nothing
+(see Requests that meet, two page invalidates). The counters
+are 32 bits wide, wrap around and are cleared
 only by the core reset. A read returns the value at one ``clk`` edge, and a
 counter shows an event one ``clk`` cycle after it. ``MBIST_STATUS.done`` stays
 set until the next start or core reset, and the fail bits are cleared by a
@@ -425,8 +428,8 @@ spill. A page whose new record is already in memory can be invalidated by
 writing ``INVAL_PAGE_LO``, ``INVAL_PAGE_HI`` and ``PAGE_RELEASE`` back to
 back.
 
-One page is held at a time. Software must release the held page before it
-issues more than one further invalidate (see Requests that meet, two page
+One page is held at a time. An invalidate written while another one still
+waits behind the held page ends with ERROR (see Requests that meet, two page
 invalidates).
 
 Spill rate

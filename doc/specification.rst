@@ -486,6 +486,15 @@ free. A forced drain comes first, then replays, then retries, then probes,
 and last the drain. A probe takes the port from a drain that was not
 forced.
 
+Full-rate evictions can keep the drain forced for as long as they last, so
+replays and retries get a turn of their own. After 15 cycles of forced drain
+with a replay or retry waiting, they come ahead of the forced drain for one
+selection. A cycle that a probe takes in that turn leaves the turn pending.
+A line that waits for a spill row, a miss entry or the release of its page
+is thus read at most 17 cycles after it can go on, while the buffer stays
+full. The buffer may then fill further, and ``ev_ready`` holds evictions
+back.
+
 A probe read never loses the port in more than 16 cycles running. After 15
 losses the next selection is left empty, and the probe takes the port in the
 cycle after, ahead of a forced drain, a replay or a retry. A forward thus

@@ -1,7 +1,8 @@
 # Functional ECO on the routed layout
-# The steps of flow/fix/patch.txt are made on the routed database: new cells
-# are legalized with every other cell locked, and only the nets that change,
-# with those of the new cells' neighbours, are routed again.
+# The steps of flow/fix/patch.txt are made on the routed database, and the
+# new cells are legalized with every other cell locked. The global router
+# renews the guides of the nets that the patch touched, and the detailed
+# router then routes the block again from the guides.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 
@@ -188,64 +189,39 @@ foreach inst $added {
         [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 
-# Nets of the neighbours
-# A kept wire next to a new cell can leave a pin without an access point, so
-# every signal net with a pin on a cell within one row and 1 um of a new cell
-# is routed again too. Clock nets other than the new flops' own keep their wires.
-set reach_x $dbu
-set reach_y [expr {round(0.27 * $dbu)}]
-set neighbours 0
-foreach inst $added {
-    set box [$inst getBBox]
-    set x0 [expr {[$box xMin] - $reach_x}]
-    set x1 [expr {[$box xMax] + $reach_x}]
-    set y0 [expr {[$box yMin] - $reach_y}]
-    set y1 [expr {[$box yMax] + $reach_y}]
-    foreach other [$block getInsts] {
-        set other_box [$other getBBox]
-        if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1
-                || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} {
-            continue
-        }
-        foreach iterm [$other getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $::touched [$net getName]]} {
-                continue
-            }
-            dict set ::touched [$net getName] 1
-            incr neighbours
-        }
-    }
-}
-puts "fix: $neighbours nets of neighbouring cells routed again as well"
-
-set rerouted {}
+# Nets that the patch touched, whose guides the global router renews
+set touched_nets {}
 foreach name [dict keys $::touched] {
     set net [$block findNet $name]
     if {$net ne "NULL" && ![$net isSpecial]} {
-        lappend rerouted $name
+        lappend touched_nets $name
     }
 }
 set listing [open $::env(REPORTS_DIR)/6_0_fix_nets.rpt w]
-puts $listing [join [lsort $rerouted] \n]
+puts $listing [join [lsort $touched_nets] \n]
 close $listing
 global_route -end_incremental -allow_congestion
 write_db $::env(RESULTS_DIR)/6_0_patched.odb
 
-# Detailed routing of the changed nets
-# The router can stop with DRT-1231 (a pin without an access point) on a net
-# that the patch did not touch, because its pin access counts the wires
-# already in place. That net's wires are then destroyed too and the route
-# runs again, up to eight times.
+# Detailed routing of every signal net from its guides
+# Routed again alone, the changed nets and their neighbours left 540 router
+# violations against kept wires in 64 passes, and the same 540 came back
+# after the wires on both sides of each were destroyed, so the router does
+# not move the kept wires that it runs into. Every signal wire is therefore
+# destroyed and the whole block routed again from the guides, which only
+# the patch's nets changed.
 set destroyed 0
-foreach name $rerouted {
-    set wire [[$block findNet $name] getWire]
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
         incr destroyed
     }
 }
-puts "fix: wires of $destroyed of [llength $rerouted] nets destroyed, every other wire kept"
+puts "fix: wires of $destroyed nets destroyed, guides kept"
 source flow/scripts/drt_pre.tcl
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_fix_drc.rpt]
 append_env_var route_args OR_SEED -or_seed 1
@@ -288,6 +264,48 @@ while {[catch {detailed_route {*}$route_args} message]} {
     incr attempt
 }
 puts "fix: detailed routing ended on attempt $attempt"
+
+# Rounds on the router's last violations
+# The router leaves violations between a net that it routed again and a
+# kept wire that it does not move. The wires of every net in the report,
+# on both sides, are destroyed and the route runs again, up to four rounds.
+proc drc_report_nets {path} {
+    set nets {}
+    set report [open $path]
+    foreach line [split [read $report] \n] {
+        if {![regexp {^\s*srcs:} $line]} {
+            continue
+        }
+        foreach word [lrange [split [string trim $line]] 1 end] {
+            if {[string match net:* $word]} {
+                dict set nets [string range $word 4 end] 1
+            }
+        }
+    }
+    close $report
+    return [dict keys $nets]
+}
+set round 1
+while {[drt::detailed_route_num_drvs] > 0 && $round <= 4} {
+    set destroyed 0
+    foreach name [drc_report_nets $::env(REPORTS_DIR)/6_0_fix_drc.rpt] {
+        set net [$block findNet [string map {\\ {}} $name]]
+        if {$net eq "NULL"} {
+            set net [$block findNet $name]
+        }
+        if {$net eq "NULL" || [$net isSpecial]} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr destroyed
+        }
+    }
+    puts "fix: round $round on [drt::detailed_route_num_drvs] violations, wires of $destroyed nets destroyed"
+    detailed_route {*}$route_args
+    incr round
+}
 
 # A patch that leaves router violations or open nets writes no layout
 set drc [drt::detailed_route_num_drvs]

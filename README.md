@@ -11,21 +11,16 @@ OpenROAD-flow-scripts at a 1.0 GHz core clock.
 
 ![route 8: the 18 SRAMs (blue) in the north row, the standard-cell area (grey) and the M5 to M9 supply straps over all](runs/route-8-block.png)
 
-The design is **not signed off**: the full `signoff run` on the layout
-handed over passed 28 checks and failed only `record`, whose figures in
-`runs/signoff.csv` were still route 8's. Route 10 (`runs/route-10.rst`) is
-the layout of the current RTL: it routed with no router violation, and
-sign-off on it left two misses, hold short by 0.05 ps at FF on one
-input-port endpoint and a port-register skew of 56.3 ps at SS against
-50 ps. The threshold-swap ECO (`make vt`) mended both on the routed
-database: 97 leaf and branch buffers of the three gated clock branches that
-the tree left about 45 ps early, and four buffers on input hold paths,
-changed to their RVT twins, which share footprint and pins, so no wire
-changed. On that layout (the vt layout) sign-off reads setup +14.96 ps at
-SS, hold +2.2 ps at FF, port skew 45.9 ps, and passes routing, drc, lvs,
-equivalence, gate simulation, IR drop, the constraint audits and every
-other check. The record was renewed afterwards with `signoff run --only
-placement,slack,exceptions --record`; a full run after that has not run.
+The layout handed over is the fix layout
+(`build/flow/results/asap7/lira_imc/fix/6_final.odb` and `.gds`), route 10
+of the RTL of 70d1c29 after the threshold-swap ECO (`make vt`) and the
+functional ECO of `make fix`, which brings it to the RTL of this tree
+(`runs/route-10-fix.rst`). The full `signoff run` on it ends with **SIGNOFF
+PASS** (29 checks passed, five not applicable), with an empty
+`signoff/pending`: setup +22.9 ps at SS, hold +0.9 ps at FF, port skew
+47.9 ps at SS against 50 ps, IR drop 2.05% on VDD, and routing, drc, lvs,
+equivalence to the RTL, gate simulation and the constraint audits all
+clean. Hold at FF has less than 1 ps to spare on one input-port path.
 
 The flow runs from RTL to GDS with its own
 floorplan, power grid, clock-tree, scan and repair hooks. Route 8 took the
@@ -51,60 +46,72 @@ write of a page is lost while software rebuilds it and the rebuild needs
 no eviction), a bound on a forwarding probe's wait for the read port, a
 bound on a fill's wait for an E1 hold, and a spill ring that a size write
 empties. Route 10 takes that RTL to a layout, with 30 ps more hold margin
-at the SRAM inputs in the global-route repair. The layout handed over is
-the vt variant's (`build/flow/results/asap7/lira_imc/vt/6_final.odb` and
-`.gds`): route 10 after the threshold-swap ECO, which `make` builds as its
-last stage and which sign-off, the views and `make checks-final` take. The
-ECO rounds of `make eco` and `make eco2` are not part of `make`.
+at the SRAM inputs in the global-route repair, and the threshold-swap ECO
+(`make vt`) then changed 97 clock buffers of the gated branches and four
+buffers on input hold paths to their RVT twins (the vt layout).
+
+The RTL of c8cf1ed mends two more faults. Replays and retries take the
+buffer read port after 15 cycles of forced drain, so a line that waits for
+a spill row is no longer starved by full-rate hits, and a write of
+`INVAL_PAGE_LO` or `INVAL_PAGE_HI` while an invalidate waits ends with
+ERROR rather than holding the AHB slave, which with the page hold could
+last for good. The fix stage (`make fix`) makes the same change on the vt
+layout with 27 cells (`flow/fix/patch.txt`): the flow synthesizes the RTL
+of 70d1c29, taken from git, so that every stage up to vt repeats route 10,
+and the patch is applied to the synthesized netlist and to the routed
+database alike. The patched block was routed again from its guides, because
+the detailed router left 540 violations against kept wires when only the
+changed nets were routed. The ECO rounds of `make eco` and `make eco2` are
+not part of `make`, and last ran at 1b2b364 on route 9.
 
 ## Targets and results
 
-Figures that name the vt layout come from the full `signoff run` on the
-layout handed over, route 10 after the threshold-swap ECO (RTL of 66de1cb,
-flow of 94f3b33, `runs/route-10.rst`), or from `make checks-final` on it.
-Figures that name route 10 come from `signoff run --only
-slack,electrical,clocks` on route 10's layout before the ECO. Older routed
-figures come from the `signoff run` on route 8's layout (RTL of b38f8d1,
-flow of 36d5a98, `runs/route-8.rst`), called "sign-off on route 8" below;
-`runs/signoff.csv` holds the recorded figures, those of placement, slack
-and exceptions renewed on the vt layout. Figures that name route 9 come
-from the ECO stage's own extraction and timing of route 9's routed layout,
-and those that name route 6 from the complete run on route 6's layout
+Figures that name the fix layout come from the full `signoff run` on the
+layout handed over (RTL of c8cf1ed, flow of 0a13af0, `runs/route-10-fix.rst`)
+or from `make checks-final` and `make check-views` on it. Figures that name
+the vt layout come from the full sign-off on route 10 after the
+threshold-swap ECO (`runs/route-10.rst`). Older routed figures come from the
+`signoff run` on route 8's layout (RTL of b38f8d1, flow of 36d5a98,
+`runs/route-8.rst`), called "sign-off on route 8" below; `runs/signoff.csv`
+holds the recorded figures, those of placement, slack and exceptions renewed
+on the vt layout, and every figure of the fix layout lies within its bound.
+Figures that name route 6 come from the complete run on route 6's layout
 (`runs/route-6.rst`). Bench, coverage and mutant figures come from the test
-command on 66de1cb unless they name another. Placement figures come from
-placement 7 (`runs/place-7.rst`), global placement with ideal clocks and no
-repair.
+command on the RTL of c8cf1ed with the bench of e9e1f84 unless they name
+another. Placement figures come from placement 7 (`runs/place-7.rst`),
+global placement with ideal clocks and no repair.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock at SS, 5% OCV | 1.0 GHz, setup met | vt layout: met in every mode and corner, +14.96 ps at SS (`u_ingress/u_queue/slot1[27]` to `u_buffer_ctrl/entry[9].pred_ok`), as in route 10 (+14.9 ps); route 8: -55.8 ps before its ECO round | sign-off on the vt layout (`runs/route-10.rst`); sign-off on route 8 |
-| fabric clock | 500 MHz | vt layout: setup met in every mode and corner; route 8: the worst `hclk` path has +725 ps at SS in func | sign-off on the vt layout; sign-off on route 8 |
-| scan shift | 100 MHz | vt layout: setup met in shift mode at every corner (+352 ps at SS), hold as in func | sign-off on the vt layout |
-| hold (SS and FF) | met | vt layout: +24.1 ps at SS, +11.7 ps at TT and **+2.2 ps** at FF (`ev_data[80]` to `u_ingress/u_queue/slot0[120]`), in every mode; route 10 before the ECO: -0.05 ps at FF on one endpoint | sign-off on the vt layout; sign-off --only slack,electrical,clocks on route 10 |
-| modes | func, mbist, shift | one SDC each; on the vt layout sdc (33 of 33), constrained (26 of 26) and exceptions (3 of 3) pass, 14 exceptions over 1,260 endpoints | sign-off on the vt layout |
-| starting utilization | 52% | 51.2% at the first synthesis (outline 386.10 x 154.44 um); 55.9% of the core at placement; 60.6% of the core in the vt layout (standard cells and macros) | place-3; `make checks-final` on the vt layout |
-| SLVT share | at most 35% of cells | vt layout: 13.1% of cells (18,350 of 139,911; 9.3% of area), and 101 RVT cells; 14.4% of cells at placement | `make checks-final` on the vt layout; placement 7 |
-| static IR drop | 3% per rail | vt layout: 2.05% on VDD and 1.84% on VSS (14.3 and 12.9 mV, under `u_compressor`'s stage-2 clock leaves), at TT with the workload's activity, 202.1 mW | sign-off on the vt layout |
-| clock tree | port registers within 50 ps of their mean, clock-pin slew 60 ps at typical | vt layout: 45.9 ps at SS in func and mbist (`u_ingress/u_queue/slot0[440]` at 520.3 ps against a mean of 566.2 ps, 0 of 3,334 port registers outside), clock-pin slew 48.1 ps at TT, 24 of 24 items; route 10 before the ECO: 56.3 ps | sign-off on the vt layout (`runs/route-10.rst`) |
-| scan chains | 16, balanced within 2% | vt layout: 16 chains of 1,436 to 1,437 flops (0.07%); the shift simulation flushes every chain and passes the pattern on the final netlist | `make checks-final` on the vt layout |
+| core clock at SS, 5% OCV | 1.0 GHz, setup met | fix layout: met in every mode and corner, +22.9 ps at SS (`u_compressor/e1_line[29]` to `u_compressor/e2_zero`); vt layout: +14.96 ps; route 8: -55.8 ps before its ECO round | sign-off on the fix layout (`runs/route-10-fix.rst`); sign-off on route 8 |
+| fabric clock | 500 MHz | fix layout: setup met in every mode and corner; route 8: the worst `hclk` path has +725 ps at SS in func | sign-off on the fix layout; sign-off on route 8 |
+| scan shift | 100 MHz | fix layout: setup met in shift mode at every corner (+251.3 ps at SS, on the `hclk` to `clk` register path into `INVAL_PAGE_LO`), hold as in func | sign-off on the fix layout |
+| hold (SS and FF) | met | fix layout: +20.9 ps at SS, +10.7 ps at TT and **+0.9 ps** at FF (`ev_data[80]` to `u_ingress/u_queue/slot0[120]`), in every mode; vt layout: +2.2 ps at FF on the same path | sign-off on the fix layout; sign-off on the vt layout |
+| modes | func, mbist, shift | one SDC each; on the fix layout sdc (33 of 33), constrained (26 of 26) and exceptions (3 of 3) pass, 14 exceptions over 1,260 endpoints | sign-off on the fix layout |
+| starting utilization | 52% | 51.2% at the first synthesis (outline 386.10 x 154.44 um); 55.9% of the core at placement; 60.6% of the core in the fix layout (standard cells and macros) | place-3; `make checks-final` on the fix layout |
+| SLVT share | at most 35% of cells | fix layout: 13.1% of cells (18,350 of 139,938; 9.3% of area), and 101 RVT cells; 14.4% of cells at placement | `make checks-final` on the fix layout; placement 7 |
+| static IR drop | 3% per rail | fix layout: 2.05% on VDD and 1.84% on VSS (14.3 and 12.9 mV, under `u_compressor`'s stage-2 clock leaves), at TT with the workload's activity, 202.1 mW | sign-off on the fix layout |
+| clock tree | port registers within 50 ps of their mean, clock-pin slew 60 ps at typical | fix layout: 47.9 ps at SS in func and mbist (`u_ingress/u_queue/slot0[440]` at 517.7 ps against a mean of 565.7 ps, 0 of 3,334 port registers outside), clock-pin slew 48.3 ps at TT, 24 of 24 items; vt layout: 45.9 ps | sign-off on the fix layout (`runs/route-10-fix.rst`) |
+| scan chains | 16, balanced within 2% | fix layout: 16 chains of 1,436 to 1,441 flops (0.35%), the five flops of the fix in chain 14; the shift simulation flushes every chain and passes the pattern on the final netlist | `make checks-final` on the fix layout |
 | control outputs after reset | never unknown (four-state) | none unknown in Icarus | `make check-xcheck` |
 | march test from AHB | passes, and finds a failing SRAM | passes on all 18 SRAMs; stuck bits in three macros are reported in the right fail bits | bench `+test=mbist`, `tests/mbist_fault_tb.sv` (a second bench top, which counts for coverage and mutants but not for gatesim or a release) |
-| sustained workload | 0.8 evictions per cycle | 0.805 on the default seed (0.798 to 0.830 over nine seeds, one under 0.8) | bench `+test=workload` on 66de1cb (test command) |
+| sustained workload | 0.8 evictions per cycle | 0.805 on the default seed (0.798 to 0.830 over nine seeds on 66de1cb, one under 0.8) | bench `+test=workload` on c8cf1ed (test command) |
 | peak throughput | one eviction and one probe per cycle | 1.000 and 0.997 | bench `+test=peak` |
 | probe answer without contention | at most 6 cycles | 6 cycles | bench `+test=latency` |
 | size | about 50,000 cells (estimate); signoff counts at most 1.5 times 100,000 | 110,001 cells at synthesis (signoff `size` passes) | route 6, sign-off on route 6 |
-| coverage | 90% of lines and branches | 99.5% of lines, 99.2% of branches | test command on 66de1cb |
+| coverage | 90% of lines and branches | 99.5% of lines, 99.2% of branches | test command on c8cf1ed; sign-off on the fix layout |
 | mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30) and 95% (19 of 20) by the main bench alone; 27 of 30 with the MBIST fault bench, and the four survivors are argued in the test document | test command on 66de1cb |
-| final netlist | the same logic as the RTL and the synthesized netlist | vt layout: sign-off's equiv (6 of 6), rtl (7 of 7; 79 of 72,926 points rest on 20,000 random cycles) and gatesim (24 of 24, every bench run on the synthesized and final netlists) pass | sign-off on the vt layout |
-| slew | 320 ps at every corner | vt layout: sign-off's electrical check passes every item (19 of 19: slew, capacitance) | sign-off on the vt layout |
-| layout | clean routing, drc and lvs | vt layout: routing 6 of 6 (no open, short or rule violation, 1,620,656 um), drc 3 of 3, lvs 7 of 7; route 10 routed with no router violation after nine passes | sign-off on the vt layout (`runs/route-10.rst`) |
+| final netlist | the same logic as the RTL and the synthesized netlist | fix layout: sign-off's equiv (6 of 6, against the synthesized netlist with the patch applied), rtl (7 of 7; 79 of 72,941 points rest on 20,000 random cycles) and gatesim (24 of 24, every bench run on the synthesized and final netlists) pass | sign-off on the fix layout |
+| slew | 320 ps at every corner | fix layout: sign-off's electrical check passes every item (19 of 19: slew, capacitance) | sign-off on the fix layout |
+| layout | clean routing, drc and lvs | fix layout: routing 6 of 6 (0 of 140,370 signal nets open, no short or rule violation, 1,620,820 um), drc 3 of 3, lvs 7 of 7; the block routed again with no router violation after seven passes | sign-off on the fix layout (`runs/route-10-fix.rst`) |
 
-`signoff/pending` is empty: route 10's slack and clocks rows went with the
-threshold-swap ECO. The project's own `check-design` misses one item on the
-vt layout, its port-register measure against the port registers' own mean
-(50.2 ps at SS against 50 ps; sign-off's port skew, against the mean of all
-registers, reads 45.9 ps). The vt layout has 97 RVT clock buffers and four
-RVT data buffers, where the specification's plan was LVT clock buffers. The
+`signoff/pending` is empty. The project's own `check-design` passes 15 of
+15 on the fix layout (its port-register measure against the port registers'
+own mean reads 49.7 ps at SS against 50 ps). The layout has 97 RVT clock
+buffers and four RVT data buffers from the vt stage, where the
+specification's plan was LVT clock buffers. The fix stage reroutes the whole
+block, since routing only the changed nets left violations against kept
+wires that the router did not move. The
 first readable final netlist named
 two lockup latches, 32 unread AHB inputs and the register handshake's
 crossings; they are listed in `signoff/lira_imc.toml` with their reasons.
@@ -118,7 +125,7 @@ spill write on any ring slot that a line still waiting for its first spill
 write can have taken, and ends every run by checking that no slot is left
 unwritten and that `SPILL_WPTR` counts the slots written; `review3` has a
 case in which the older of two spills leaves first. With it the test
-command passes on 66de1cb (lock, design, bench, coverage and mutants;
+command passes on c8cf1ed (lock, design, bench, coverage and mutants;
 workload 0.805).
 `make check-scan-shift` traces the chains in the netlist of the database
 that it checks, not in the stitcher's chain list (`scan_chains.txt`), which
@@ -206,10 +213,11 @@ The test command, which CI runs with the flow through global placement:
 | target | what it does |
 |---|---|
 | `make test` | the test command above |
-| `make place` | synthesis, floorplan and global placement in `build/flow/` |
+| `make place` | synthesis, floorplan and global placement in `build/flow/`; synthesis reads the RTL of the routed layout, commit 70d1c29, taken from git into `build/flow/layout_rtl/` |
 | `make final` | on through the clock tree, routing, fill and GDS |
 | `make vt` | the threshold-swap ECO on the routed layout, in `build/flow/results/asap7/lira_imc/vt/`: clock buffers of port registers outside the port skew window, and cells on the last hold paths, change to their twins of another threshold flavour, with no wire changed; then the flow's own final report, extraction and GDS (`flow/vt.mk`, `flow/scripts/vt_eco.tcl`) |
-| `make` | the same as `make vt`: the layout that sign-off, the views and `checks-final` take |
+| `make fix` | the functional ECO on the vt layout, in `build/flow/results/asap7/lira_imc/fix/`: the 27 cells of `flow/fix/patch.txt` bring the layout, routed from the RTL of 70d1c29, to the RTL of this tree, and the same steps make the synthesized netlist that sign-off compares with (`fix/1_2_yosys.v`); the new cells are legalized with every other cell locked and the block is routed again from the guides (`flow/fix.mk`, `flow/scripts/fix_eco.tcl`, `flow/scripts/fix_netlist.py`) |
+| `make` | the same as `make fix`: the layout that sign-off, the views and `checks-final` take |
 | `make eco` | ECO round on the routed layout, outside `make` and CI: slew, setup and hold repair from the extraction, with only the changed nets and those of their neighbouring cells routed again (`flow/scripts/eco.tcl`), in `build/flow/results/asap7/lira_imc/eco/`; it last ran at 1b2b364 on route 9, and a round that leaves router violations writes no layout |
 | `make eco2` | a second round of the same script on the first round's layout, in `eco2/`, outside `make` and CI |
 | `make signoff` | every `signoff` check on the routed layout |
@@ -241,12 +249,12 @@ scheduling priority beside a full sign-off run) passed all 7 parts in
 `make check-views` holds the views to each other and to the layout (ports,
 LEF pins and size, GDS top cell and box, the supply pins of both Liberty
 views, the scan chain list against the netlist and the ports, and the slow
-Liberty's port timing against the 380 ps budgets). On the views of the vt
+Liberty's port timing against the 380 ps budgets). On the views of the fix
 layout (`make views FLOW_THREADS=8`) it passes 17 of 17: the slow view's
-worst clock-to-output (960.1 ps at `dw_loc[2]`) leaves 472.6 ps outside,
-and its worst input setup 426.5 ps, against 380 ps. A copy of the LEF with
+worst clock-to-output (960.6 ps at `dw_loc[2]`) leaves 472.7 ps outside,
+and its worst input setup 426.9 ps, against 380 ps. A copy of the LEF with
 `ev_addr[5]` moved and a chain list with one flop renamed fail, as they
-must (`runs/route-10.rst`). `write_timing_model` makes a signal pin of every
+must (`runs/route-10-fix.rst`). `write_timing_model` makes a signal pin of every
 port and writes no voltage map, so `flow/scripts/views_liberty.tcl`
 rewrites its output: `VDD` and `VSS` become supply pins at the voltage of
 the corner's cell libraries (0.63 V slow, 0.77 V fast), and every signal

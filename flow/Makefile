@@ -28,10 +28,12 @@ ORFS_ROUTE = $(ORFS_LATE) PRE_DETAIL_ROUTE_TCL=flow/scripts/drt_pre.tcl
 # RTL of the routed layout
 # The layout was routed from the RTL of LAYOUT_RTL_COMMIT, and the fix stage
 # (flow/fix.mk) brings it to the RTL of this tree by a functional ECO. The
-# flow synthesizes that commit's RTL, taken from git into the build folder.
+# flow synthesizes the layout's RTL, made in the build folder from the tree's
+# RTL and the reverse patch flow/fix/layout_rtl.patch.
 LAYOUT_RTL_COMMIT = 70d1c29e29d4dc4975673349ae0f79636e0a3782
+LAYOUT_RTL_PATCH  = flow/fix/layout_rtl.patch
 LAYOUT_RTL_DIR    = $(FLOW_WORK)/layout_rtl
-FLOW_RTL = $(sort $(filter %.v,$(shell git ls-tree --name-only $(LAYOUT_RTL_COMMIT) rtl/)))
+FLOW_RTL = $(sort $(wildcard rtl/*.v))
 PIN_ORDER_FILE ?= flow/pin_order.txt
 FLOW_SDC = $(sort $(wildcard constraints/*.sdc))
 
@@ -62,11 +64,13 @@ $(1): $(2)
 	fi
 endef
 
-# Synthesis hashes the layout's RTL under its names in the tree
+# Synthesis hashes the layout's RTL under its names in the tree. A patch
+# that no longer applies to the tree's RTL stops it.
 .PHONY: synth
 synth:
-	@mkdir -p $(FLOW_STAMPS) && rm -rf $(LAYOUT_RTL_DIR) && mkdir -p $(LAYOUT_RTL_DIR)
-	@git archive $(LAYOUT_RTL_COMMIT) rtl | tar -x -C $(LAYOUT_RTL_DIR)
+	@mkdir -p $(FLOW_STAMPS) && rm -rf $(LAYOUT_RTL_DIR) && mkdir -p $(LAYOUT_RTL_DIR)/rtl
+	@cp $(FLOW_RTL) $(LAYOUT_RTL_DIR)/rtl/ && patch -s -p1 -d $(LAYOUT_RTL_DIR) < $(LAYOUT_RTL_PATCH) \
+		|| { echo "synth: $(LAYOUT_RTL_PATCH) does not take the tree's RTL to that of $(LAYOUT_RTL_COMMIT)"; exit 1; }
 	@hash=$$( { (cd $(LAYOUT_RTL_DIR) && sha256sum $(FLOW_RTL)); sha256sum $(FLOW_SDC) flow/config.mk; \
 		echo '$(FLOW_DONT_USE) $(FLOW_THREADS) clean_synth synth'; } | sha256sum | cut -d' ' -f1); \
 	if [ "$$hash" = "$$(cat $(FLOW_STAMPS)/synth 2>/dev/null)" ]; then \

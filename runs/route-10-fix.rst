@@ -9,7 +9,8 @@ AHB slave until the invalidate was taken, which with the page hold needs a
 ``PAGE_RELEASE`` through the same slave. A new layout from synthesis takes
 about five hours on this machine, so the change went into the vt layout as a
 functional ECO, ``make fix`` (``flow/fix.mk``). The flow now synthesizes the
-RTL of 70d1c29, taken from git, so every stage up to vt keeps route 10's
+RTL of 70d1c29, made from the tree's RTL by the reverse patch
+``flow/fix/layout_rtl.patch``, so every stage up to vt keeps route 10's
 stamps, and the fix stage brings that layout to the RTL of the tree.
 
 Patch

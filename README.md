@@ -57,7 +57,8 @@ a spill row is no longer starved by full-rate hits, and a write of
 ERROR rather than holding the AHB slave, which with the page hold could
 last for good. The fix stage (`make fix`) makes the same change on the vt
 layout with 27 cells (`flow/fix/patch.txt`): the flow synthesizes the RTL
-of 70d1c29, taken from git, so that every stage up to vt repeats route 10,
+of 70d1c29, made from the tree's RTL by the reverse patch
+`flow/fix/layout_rtl.patch`, so that every stage up to vt repeats route 10,
 and the patch is applied to the synthesized netlist and to the routed
 database alike. The patched block was routed again from its guides, because
 the detailed router left 540 violations against kept wires when only the
@@ -213,7 +214,7 @@ The test command, which CI runs with the flow through global placement:
 | target | what it does |
 |---|---|
 | `make test` | the test command above |
-| `make place` | synthesis, floorplan and global placement in `build/flow/`; synthesis reads the RTL of the routed layout, commit 70d1c29, taken from git into `build/flow/layout_rtl/` |
+| `make place` | synthesis, floorplan and global placement in `build/flow/`; synthesis reads the RTL of the routed layout, commit 70d1c29, made in `build/flow/layout_rtl/` from the tree's RTL and the reverse patch `flow/fix/layout_rtl.patch` |
 | `make final` | on through the clock tree, routing, fill and GDS |
 | `make vt` | the threshold-swap ECO on the routed layout, in `build/flow/results/asap7/lira_imc/vt/`: clock buffers of port registers outside the port skew window, and cells on the last hold paths, change to their twins of another threshold flavour, with no wire changed; then the flow's own final report, extraction and GDS (`flow/vt.mk`, `flow/scripts/vt_eco.tcl`) |
 | `make fix` | the functional ECO on the vt layout, in `build/flow/results/asap7/lira_imc/fix/`: the 27 cells of `flow/fix/patch.txt` bring the layout, routed from the RTL of 70d1c29, to the RTL of this tree, and the same steps make the synthesized netlist that sign-off compares with (`fix/1_2_yosys.v`); the new cells are legalized with every other cell locked and the block is routed again from the guides (`flow/fix.mk`, `flow/scripts/fix_eco.tcl`, `flow/scripts/fix_netlist.py`) |

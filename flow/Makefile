@@ -65,19 +65,24 @@ $(1): $(2)
 endef
 
 # Synthesis hashes the layout's RTL under its names in the tree. A patch
-# that no longer applies to the tree's RTL stops it.
+# that no longer applies to the tree's RTL stops it. Each call makes the
+# RTL in a folder of its own, since CI runs several calls side by side, and
+# only a call that synthesizes puts it in place.
 .PHONY: synth
 synth:
-	@mkdir -p $(FLOW_STAMPS) && rm -rf $(LAYOUT_RTL_DIR) && mkdir -p $(LAYOUT_RTL_DIR)/rtl
-	@cp $(FLOW_RTL) $(LAYOUT_RTL_DIR)/rtl/ && patch -s -p1 -d $(LAYOUT_RTL_DIR) < $(LAYOUT_RTL_PATCH) \
-		|| { echo "synth: $(LAYOUT_RTL_PATCH) does not take the tree's RTL to that of $(LAYOUT_RTL_COMMIT)"; exit 1; }
-	@hash=$$( { (cd $(LAYOUT_RTL_DIR) && sha256sum $(FLOW_RTL)); sha256sum $(FLOW_SDC) flow/config.mk; \
+	@mkdir -p $(FLOW_STAMPS) $(LAYOUT_RTL_DIR)
+	@work=$$(mktemp -d $(LAYOUT_RTL_DIR).XXXXXX) && mkdir -p $$work/rtl && cp $(FLOW_RTL) $$work/rtl/ \
+		&& patch -s -p1 -d $$work < $(LAYOUT_RTL_PATCH) \
+		|| { echo "synth: $(LAYOUT_RTL_PATCH) does not take the tree's RTL to that of $(LAYOUT_RTL_COMMIT)"; exit 1; }; \
+	hash=$$( { (cd $$work && sha256sum $(FLOW_RTL)); sha256sum $(FLOW_SDC) flow/config.mk; \
 		echo '$(FLOW_DONT_USE) $(FLOW_THREADS) clean_synth synth'; } | sha256sum | cut -d' ' -f1); \
 	if [ "$$hash" = "$$(cat $(FLOW_STAMPS)/synth 2>/dev/null)" ]; then \
+		rm -rf $$work; \
 		echo "synth: inputs unchanged"; \
 	else \
-		rm -f $(FLOW_STAMPS)/synth && $(ORFS) VERILOG_FILES="$(addprefix $(LAYOUT_RTL_DIR)/,$(FLOW_RTL))" \
-			clean_synth synth && echo $$hash > $(FLOW_STAMPS)/synth; \
+		rm -rf $(LAYOUT_RTL_DIR) && mv $$work $(LAYOUT_RTL_DIR) && rm -f $(FLOW_STAMPS)/synth \
+			&& $(ORFS) VERILOG_FILES="$(addprefix $(LAYOUT_RTL_DIR)/,$(FLOW_RTL))" clean_synth synth \
+			&& echo $$hash > $(FLOW_STAMPS)/synth; \
 	fi
 $(eval $(call flow_stage,floorplan,synth,$(FLOORPLAN_INPUTS),clean_floorplan do-floorplan))
 $(eval $(call flow_stage,place,floorplan,$(PLACE_INPUTS),clean_place do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp))

@@ -245,7 +245,9 @@ two layout runs (route 10's global-route repair and route 11's tree), with
 the test command taking 733 s of it. On a clean clone of 0505a87 with
 an empty home folder, `.ci/run` (eight flow threads, at the lowest
 scheduling priority beside a full sign-off run) passed all 7 parts in
-1,209 s, the flow through global placement taking 1,060 s of it.
+1,209 s, the flow through global placement taking 1,060 s of it. On a clean
+clone of fe3b80b with an empty home folder, `.ci/run` passed all 7 parts in
+1,193 s, synthesis reading the layout's RTL made from the reverse patch.
 
 `make check-views` holds the views to each other and to the layout (ports,
 LEF pins and size, GDS top cell and box, the supply pins of both Liberty

@@ -694,22 +694,30 @@ module imc_buffer_ctrl #(
 
     // Replay and retry wait
     // A forced drain wins the port ahead of replays and retries, and full-rate
-    // evictions can keep the drain forced for good. After RETRY_WAIT cycles of it
-    // with a replay or retry waiting, they take the port once. A cycle taken by a
-    // probe leaves the turn pending, so the wait stays bounded.
+    // evictions can keep the drain forced for good. The wait count starts when an
+    // offered replay or retry loses the selection to a forced drain or a probe,
+    // goes on in every cycle after, whether one is offered or not, and ends when
+    // a replay or retry takes the port. Unattached misses and replays are offered
+    // only in every other cycle, so the count must not stop in the cycles between.
+    // Once the count reaches RETRY_WAIT, the turn is pending: the next replay or
+    // retry offered comes ahead of the forced drain. A cycle taken by a probe
+    // leaves the turn pending, so the wait stays bounded.
     localparam [3:0] RETRY_WAIT = 4'd15;
 
     reg  [3:0] retry_wait;
     reg        retry_first;
-    wire       retry_lost = forced & (any_replay_q | any_retry_q) & ~(retry_first & ~probe_first);
+    wire       any_drain = (any_drain_q | any_unloaded) & drain_slot_ok;
+    wire       retry_offered = any_replay_q | any_retry_q;
+    wire       retry_lost = probe_first | (forced & ~retry_first & any_drain);
+    wire       retry_count = retry_offered ? retry_lost : (retry_wait != 4'd0);
 
     always @(posedge clk) begin
         if (rst) begin
             retry_wait <= 4'd0;
             retry_first <= 1'b0;
         end else begin
-            retry_wait <= retry_lost ? retry_wait + {3'd0, retry_wait != RETRY_WAIT} : 4'd0;
-            retry_first <= retry_lost & (retry_wait >= RETRY_WAIT - 4'd1);
+            retry_wait <= retry_count ? retry_wait + {3'd0, retry_wait != RETRY_WAIT} : 4'd0;
+            retry_first <= retry_count & (retry_wait >= RETRY_WAIT - 4'd1);
         end
     end
 
@@ -718,7 +726,6 @@ module imc_buffer_ctrl #(
     // picked in that cycle selects nothing now. A drain read that found the DRAM
     // write register held is offered again at once, so that only the drains
     // already selected after it can overtake it.
-    wire             any_drain = (any_drain_q | any_unloaded) & drain_slot_ok;
     wire [DEPTH-1:0] drain_candidates = (cand_drain | unloaded) & ~sel_bits;
     reg  [1:0]       kind;
     reg  [DEPTH-1:0] candidates;

@@ -156,9 +156,15 @@ module imc_core_regs (
     // A write to the invalidate page ends with ERROR and changes nothing while an
     // invalidate waits, because inval_page must stay stable until it is taken. Holding
     // the write instead would stall the bus for good once the invalidate in progress
-    // waits for a PAGE_RELEASE through this same slave.
+    // waits for a PAGE_RELEASE through this same slave. A pair is refused as a whole:
+    // after a refused write of INVAL_PAGE_LO, writes of INVAL_PAGE_HI end with ERROR
+    // too, until a write of INVAL_PAGE_LO is taken, since the invalidate may be taken
+    // between the two writes and INVAL_PAGE_HI would then issue a page made of the
+    // new bits 33:32 and the old bits 31:0.
+    reg  pair_refused;
     wire inval_write = acc_write & ((index == INVAL_PAGE_LO) | (index == INVAL_PAGE_HI));
-    wire refused = inval_write & inval_valid_r;
+    wire inval_lo_write = acc_write & (index == INVAL_PAGE_LO);
+    wire refused = (inval_write & inval_valid_r) | (acc_write & (index == INVAL_PAGE_HI) & pair_refused);
     wire request = req_seen & ~ack & ~handshake_rst;
     wire write = request & acc_write & mapped & ~refused;
 
@@ -213,6 +219,15 @@ module imc_core_regs (
                 MBIST_CTRL:    groups_r <= acc_wdata[2:0];
                 default: ;
             endcase
+        end
+    end
+
+    // refused pair: set by a refused write of INVAL_PAGE_LO, cleared by a taken one
+    always @(posedge clk) begin
+        if (rst) begin
+            pair_refused <= 1'b0;
+        end else if (request & inval_lo_write) begin
+            pair_refused <= inval_valid_r;
         end
     end
 

@@ -84,7 +84,9 @@ spilled lines while the block holds the page: it issues the page
 invalidate, waits until ``STATUS.invalidate_busy`` is low, writes the
 rebuilt page and its record, and writes ``PAGE_RELEASE``. The sequence is in the interface
 document, section Software. An invalidate written while another one still
-waits to be taken ends with an AHB ERROR and must be written again later. The page stays in traffic, and its writes
+waits to be taken ends with an AHB ERROR, on ``INVAL_PAGE_LO`` and on every
+later ``INVAL_PAGE_HI`` up to the next ``INVAL_PAGE_LO`` that is taken, so the
+whole pair must be written again later. The page stays in traffic, and its writes
 during the rebuild wait in the block until the release.
 
 The spill rate that software must keep up with is derived in the interface

@@ -223,8 +223,11 @@ Requests that meet
        ``INVAL_PAGE_LO`` or ``INVAL_PAGE_HI`` while an invalidate is
        waiting ends at once with ERROR and changes nothing, so a third pair
        written before the release of the first page is refused, and no
-       invalidate is lost or changed. Software writes it again once
-       ``invalidate_busy`` is low.
+       invalidate is lost or changed. The pair is refused as a whole. The
+       waiting invalidate can be taken between its two writes, so after a
+       refused ``INVAL_PAGE_LO`` every write of ``INVAL_PAGE_HI`` ends with
+       ERROR as well, until a write of ``INVAL_PAGE_LO`` is taken. Software
+       writes the pair again once ``invalidate_busy`` is low.
    * - a page release and a page invalidate
      - A release written while the invalidate is still busy takes effect as
        soon as the page is held. A release with no invalidate in progress
@@ -376,8 +379,10 @@ Unused bits read as 0. A write to a read-only register is ignored and ends
 with OKAY, and ``INVAL_PAGE_HI`` and ``PAGE_RELEASE`` read as 0. An access
 that is not 32 bits wide (``ahb_hsize`` 2) or not aligned (``ahb_haddr[1:0]``
 0) ends with ERROR, as does a write of ``INVAL_PAGE_LO`` or ``INVAL_PAGE_HI``
-while an earlier invalidate still waits to be taken, which changes nothing
-(see Requests that meet, two page invalidates). The counters
+while an earlier invalidate still waits to be taken, and a write of
+``INVAL_PAGE_HI`` after a refused ``INVAL_PAGE_LO``, until a write of
+``INVAL_PAGE_LO`` is taken. A refused write changes nothing (see Requests
+that meet, two page invalidates). The counters
 are 32 bits wide, wrap around and are cleared
 only by the core reset. A read returns the value at one ``clk`` edge, and a
 counter shows an event one ``clk`` cycle after it. ``MBIST_STATUS.done`` stays
@@ -430,7 +435,8 @@ back.
 
 One page is held at a time. An invalidate written while another one still
 waits behind the held page ends with ERROR (see Requests that meet, two page
-invalidates).
+invalidates). Software that gets ERROR on either write of a pair writes both
+again, ``INVAL_PAGE_LO`` first, once ``invalidate_busy`` is low.
 
 Spill rate
 ~~~~~~~~~~

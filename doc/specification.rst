@@ -487,13 +487,18 @@ and last the drain. A probe takes the port from a drain that was not
 forced.
 
 Full-rate evictions can keep the drain forced for as long as they last, so
-replays and retries get a turn of their own. After 15 cycles of forced drain
-with a replay or retry waiting, they come ahead of the forced drain for one
-selection. A cycle that a probe takes in that turn leaves the turn pending.
-A line that waits for a spill row, a miss entry or the release of its page
-is thus read at most 17 cycles after it can go on, while the buffer stays
-full. The buffer may then fill further, and ``ev_ready`` holds evictions
-back.
+replays and retries get a turn of their own. A wait count starts when an
+offered replay or retry loses the selection to a forced drain or a probe. It
+goes on in every cycle after, since replays and unattached misses are offered
+only in every other cycle, and it ends when a replay or retry takes the
+port. After 15 cycles the turn is pending, and the next replay or retry
+offered comes ahead of the forced drain. A cycle that a probe takes leaves
+the turn pending. A line that waits for a spill row, a miss entry or the
+release of its page is thus read at most 19 cycles after it is first offered
+while the buffer stays full (15 cycles of count, one to the next offer and
+two more when a probe takes that one), unless a replay or an older line of
+its kind takes that turn. The buffer may then fill further, and
+``ev_ready`` holds evictions back.
 
 A probe read never loses the port in more than 16 cycles running. After 15
 losses the next selection is left empty, and the probe takes the port in the

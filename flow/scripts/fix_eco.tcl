@@ -18,6 +18,7 @@ set dbu [$block getDbUnitsPerMicron]
 # Module prefixes in the flat database, and the cell each module's new cells start beside
 set ::prefixes {buffer_ctrl u_buffer_ctrl/ core_regs u_core_regs/}
 set anchors {buffer_ctrl any_retry_q$_SDFF_PP0_ core_regs _1059_}
+set chain_anchors {buffer_ctrl any_retry_q$_SDFF_PP0_ core_regs inval_valid_r$_SDFFE_PP0P_}
 
 proc db_name {module name} {
     return [dict get $::prefixes $module][string map {[ \\[ ] \\]} $name]
@@ -93,7 +94,7 @@ foreach line [split [read $patch] \n] {
             set master_name [lindex $words 3]
             if {$master_name eq "DFF"} {
                 set master_name SDFHx1_ASAP7_75t_L
-                lappend flops [db_name $module $name]
+                dict lappend flops $module [db_name $module $name]
             }
             set master [[ord::get_db] findMaster $master_name]
             if {$master eq "NULL"} {
@@ -143,32 +144,34 @@ close $patch
 puts "fix: [llength $added] cells added"
 
 # Scan
-# The new flops take scan enable from the anchor flop's net and join its
-# chain right after it.
-set anchor [find_cell buffer_ctrl [dict get $anchors buffer_ctrl]]
-set enable [[$anchor findITerm SE] getNet]
-set previous [[$anchor findITerm QN] getNet]
-set next_si {}
-foreach iterm [$previous getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SI"} {
-        lappend next_si $iterm
+# The new flops of a module take scan enable from a flop of that module and
+# join its chain right after it.
+foreach module [dict keys $flops] {
+    set anchor [find_cell $module [dict get $chain_anchors $module]]
+    set enable [[$anchor findITerm SE] getNet]
+    set previous [[$anchor findITerm QN] getNet]
+    set next_si {}
+    foreach iterm [$previous getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+            lappend next_si $iterm
+        }
     }
+    if {[llength $next_si] != 1} {
+        error "fix: [llength $next_si] chain pins on [$previous getName]"
+    }
+    set next_si [lindex $next_si 0]
+    $next_si disconnect
+    dict set ::touched [$enable getName] 1
+    dict set ::touched [$previous getName] 1
+    foreach name [dict get $flops $module] {
+        set flop [$block findInst $name]
+        [$flop findITerm SE] connect $enable
+        [$flop findITerm SI] connect $previous
+        set previous [[$flop findITerm QN] getNet]
+    }
+    $next_si connect $previous
+    puts "fix: [llength [dict get $flops $module]] flops join the chain after [$anchor getName], ahead of [[$next_si getInst] getName]"
 }
-if {[llength $next_si] != 1} {
-    error "fix: [llength $next_si] chain pins on [$previous getName]"
-}
-set next_si [lindex $next_si 0]
-$next_si disconnect
-dict set ::touched [$enable getName] 1
-dict set ::touched [$previous getName] 1
-foreach name $flops {
-    set flop [$block findInst $name]
-    [$flop findITerm SE] connect $enable
-    [$flop findITerm SI] connect $previous
-    set previous [[$flop findITerm QN] getNet]
-}
-$next_si connect $previous
-puts "fix: [llength $flops] flops join the chain after [$anchor getName], ahead of [[$next_si getInst] getName]"
 
 # Legalize the new cells only
 set held {}

@@ -4494,6 +4494,26 @@ module lira_imc_tb;
   // ------------------------------------------------------------------
   // A line waiting for a spill row against a drain kept forced by one hit a cycle
 
+  bit hits_stop = 0;
+
+  // Hits of class-2 and class-3 data into the class-5 slots of eight pages, one offered
+  // every cycle until hits_stop, first against a held DRAM port so that the buffer fills.
+  task automatic hit_stream(Page pages[$], int hold);
+    int next = 0;
+    board.force_dw = 0;
+    for (int k = 0; !hits_stop; k++) begin
+      if (k == hold) begin
+        board.force_dw = 1;
+      end
+      if (board.ev_offers.size() < 2) begin
+        void'(board.offer_eviction(at(pages[next % 8], (next / 8) % 64), GIVEN,
+                                   board.pick_pool_of(2 + board.random(2))));
+        next++;
+      end
+      @(posedge clk);
+    end
+  endtask
+
   task automatic test_retry_starve();
     int hold = 48 + 30;
     // a waiting retry gets the port within 16 cycles, so this leaves a wide margin
@@ -4504,11 +4524,11 @@ module lira_imc_tb;
     Page rebuilt;
     Write write;
     logic [31:0] status;
+    int filled = 0;
+    longint start = 0;
     longint freed = 0;
     longint accepted = 0;
     int line;
-    int next = 0;
-    bit stop = 0;
     software_start(64);
 
     // sixteen rows fill the spill table
@@ -4549,30 +4569,24 @@ module lira_imc_tb;
       return;
     end
 
-    // Hits of class-2 and class-3 data into class-5 slots, one offered every cycle,
-    // first against a held DRAM port so that the buffer fills.
-    board.force_dw = 0;
+    // The hits fill the buffer while the DRAM port is held, which gives its depth, and
+    // the rebuild comes while they go on.
+    hits_stop = 0;
+    start = board.cycle;
     fork
+      hit_stream(wide, hold);
       begin
-        for (int k = 0; !stop; k++) begin
-          if (k == hold) begin
-            board.force_dw = 1;
-          end
-          if (board.ev_offers.size() < 2) begin
-            void'(board.offer_eviction(at(wide[next % 8], (next / 8) % 64), GIVEN,
-                                       board.pick_pool_of(2 + board.random(2))));
-            next++;
-          end
+        wait_cycles(hold - 20);
+        reg_read(STATUS, status);
+        filled = status[22:16];
+        while (board.cycle < start + hold + 300) begin
           @(posedge clk);
         end
-      end
-      begin
-        wait_cycles(hold + 300);
         reg_read(STATUS, status);
-        $display("retry starve: %0d buffer entries used before the rebuild", status[22:16]);
-        if (status[22:16] < 40) begin
-          board.fail($sformatf("retry starve: only %0d buffer entries used, so the drain is not forced",
-                               status[22:16]));
+        $display("retry starve: %0d of %0d buffer entries used before the rebuild", status[22:16], filled);
+        if (status[22:16] < filled - 8) begin
+          board.fail($sformatf("retry starve: only %0d of %0d buffer entries used, so the drain is not forced",
+                               status[22:16], filled));
         end
         hold_page(rebuilt, 2000);
         board.rewrite_page(rebuilt);
@@ -4591,7 +4605,7 @@ module lira_imc_tb;
           $display("retry starve: line %h written %0d cycles after its row was freed, %0d hits taken meanwhile",
                    write.address, board.cycle - freed, board.evictions - accepted);
         end
-        stop = 1;
+        hits_stop = 1;
       end
     join
     stop_traffic();

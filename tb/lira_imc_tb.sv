@@ -4690,11 +4690,260 @@ module lira_imc_tb;
     final_checks();
   endtask
 
-  // the cases of the third fault review, with a core reset between them
+  // ------------------------------------------------------------------
+  // The held lines of a released page against a drain kept forced by one hit a cycle
+
+  task automatic test_held_starve();
+    int hold = 48 + 30;
+    // a held line is read, misses, is filled and is written in about 100 cycles
+    int bound = 300;
+    Page wide[$];
+    Page page;
+    int lines[2];
+    Write writes[2];
+    longint written[2];
+    logic [31:0] status;
+    int filled = 0;
+    longint start = 0;
+    longint released = 0;
+    longint accepted = 0;
+    software_start(64);
+
+    // eight hit pages and the page that is held
+    for (int j = 0; j < 8 + keep_rolled; j++) begin
+      wide.push_back(board.new_page(60 + j, WIDE));
+      warm_page(wide[j]);
+    end
+    page = board.new_page(68, WIDE);
+    warm_page(page);
+    hold_page(page);
+
+    // two lines of the held page wait in the buffer
+    lines[0] = board.find_line(page, 0, 5, 5, '{});
+    lines[1] = board.find_line(page, 0, 5, 5, '{lines[0]});
+    for (int j = 0; j < 2 + keep_rolled; j++) begin
+      void'(board.offer_eviction(at(page, lines[j]), GIVEN, board.pick_pool_of(2 + board.random(2))));
+    end
+    wait_offers();
+    wait_cycles(20);
+
+    // The buffer fills while the DRAM port is held, which gives its depth, and stays
+    // above the forced-drain level once the hits go on at full rate.
+    hits_stop = 0;
+    start = board.cycle;
+    fork
+      hit_stream(wide, hold);
+      begin
+        wait_cycles(hold - 20);
+        reg_read(STATUS, status);
+        filled = status[22:16];
+        while (board.cycle < start + hold + 300) begin
+          @(posedge clk);
+        end
+        reg_read(STATUS, status);
+        $display("held starve: %0d of %0d buffer entries used before the release", status[22:16], filled);
+        if (status[22:16] < filled - 8) begin
+          board.fail($sformatf("held starve: only %0d of %0d buffer entries used, so the drain is not forced",
+                               status[22:16], filled));
+        end
+        reg_write(PAGE_RELEASE, 32'd0);
+        board.hold_end();
+        released = board.cycle;
+        accepted = board.evictions;
+        for (int j = 0; j < 2 + keep_rolled; j++) begin
+          writes[j] = page.lines[lines[j]].writes[$];
+          written[j] = -1;
+        end
+        while ((written[0] < 0 || written[1] < 0) && board.cycle - released <= bound) begin
+          @(posedge clk);
+          for (int j = 0; j < 2 + keep_rolled; j++) begin
+            if (written[j] < 0 && !board.all_writes.exists(writes[j].id)) begin
+              written[j] = board.cycle;
+            end
+          end
+        end
+        for (int j = 0; j < 2 + keep_rolled; j++) begin
+          if (written[j] < 0) begin
+            board.fail($sformatf("held line %h not written %0d cycles after its page was released, %0d hits taken",
+                                 writes[j].address, board.cycle - released, board.evictions - accepted));
+          end else begin
+            $display("held starve: line %h written %0d cycles after the release", writes[j].address,
+                     written[j] - released);
+          end
+        end
+        $display("held starve: %0d hits taken after the release", board.evictions - accepted);
+        hits_stop = 1;
+      end
+    join
+    stop_traffic();
+    wait_quiet(20000, "held starve");
+    final_checks();
+  endtask
+
+  // ------------------------------------------------------------------
+  // A third invalidate pair whose writes fall on both sides of the taking of the second
+
+  // core reset after a failed check, so that the next d starts clean
+  task automatic split_recover();
+    board.held = null;
+    board.deferred_address.delete();
+    board.deferred_pool.delete();
+    board.force_dw = -1;
+    core_reset(10);
+    software_start(64);
+  endtask
+
+  task automatic test_split_pair();
+    int limit = 200;
+    software_start(64);
+
+    // The first page is held once its data write is accepted, and the second invalidate
+    // is taken at once behind its early release. The DRAM port opens d cycles after the
+    // address phase of the third pair's INVAL_PAGE_LO, which moves that taking across
+    // the two writes of the pair.
+    for (int d = 0; d < 14 + keep_rolled; d++) begin
+      Page pages[3];
+      int earlier[3];
+      logic [33:0] number;
+      logic [31:0] unused;
+      bit low_error;
+      bit low_done;
+      bit high_error;
+      bit high_done;
+      string low_answer;
+      string high_answer;
+      bit refused;
+      int line;
+      int waited;
+      int errors;
+
+      // three pages, the last two with the same page bits 33:32
+      pages[0] = board.new_page(160 + 3 * d, PLAIN);
+      pages[1] = board.new_page(161 + 3 * d, PLAIN);
+      do begin
+        number = {pages[1].number[33:32], 24'(board.random64()), 8'(162 + 3 * d)};
+      end while (board.pages.exists(number));
+      pages[2] = board.create_page(number, PLAIN);
+      for (int j = 0; j < 3 + keep_rolled; j++) begin
+        warm_page(pages[j]);
+        earlier[j] = pages[j].requests;
+      end
+      errors = board.errors;
+
+      // a line of the first page held in the DRAM write register
+      board.force_dw = 0;
+      evict_now(at(pages[0], board.find_line(pages[0], 0, 1, 7, '{})), FIT);
+      waited = 0;
+      while (!board.s_dw_valid && waited < limit) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (!board.s_dw_valid) begin
+        board.fail($sformatf("split pair d=%0d: no dw_ offer for the line of the first page", d));
+      end
+
+      // the first invalidate and its release, the second pair waiting
+      issue_hold(pages[0]);
+      reg_write(PAGE_RELEASE, 32'd0);
+      issue_hold(pages[1]);
+      reg_expect(STATUS, 32'h14, 32'h04, $sformatf("split pair d=%0d: second pair waiting", d));
+
+      // the third pair, back to back, with the DRAM port opening d cycles into it
+      fork
+        begin
+          ahb_bounded(1, INVAL_PAGE_LO, pages[2].number[31:0], limit, unused, low_error, low_done);
+          ahb_bounded(1, INVAL_PAGE_HI, {30'd0, pages[2].number[33:32]}, limit, unused, high_error, high_done);
+        end
+        begin
+          wait (ahb_phase == 1);
+          wait_cycles(d);
+          board.force_dw = 1;
+        end
+      join
+      if (!low_done || !high_done) begin
+        board.fail($sformatf("split pair d=%0d: a write of the third pair got no answer in %0d hclk cycles", d,
+                             limit));
+        split_recover();
+        continue;
+      end
+      low_answer = low_error ? "ERROR" : "OKAY";
+      high_answer = high_error ? "ERROR" : "OKAY";
+      $display("split pair d=%0d: INVAL_PAGE_LO %s, INVAL_PAGE_HI %s", d, low_answer, high_answer);
+      if (low_error != high_error) begin
+        board.fail($sformatf("split pair d=%0d: INVAL_PAGE_LO ended with %s and INVAL_PAGE_HI with %s", d,
+                             low_answer, high_answer));
+      end
+      refused = low_error;
+
+      // the first page was held and released once its data write was accepted
+      wait_page(pages[0], limit);
+      board.hold_start(pages[0]);
+      board.hold_end();
+
+      // the second page is held with no invalidate waiting behind it
+      poll_status(4, 1, 50, $sformatf("split pair d=%0d: second page held", d));
+      reg_expect(STATUS, 32'h14, refused ? 32'h10 : 32'h14,
+                 $sformatf("split pair d=%0d: second page held, third pair %s", d, refused ? "refused" : "waiting"));
+      reg_expect(INVAL_PAGE_LO, '1, refused ? pages[1].number[31:0] : pages[2].number[31:0],
+                 $sformatf("split pair d=%0d: invalidate page", d));
+      if (board.errors > errors) begin
+        split_recover();
+        continue;
+      end
+      board.hold_start(pages[1]);
+
+      // Once released, the second page is not held again and its lines are placed.
+      reg_write(PAGE_RELEASE, 32'd0);
+      board.hold_end();
+      if (refused) begin
+        reg_expect(STATUS, 32'h14, 32'h0, $sformatf("split pair d=%0d: second page released", d));
+      end
+      line = board.find_line(pages[1], 0, 1, 7, '{});
+      evict_now(at(pages[1], line), FIT);
+      wait_page(pages[1], 1000);
+      if (board.errors > errors) begin
+        board.fail($sformatf("split pair d=%0d: line %h of the released second page was not written", d,
+                             at(pages[1], line)));
+        split_recover();
+        continue;
+      end
+
+      // the third pair written again once no invalidate is busy, or taken the first time
+      if (refused) begin
+        poll_status(2, 0, 50, $sformatf("split pair d=%0d: no invalidate busy", d));
+        hold_page(pages[2], limit);
+      end else begin
+        hold_page(pages[2], limit, 1);
+      end
+      release_page();
+
+      // each page was invalidated once
+      for (int j = 0; j < 3 + keep_rolled; j++) begin
+        if (j != 1) begin
+          evict_now(at(pages[j], board.find_line(pages[j], 0, 0, 7, '{})), FIT);
+          wait_request(pages[j], earlier[j] + 1);
+          wait_page(pages[j], 1000);
+        end
+        evict_now(at(pages[j], board.find_line(pages[j], 0, 0, 7, '{})), FIT);
+        wait_page(pages[j], 1000);
+        expect_requests(pages[j], earlier[j] + 1, $sformatf("split pair d=%0d: lines after the releases", d));
+      end
+      if (board.errors > errors) begin
+        split_recover();
+      end
+    end
+    final_checks();
+  endtask
+
+  // starvation under a forced drain and third invalidate pairs, with a core reset between the cases
   task automatic test_review5();
     test_retry_starve();
     core_reset(10);
     test_third_invalidate();
+    core_reset(10);
+    test_held_starve();
+    core_reset(10);
+    test_split_pair();
   endtask
 
   // ------------------------------------------------------------------

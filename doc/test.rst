@@ -278,7 +278,7 @@ The runs ``review1`` to ``review4`` hold the cases of the design reviews. The
 cases below were added to them, and the run ``ring`` was added for the
 largest spill ring slots. Sign-off takes at most twelve runs, so
 ``review4`` runs its cases one after another with a core reset between
-them. Its last two cases can also be run alone as ``review5``. They cover
+them. Its last four cases can also be run alone as ``review5``. They cover
 the tag copies of the miss entries, the spill bypass, the links and flags
 that each buffer entry keeps and the ring location adder:
 
@@ -346,6 +346,15 @@ review4      three pages cached, the first invalidated and held and a     both w
              ``INVAL_PAGE_HI`` written with the third page                goes ahead at the first release, the third pair
                                                                           written after the second release is taken, and
                                                                           each page is fetched again once
+review4      eight pages cached with slot class 5 and a ninth held with   each held line's ``dw_`` write is accepted
+             two lines written under the hold; ``dw_ready`` low for 78    within 300 cycles of the ``PAGE_RELEASE`` write,
+             cycles and then a hit in every cycle, and 300 cycles later   while the hits go on (60 to 100 cycles over
+             ``PAGE_RELEASE``                                             seeds 1 to 5 on the RTL of 5f2f4bd)
+review4      a first page invalidated and released while its data write   the third pair is refused whole (both writes end
+             waits for ``dw_ready``, a second pair taken, then a third    with ERROR) or taken whole, the second page is
+             pair whose second page shares page bits 33:32 with the       held once and not again after its release, the
+             second, with ``dw_ready`` rising 0 to 13 cycles after the    third pair written again is taken, and each
+             third pair's ``INVAL_PAGE_LO``                               page is fetched again once
 ===========  ===========================================================  ================================================
 
 Software in the testbench rebuilds a page as the interface's Software

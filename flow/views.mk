@@ -5,9 +5,6 @@ VIEWS_WORK    ?= build/views
 VIEWS_STAGE   ?= $(LAYOUT_STAGE)
 VIEWS_ODB     ?= $(LAYOUT_RESULTS)/6_final.odb
 VIEWS_GDS     ?= $(LAYOUT_RESULTS)/6_final.gds
-# The ECO rounds keep every chain as the clock-tree stage ordered it and
-# write no chain list of their own, so the list comes from the main flow.
-VIEWS_CHAINS  ?= $(FLOW_RESULTS)/scan_chains.txt
 VIEWS_MODES    = func mbist shift
 VIEWS_CORNERS  = slow fast
 VIEWS_LOGS     = $(VIEWS_WORK)/logs
@@ -49,16 +46,19 @@ check-views:
 		grep -F 'FAIL  scan_chain_cells: not in the netlist: ' $(CHECK_WORK)/views_flop_renamed.log; \
 	fi
 
-$(VIEWS_ODB) $(VIEWS_GDS) $(VIEWS_CHAINS):
+$(VIEWS_ODB) $(VIEWS_GDS):
 	@echo "views: $@ is missing, so no view can be written from it" >&2; exit 1
 
 $(VIEWS_WORK)/lira_imc.gds: $(VIEWS_GDS)
 	@mkdir -p $(VIEWS_WORK)
 	cp $< $@
 
-$(VIEWS_WORK)/lira_imc_scan_chains.txt: $(VIEWS_CHAINS)
-	@mkdir -p $(VIEWS_WORK)
-	cp $< $@
+# Chain list traced in the views' netlist, since the fix stage puts its new
+# flops into chains that the stitcher's list (scan_chains.txt) leaves out
+$(VIEWS_WORK)/lira_imc_scan_chains.txt: $(VIEWS_WORK)/lira_imc.v tests/scan_shift/chains.py
+	@mkdir -p $(VIEWS_LOGS)
+	python3 tests/scan_shift/chains.py $< --list $@ > $(VIEWS_LOGS)/chains.log \
+		|| { rm -f $@; cat $(VIEWS_LOGS)/chains.log; exit 1; }
 
 # Abstract, netlist and parasitics come from one session on the database
 $(VIEWS_WORK)/lira_imc.lef $(VIEWS_WORK)/lira_imc.v $(VIEWS_WORK)/lira_imc.spef &: $(VIEWS_ODB) flow/scripts/views.tcl

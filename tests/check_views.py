@@ -648,6 +648,11 @@ def compare(loaded, options):
     faults += [f"{sample(other)}"] if other else []
     check("scan_chain_cells", not faults, "; ".join(faults) or
           f"{flops:,} scan flops and {latches} lockup latches of {len(chains)} chains, each in the netlist")
+    listed = {name for elements in chains.values() for name, _ in elements}
+    unlisted = sorted(name for name, master in instances.items() if master.startswith("SDF") and name not in listed)
+    check("scan_chain_complete", not unlisted,
+          f"on no chain: {sample(unlisted)}" if unlisted else
+          f"every scan flop of the netlist ({flops:,}) on a chain")
     ends = {f"scan_in[{chain}]": "input" for chain in chains} | {f"scan_out[{chain}]": "output" for chain in chains}
     missing = sorted(name for name in ends if name not in signal)
     turned = sorted(name for name in ends if name in signal and signal[name] != ends[name])

@@ -100,6 +100,45 @@ def trace(cells, loads, chain):
     return path, inversions, None
 
 
+def clock_root(cells, drivers, net):
+    """The clock port behind a clock pin's net, through the tree's buffers and clock gates."""
+    seen = set()
+    while net not in ("clk", "hclk"):
+        if net in seen or net not in drivers:
+            return None
+        seen.add(net)
+        master, pins = cells[drivers[net]]
+        if is_buffer(master) or is_inverter(master):
+            net = pins.get("A", "")
+        elif master.startswith("ICG"):
+            net = pins.get("CLK", "")
+        else:
+            return None
+    return net
+
+
+def write_list(path, cells, chains):
+    """The chain list of the hand-off views: chain, instance and its clock or lockup, in shift order."""
+    drivers = {}
+    for name, (master, pins) in cells.items():
+        for pin in ("Y", "GCLK"):
+            if pin in pins:
+                drivers[pins[pin]] = name
+    lines = []
+    for chain, elements in enumerate(chains):
+        for name, kind in elements:
+            if kind == "lockup":
+                clock = "lockup"
+            else:
+                clock = clock_root(cells, drivers, cells[name][1].get("CLK", ""))
+                if clock is None:
+                    raise SystemExit(f"FAIL  chain {chain}: the clock of {name} leads to no clock port")
+            escaped = name.replace("[", "\\[").replace("]", "\\]")
+            lines.append(f"{chain} {escaped} {clock}\n")
+    with open(path, "w") as target:
+        target.writelines(lines)
+
+
 def break_chain(text, cells, path):
     """The netlist with the SI pin of the middle flop of a traced chain tied low."""
     flops = [name for name, kind in path if kind == "flop"]
@@ -124,6 +163,7 @@ def main():
     parser.add_argument("--expect", help="file of 'length inversion' per chain for the bench")
     parser.add_argument("--break-chain", type=int, metavar="CHAIN", help="write a netlist with CHAIN cut")
     parser.add_argument("--output", help="netlist written by --break-chain")
+    parser.add_argument("--list", help="chain list written from the traced chains")
     args = parser.parse_args()
 
     cells, text = read_netlist(args.netlist)
@@ -152,6 +192,7 @@ def main():
     lengths = []
     expectations = []
     owner = {}
+    paths = []
     for chain in range(CHAINS):
         path, inversions, fault = trace(cells, loads, chain)
         flops = sum(1 for _, kind in path if kind == "flop")
@@ -163,6 +204,8 @@ def main():
             owner.setdefault(name, chain)
         check(f"chain {chain} traced", fault is None,
               f"{flops} flops and {lockups} lockups, {inversions} inversions" + (f", {fault}" if fault else ""))
+
+        paths.append(path)
 
         # A lockup latch adds no shift cycle, so the shift length is the flop count
         expectations.append((flops, inversions % 2))
@@ -183,6 +226,9 @@ def main():
         with open(args.expect, "w") as target:
             for length, parity in expectations:
                 target.write(f"{length} {parity}\n")
+
+    if args.list and not failed:
+        write_list(args.list, cells, paths)
 
     print(f"chains: {'FAIL' if failed else 'pass'}, {failed} failed")
     return 1 if failed else 0

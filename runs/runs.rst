@@ -56,13 +56,15 @@ route-10   c87ff69     global rt.   +7.33        --              +9.03     0    
 route-10   c87ff69     detail rt.   +14.9        0.0             -0.05     --         0       --            8
 route-10   94f3b33     vt ECO       +14.96       0.0             +2.20     --         0       --            8
 route-10   0a13af0     fix ECO      +22.91       0.0             +0.89     --         0       20,555        8
+route-10   ac72016     fix ECO 2    +24.63       0.0             +1.89     --         0       20,557        8
 route-11   3ee4f65     clock tree   -29.22       --              +9.17     --         --      --            6
 route-11   697b51c     global rt.   +5.65        --              --        0          --      --            6
 =========  ==========  ===========  ===========  ==============  ========  =========  ======  ============  =======
 
 The fix ECO line (``runs/route-10-fix.rst``) is sign-off's own timing of
 the functional ECO on the vt layout, routed again from the guides, on the
-RTL of c8cf1ed.
+RTL of c8cf1ed, and the fix ECO 2 line (``runs/route-10-fix2.rst``) that of
+the same stage with the patch of the RTL of 5f2f4bd.
 
 place-1 ran on the core RTL as first written, before its first commit (0909ff4).
 place-2 ran on the working tree between 0909ff4 and fb1522f. place-4 and

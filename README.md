@@ -15,12 +15,17 @@ The layout handed over is the fix layout
 (`build/flow/results/asap7/lira_imc/fix/6_final.odb` and `.gds`), route 10
 of the RTL of 70d1c29 after the threshold-swap ECO (`make vt`) and the
 functional ECO of `make fix`, which brings it to the RTL of this tree
-(`runs/route-10-fix.rst`). The full `signoff run` on it ends with **SIGNOFF
-PASS** (29 checks passed, five not applicable), with an empty
-`signoff/pending`: setup +22.9 ps at SS, hold +0.9 ps at FF, port skew
-47.9 ps at SS against 50 ps, IR drop 2.05% on VDD, and routing, drc, lvs,
-equivalence to the RTL, gate simulation and the constraint audits all
-clean. Hold at FF has less than 1 ps to spare on one input-port path.
+(RTL of 5f2f4bd, `runs/route-10-fix2.rst`). The full `signoff run` on it
+(flow of ac72016) passes every check but `record`, whose one miss is the
+count of endpoints under exceptions: 1,266 against the 1,260 recorded, six
+more because the new flop `u_core_regs/pair_refused` samples the AHB
+access registers and so falls under the register handshake's two
+exceptions in each of the three modes. A second full run with
+`--record`, which writes the figures of the fix layout to
+`runs/signoff.csv`, had not ended at this commit. Setup has +24.6 ps at SS, hold +1.9 ps at FF, port skew
+48.2 ps at SS against 50 ps, IR drop 2.05% on VDD, and routing, drc, lvs,
+equivalence to the RTL, gate simulation and the constraint audits are all
+clean. Hold at FF has less than 2 ps to spare on one input-port path.
 
 The flow runs from RTL to GDS with its own
 floorplan, power grid, clock-tree, scan and repair hooks. Route 8 took the
@@ -65,46 +70,62 @@ the detailed router left 540 violations against kept wires when only the
 changed nets were routed. The ECO rounds of `make eco` and `make eco2` are
 not part of `make`, and last ran at 1b2b364 on route 9.
 
+The RTL of 5f2f4bd mends two faults that remained. The retry count started
+again in every cycle in which no replay or retry was offered, and
+unattached misses and replays are offered only in every other cycle, so the
+held lines of a released page and the lines that wait for a miss entry
+were still starved under a forced drain. The count now runs from the first
+lost offer until a replay or retry takes the port. A refused write of
+`INVAL_PAGE_LO` followed by an `INVAL_PAGE_HI` that was taken could invalidate
+a page that software never named, so after a refused `INVAL_PAGE_LO` every
+`INVAL_PAGE_HI` is refused as well, until a write of `INVAL_PAGE_LO` is
+taken. The fix stage's patch grew from 27 to 40 cells for these two mends,
+and the whole block was routed again from the guides. The patch of 27 cells
+made the fix layout of `runs/route-10-fix.rst` at 9481585, and its steps
+are part of the present patch.
+
 ## Targets and results
 
 Figures that name the fix layout come from the full `signoff run` on the
-layout handed over (RTL of c8cf1ed, flow of 0a13af0, `runs/route-10-fix.rst`)
+layout handed over (RTL of 5f2f4bd, flow of ac72016, `runs/route-10-fix2.rst`)
 or from `make checks-final` and `make check-views` on it. Figures that name
+the first fix layout come from the full sign-off on the layout of the RTL of
+c8cf1ed (flow of 0a13af0, `runs/route-10-fix.rst`). Figures that name
 the vt layout come from the full sign-off on route 10 after the
 threshold-swap ECO (`runs/route-10.rst`). Older routed figures come from the
 `signoff run` on route 8's layout (RTL of b38f8d1, flow of 36d5a98,
 `runs/route-8.rst`), called "sign-off on route 8" below; `runs/signoff.csv`
 holds the recorded figures, those of placement, slack and exceptions renewed
-on the vt layout, and every figure of the fix layout lies within its bound.
+on the vt layout; every figure of the fix layout lies within its bound but
+the count of excepted endpoints.
 Figures that name route 6 come from the complete run on route 6's layout
-(`runs/route-6.rst`). Bench, coverage and mutant figures come from the test
-command on the RTL of c8cf1ed with the bench of e9e1f84 unless they name
-another. Placement figures come from placement 7 (`runs/place-7.rst`),
+(`runs/route-6.rst`). Bench, coverage and mutant figures come from the full sign-off on the fix
+layout (RTL of 5f2f4bd, bench of ff94f79) unless they name another. Placement figures come from placement 7 (`runs/place-7.rst`),
 global placement with ideal clocks and no repair.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock at SS, 5% OCV | 1.0 GHz, setup met | fix layout: met in every mode and corner, +22.9 ps at SS (`u_compressor/e1_line[29]` to `u_compressor/e2_zero`); vt layout: +14.96 ps; route 8: -55.8 ps before its ECO round | sign-off on the fix layout (`runs/route-10-fix.rst`); sign-off on route 8 |
+| core clock at SS, 5% OCV | 1.0 GHz, setup met | fix layout: met in every mode and corner, +24.6 ps at SS (`u_ingress/u_queue/slot1[27]` to `u_buffer_ctrl/entry[39].pred_ok`); first fix layout: +22.9 ps; vt layout: +14.96 ps; route 8: -55.8 ps before its ECO round | sign-off on the fix layout (`runs/route-10-fix2.rst`); sign-off on route 8 |
 | fabric clock | 500 MHz | fix layout: setup met in every mode and corner; route 8: the worst `hclk` path has +725 ps at SS in func | sign-off on the fix layout; sign-off on route 8 |
-| scan shift | 100 MHz | fix layout: setup met in shift mode at every corner (+251.3 ps at SS, on the `hclk` to `clk` register path into `INVAL_PAGE_LO`), hold as in func | sign-off on the fix layout |
-| hold (SS and FF) | met | fix layout: +20.9 ps at SS, +10.7 ps at TT and **+0.9 ps** at FF (`ev_data[80]` to `u_ingress/u_queue/slot0[120]`), in every mode; vt layout: +2.2 ps at FF on the same path | sign-off on the fix layout; sign-off on the vt layout |
-| modes | func, mbist, shift | one SDC each; on the fix layout sdc (33 of 33), constrained (26 of 26) and exceptions (3 of 3) pass, 14 exceptions over 1,260 endpoints | sign-off on the fix layout |
+| scan shift | 100 MHz | fix layout: setup met in shift mode at every corner (+225.2 ps at SS, on the `hclk` to `clk` register path into `INVAL_PAGE_LO`), hold as in func | sign-off on the fix layout |
+| hold (SS and FF) | met | fix layout: +21.8 ps at SS and +12.1 ps at TT (`u_core_regs/inval_valid_r` to the new `pair_refused`'s scan input), and **+1.9 ps** at FF (`ev_data[80]` to `u_ingress/u_queue/slot0[120]`), in every mode; first fix layout: +0.9 ps at FF, vt layout: +2.2 ps, on the same path | sign-off on the fix layout; sign-off on the first fix and the vt layout |
+| modes | func, mbist, shift | one SDC each; on the fix layout sdc (33 of 33), constrained (26 of 26) and exceptions (3 of 3) pass, 14 exceptions over 1,266 endpoints (1,260 before the new flop) | sign-off on the fix layout |
 | starting utilization | 52% | 51.2% at the first synthesis (outline 386.10 x 154.44 um); 55.9% of the core at placement; 60.6% of the core in the fix layout (standard cells and macros) | place-3; `make checks-final` on the fix layout |
-| SLVT share | at most 35% of cells | fix layout: 13.1% of cells (18,350 of 139,938; 9.3% of area), and 101 RVT cells; 14.4% of cells at placement | `make checks-final` on the fix layout; placement 7 |
-| static IR drop | 3% per rail | fix layout: 2.05% on VDD and 1.84% on VSS (14.3 and 12.9 mV, under `u_compressor`'s stage-2 clock leaves), at TT with the workload's activity, 202.1 mW | sign-off on the fix layout |
-| clock tree | port registers within 50 ps of their mean, clock-pin slew 60 ps at typical | fix layout: 47.9 ps at SS in func and mbist (`u_ingress/u_queue/slot0[440]` at 517.7 ps against a mean of 565.7 ps, 0 of 3,334 port registers outside), clock-pin slew 48.3 ps at TT, 24 of 24 items; vt layout: 45.9 ps | sign-off on the fix layout (`runs/route-10-fix.rst`) |
-| scan chains | 16, balanced within 2% | fix layout: 16 chains of 1,436 to 1,441 flops (0.35%), the five flops of the fix in chain 14; the shift simulation flushes every chain and passes the pattern on the final netlist | `make checks-final` on the fix layout |
+| SLVT share | at most 35% of cells | fix layout: 13.1% of cells (18,350 of 139,951; 9.3% of area), and 101 RVT cells; 14.4% of cells at placement | `make checks-final` on the fix layout; placement 7 |
+| static IR drop | 3% per rail | fix layout: 2.05% on VDD and 1.84% on VSS (14.3 and 12.9 mV, under `u_compressor`'s stage-2 clock leaves), at TT with the workload's activity, 202.2 mW | sign-off on the fix layout |
+| clock tree | port registers within 50 ps of their mean, clock-pin slew 60 ps at typical | fix layout: 48.2 ps at SS in func and mbist (`u_ingress/u_queue/slot0[440]` at 516.8 ps against a mean of 564.9 ps, 0 of 3,334 port registers outside), clock-pin slew 50.0 ps at TT, 24 of 24 items; first fix layout: 47.9 ps; vt layout: 45.9 ps | sign-off on the fix layout (`runs/route-10-fix2.rst`) |
+| scan chains | 16, balanced within 2% | fix layout: 16 chains of 1,436 to 1,441 flops (0.35%), the five retry-count flops in chain 14 and `pair_refused` in chain 12; the shift simulation flushes every chain and passes the pattern on the final netlist; the hand-off chain list is traced in the final netlist and `check-views` finds every scan flop on it | `make checks-final` and `make check-views` on the fix layout |
 | control outputs after reset | never unknown (four-state) | none unknown in Icarus | `make check-xcheck` |
 | march test from AHB | passes, and finds a failing SRAM | passes on all 18 SRAMs; stuck bits in three macros are reported in the right fail bits | bench `+test=mbist`, `tests/mbist_fault_tb.sv` (a second bench top, which counts for coverage and mutants but not for gatesim or a release) |
-| sustained workload | 0.8 evictions per cycle | 0.805 on the default seed (0.798 to 0.830 over nine seeds on 66de1cb, one under 0.8) | bench `+test=workload` on c8cf1ed (test command) |
+| sustained workload | 0.8 evictions per cycle | 0.805 on the default seed (0.798 to 0.830 over nine seeds on 66de1cb, one under 0.8) | bench `+test=workload` in the sign-off on the fix layout |
 | peak throughput | one eviction and one probe per cycle | 1.000 and 0.997 | bench `+test=peak` |
 | probe answer without contention | at most 6 cycles | 6 cycles | bench `+test=latency` |
 | size | about 50,000 cells (estimate); signoff counts at most 1.5 times 100,000 | 110,001 cells at synthesis (signoff `size` passes) | route 6, sign-off on route 6 |
-| coverage | 90% of lines and branches | 99.5% of lines, 99.2% of branches | test command on c8cf1ed; sign-off on the fix layout |
+| coverage | 90% of lines and branches | 99.5% of lines (1,318 of 1,325), 99.2% of branches (600 of 605) | sign-off on the fix layout |
 | mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30) and 95% (19 of 20) by the main bench alone; 27 of 30 with the MBIST fault bench, and the four survivors are argued in the test document | test command on 66de1cb |
-| final netlist | the same logic as the RTL and the synthesized netlist | fix layout: sign-off's equiv (6 of 6, against the synthesized netlist with the patch applied), rtl (7 of 7; 79 of 72,941 points rest on 20,000 random cycles) and gatesim (24 of 24, every bench run on the synthesized and final netlists) pass | sign-off on the fix layout |
+| final netlist | the same logic as the RTL and the synthesized netlist | fix layout: sign-off's equiv (6 of 6, against the synthesized netlist with the patch applied), rtl (7 of 7; 79 of 72,944 points rest on 20,000 random cycles) and gatesim (24 of 24, every bench run on the synthesized and final netlists) pass | sign-off on the fix layout |
 | slew | 320 ps at every corner | fix layout: sign-off's electrical check passes every item (19 of 19: slew, capacitance) | sign-off on the fix layout |
-| layout | clean routing, drc and lvs | fix layout: routing 6 of 6 (0 of 140,370 signal nets open, no short or rule violation, 1,620,820 um), drc 3 of 3, lvs 7 of 7; the block routed again with no router violation after seven passes | sign-off on the fix layout (`runs/route-10-fix.rst`) |
+| layout | clean routing, drc and lvs | fix layout: routing 6 of 6 (0 of 140,383 signal nets open, no short or rule violation, 1,620,984 um), drc 3 of 3, lvs 7 of 7; the block routed again with no router violation after six passes | sign-off on the fix layout (`runs/route-10-fix2.rst`) |
 
 `signoff/pending` is empty. The project's own `check-design` passes 15 of
 15 on the fix layout (its port-register measure against the port registers'
@@ -125,9 +146,13 @@ spill table at a core reset are open in `doc/design_review.rst`. Spill writes le
 spill write on any ring slot that a line still waiting for its first spill
 write can have taken, and ends every run by checking that no slot is left
 unwritten and that `SPILL_WPTR` counts the slots written; `review3` has a
-case in which the older of two spills leaves first. With it the test
-command passes on c8cf1ed (lock, design, bench, coverage and mutants;
-workload 0.805).
+case in which the older of two spills leaves first. With it the bench,
+coverage and mutant checks pass in the sign-off on the fix layout (RTL of
+5f2f4bd, workload 0.805). Sign-off builds the bench at the buffer depth of
+48 only. At a depth of 32, `review2` and `review4` fail on cases that
+assume 48 entries (eviction offers not accepted in time, and a hold case
+that expects 48 entries used); the new cases of `review5` pass at both
+depths.
 `make check-scan-shift` traces the chains in the netlist of the database
 that it checks, not in the stitcher's chain list (`scan_chains.txt`), which
 the clock-tree stage rewrites after its scan reorder. It therefore checks
@@ -217,7 +242,7 @@ The test command, which CI runs with the flow through global placement:
 | `make place` | synthesis, floorplan and global placement in `build/flow/`; synthesis reads the RTL of the routed layout, commit 70d1c29, made in `build/flow/layout_rtl/` from the tree's RTL and the reverse patch `flow/fix/layout_rtl.patch` |
 | `make final` | on through the clock tree, routing, fill and GDS |
 | `make vt` | the threshold-swap ECO on the routed layout, in `build/flow/results/asap7/lira_imc/vt/`: clock buffers of port registers outside the port skew window, and cells on the last hold paths, change to their twins of another threshold flavour, with no wire changed; then the flow's own final report, extraction and GDS (`flow/vt.mk`, `flow/scripts/vt_eco.tcl`) |
-| `make fix` | the functional ECO on the vt layout, in `build/flow/results/asap7/lira_imc/fix/`: the 27 cells of `flow/fix/patch.txt` bring the layout, routed from the RTL of 70d1c29, to the RTL of this tree, and the same steps make the synthesized netlist that sign-off compares with (`fix/1_2_yosys.v`); the new cells are legalized with every other cell locked and the block is routed again from the guides (`flow/fix.mk`, `flow/scripts/fix_eco.tcl`, `flow/scripts/fix_netlist.py`) |
+| `make fix` | the functional ECO on the vt layout, in `build/flow/results/asap7/lira_imc/fix/`: the 40 cells of `flow/fix/patch.txt` bring the layout, routed from the RTL of 70d1c29, to the RTL of this tree, and the same steps make the synthesized netlist that sign-off compares with (`fix/1_2_yosys.v`); the new cells are legalized with every other cell locked and the block is routed again from the guides (`flow/fix.mk`, `flow/scripts/fix_eco.tcl`, `flow/scripts/fix_netlist.py`) |
 | `make` | the same as `make fix`: the layout that sign-off, the views and `checks-final` take |
 | `make eco` | ECO round on the routed layout, outside `make` and CI: slew, setup and hold repair from the extraction, with only the changed nets and those of their neighbouring cells routed again (`flow/scripts/eco.tcl`), in `build/flow/results/asap7/lira_imc/eco/`; it last ran at 1b2b364 on route 9, and a round that leaves router violations writes no layout |
 | `make eco2` | a second round of the same script on the first round's layout, in `eco2/`, outside `make` and CI |
@@ -247,17 +272,23 @@ an empty home folder, `.ci/run` (eight flow threads, at the lowest
 scheduling priority beside a full sign-off run) passed all 7 parts in
 1,209 s, the flow through global placement taking 1,060 s of it. On a clean
 clone of fe3b80b with an empty home folder, `.ci/run` passed all 7 parts in
-1,193 s, synthesis reading the layout's RTL made from the reverse patch.
+1,193 s, synthesis reading the layout's RTL made from the reverse patch. On
+a clean clone of ac72016 with an empty home folder, `.ci/run` passed all 7
+parts in 1,179 s, beside a full sign-off run.
 
 `make check-views` holds the views to each other and to the layout (ports,
 LEF pins and size, GDS top cell and box, the supply pins of both Liberty
-views, the scan chain list against the netlist and the ports, and the slow
-Liberty's port timing against the 380 ps budgets). On the views of the fix
-layout (`make views FLOW_THREADS=8`) it passes 17 of 17: the slow view's
-worst clock-to-output (960.6 ps at `dw_loc[2]`) leaves 472.7 ps outside,
-and its worst input setup 426.9 ps, against 380 ps. A copy of the LEF with
+views, the scan chain list against the netlist and the ports, every scan
+flop of the netlist on a listed chain, and the slow Liberty's port timing
+against the 380 ps budgets). The chain list is traced in the views'
+netlist (`tests/scan_shift/chains.py --list`), since the stitcher's list
+leaves out the flops that the fix stage adds. On the views of the fix
+layout (`make views FLOW_THREADS=8`) it passes 18 of 18: the slow view's
+worst clock-to-output (961.4 ps at `dw_loc[2]`) leaves 472.8 ps outside,
+and its worst input setup 428.9 ps, against 380 ps. A copy of the LEF with
 `ev_addr[5]` moved and a chain list with one flop renamed fail, as they
-must (`runs/route-10-fix.rst`). `write_timing_model` makes a signal pin of every
+must, and the stitcher's list fails the completeness item with six flops
+on no chain (`runs/route-10-fix2.rst`). `write_timing_model` makes a signal pin of every
 port and writes no voltage map, so `flow/scripts/views_liberty.tcl`
 rewrites its output: `VDD` and `VSS` become supply pins at the voltage of
 the corner's cell libraries (0.63 V slow, 0.77 V fast), and every signal

@@ -278,7 +278,7 @@ The runs ``review1`` to ``review4`` hold the cases of the design reviews. The
 cases below were added to them, and the run ``ring`` was added for the
 largest spill ring slots. Sign-off takes at most twelve runs, so
 ``review4`` runs its cases one after another with a core reset between
-them. Its last four cases can also be run alone as ``review5``. They cover
+them. Its last five cases can also be run alone as ``review5``. They cover
 the tag copies of the miss entries, the spill bypass, the links and flags
 that each buffer entry keeps and the ring location adder:
 
@@ -355,6 +355,9 @@ review4      a first page invalidated and released while its data write   the th
              pair whose second page shares page bits 33:32 with the       held once and not again after its release, the
              second, with ``dw_ready`` rising 0 to 13 cycles after the    third pair written again is taken, and each
              third pair's ``INVAL_PAGE_LO``                               page is fetched again once
+review4      40 lines of eight cached pages held by ``dw_ready``, then    at most 2 of the high cycles after the first 8
+             ``dw_ready`` low at random but never two cycles running      carry no write (none in ``review5`` on the RTL
+             until eight lines are left, in four trials                   of 5f2f4bd, 29 or 30 writes a trial)
 ===========  ===========================================================  ================================================
 
 Software in the testbench rebuilds a page as the interface's Software

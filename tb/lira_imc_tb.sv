@@ -421,6 +421,7 @@ module lira_imc_tb;
     longint window_cycles = 0;
     int drain_latency_max = 0;
     longint dw_transfers = 0;
+    longint dw_ready_cycles = 0;
     logic [39:0] watch_address = '1;
     logic [33:0] trace_page = '1;
 
@@ -1536,6 +1537,9 @@ module lira_imc_tb;
           if (ev_current != null) begin
             ev_current.accepted = cycle;
           end
+        end
+        if (dw_ready) begin
+          dw_ready_cycles++;
         end
         if (s_dw_valid && dw_ready) begin
           dw_transfers++;
@@ -4935,7 +4939,77 @@ module lira_imc_tb;
     final_checks();
   endtask
 
-  // starvation under a forced drain and third invalidate pairs, with a core reset between the cases
+  // ------------------------------------------------------------------
+  // Single cycles of dw_ready low between high ones
+
+  task automatic test_single_lows();
+    // measured on the RTL: no high cycle missed
+    int bound = 2;
+    Page pages[$];
+    software_start(64);
+    for (int j = 0; j < 8 + keep_rolled; j++) begin
+      pages.push_back(board.new_page(210 + j, WIDE));
+      warm_page(pages[j]);
+    end
+
+    // Lines wait while dw_ready is held low, and then dw_ready is low at random but never
+    // two cycles running, so every high cycle must carry a write. A regular pattern (one
+    // low in two, three or four cycles) is not enough, since a drain held back in the
+    // cycle after each low would still keep up with it.
+    for (int trial = 0; trial < 4 + keep_rolled; trial++) begin
+      logic [31:0] status;
+      int filled;
+      int lines[8][$];
+      longint first;
+      longint ready_start = 0;
+      longint writes_start = 0;
+      longint high;
+      longint written;
+      bit low;
+      foreach (lines[j]) begin
+        lines[j].delete();
+      end
+      board.force_dw = 0;
+      for (int k = 0; k < 40; k++) begin
+        Page page = pages[k % 8];
+        int line = board.find_line(page, 0, 1, 7, lines[k % 8]);
+        lines[k % 8].push_back(line);
+        void'(board.offer_eviction(at(page, line), FIT));
+      end
+      wait_cycles(120);
+      reg_read(STATUS, status);
+      filled = status[22:16];
+
+      // The first cycles are left out, because the register was held for long and the
+      // next reads start only once dw_ready is back. The count stops with eight lines left.
+      first = board.dw_transfers;
+      low = 0;
+      for (int elapsed = 0; elapsed < 400 && board.dw_transfers - first < filled - 8; elapsed++) begin
+        low = !low && board.random(trial < 2 ? 3 : 2) == 0;
+        board.force_dw = low ? 0 : 1;
+        @(posedge clk);
+        if (elapsed == 7) begin
+          ready_start = board.dw_ready_cycles;
+          writes_start = board.dw_transfers;
+        end
+      end
+      high = board.dw_ready_cycles - ready_start;
+      written = board.dw_transfers - writes_start;
+      $display("single lows %0d: %0d writes in %0d cycles of dw_ready high, %0d entries used at the start", trial,
+               written, high, filled);
+      if (high - written > bound) begin
+        board.fail($sformatf("single lows %0d: %0d of %0d cycles of dw_ready high carried no write while lines waited",
+                             trial, high - written, high));
+      end
+      board.force_dw = -1;
+      wait_offers();
+      wait_quiet(6000, "single lows");
+    end
+    final_checks();
+  endtask
+
+  // starvation under a forced drain, third invalidate pairs and single dw_ready lows, with a core reset
+  // between the cases
   task automatic test_review5();
     test_retry_starve();
     core_reset(10);
@@ -4944,6 +5018,8 @@ module lira_imc_tb;
     test_held_starve();
     core_reset(10);
     test_split_pair();
+    core_reset(10);
+    test_single_lows();
   endtask
 
   // ------------------------------------------------------------------

@@ -357,7 +357,7 @@ review4      a first page invalidated and released while its data write   the th
              third pair's ``INVAL_PAGE_LO``                               page is fetched again once
 review4      40 lines of eight cached pages held by ``dw_ready``, then    at most 2 of the high cycles after the first 8
              ``dw_ready`` low at random but never two cycles running      carry no write (none in ``review5`` on the RTL
-             until eight lines are left, in four trials                   of 5f2f4bd, 29 or 30 writes a trial)
+             until eight lines are left, in four trials                   of 5f2f4bd, 30 or 31 writes a trial)
 ===========  ===========================================================  ================================================
 
 Software in the testbench rebuilds a page as the interface's Software

@@ -4985,7 +4985,7 @@ module lira_imc_tb;
       first = board.dw_transfers;
       low = 0;
       for (int elapsed = 0; elapsed < 400 && board.dw_transfers - first < filled - 8; elapsed++) begin
-        low = !low && board.random(trial < 2 ? 3 : 2) == 0;
+        low = !low && board.random(2) == 0;
         board.force_dw = low ? 0 : 1;
         @(posedge clk);
         if (elapsed == 7) begin

@@ -371,18 +371,23 @@ release. It checks no probe answer of a held line other than a raw forward
 of a held version.
 
 With these cases, ``signoff run --only lock,design,bench,coverage,mutants``
-on the RTL of 66de1cb passes every run and reaches 99.5% of the RTL lines
-and 99.2% of its branches. The benches catch 27 of the 30 mutants drawn
-over all modules (26 by the main testbench alone) and 19 of the 20 in
-control logic, one of which the check proved to change no output. Mutant
-25 (the held flag of a line that enters during a page hold stuck at 0) let
-held lines be retried while the page was held, which halved the rate of
-other pages' evictions, and the held-lines case of ``review4`` was added
-for it. Mutant 20 needs more than 16,384 spills, which the run ``ring``
-makes in about 140,000 cycles. Four mutants survive. No stimulus at the
-ports can catch three of them, because they change nothing that the
-specification lets the ports show, and the fourth needs a model of the
-victim LFSR that the testbench does not have:
+on 705a109 (RTL of 5f2f4bd) passes every run and reaches 99.5% of the RTL
+lines and 99.2% of its branches. The draw follows the RTL, so it changed
+with 5f2f4bd. The benches catch 27 of the 30 mutants drawn over all
+modules (26 by the main testbench alone) and all 20 in control logic, one
+of which the check proved to change no output. Control mutant 103
+(``dw_ready_qq`` held in reset, so that a drain read is held back after a
+single cycle of ``dw_ready`` low) survived the bench of ff94f79 and is
+caught by the single-low case of ``review4``. In the draw on 66de1cb,
+mutant 25 (the held flag of a line that enters during a page hold stuck at
+0) let held lines be retried while the page was held, which halved the rate
+of other pages' evictions, and the held-lines case of ``review4`` was added
+for it, and mutant 20 needed more than 16,384 spills, which the run
+``ring`` makes in about 140,000 cycles. Mutants 2, 17 and 27 survive in
+both draws, and 110 survived in the draw on 66de1cb. No stimulus at the
+ports can catch 17, 27 and 110, because they change nothing that the
+specification lets the ports show, and 2 needs a model of the victim LFSR
+that the testbench does not have:
 
 ======  ======================================  ===================================================
 number  change                                  reason

@@ -146,8 +146,58 @@ the RTL: mutants 2, 17 and 27 survive as before, and control mutant 103
 (``dw_ready_qq`` held in reset, so a drain read is held back after a
 single cycle of ``dw_ready`` low) survives as well.
 
-A second full run with ``--record`` (own ``--out``, from 16:21 UTC) writes
-the figures of this layout to ``runs/signoff.csv``.
+A second full run, ``signoff run signoff/lira_imc.toml -j 12 --record``
+with its own ``--out``, from 16:21 UTC on the tree of 6dcab95, wrote the
+figures of this layout to ``runs/signoff.csv`` and gave the same figures::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 64 s
+    PASS  placement    4 of 4 items passed, 65 s
+    PASS  structure    7 of 7 items passed, 78 s
+    PASS  design       14 of 14 items passed, 83 s
+    PASS  crossings    9 of 9 items passed, 240 s
+    PASS  bench        16 of 16 items passed, 266 s
+    PASS  coverage     3 of 3 items passed, 321 s
+    PASS  grid         7 of 7 items passed, 717 s
+    PASS  equiv        6 of 6 items passed, 844 s
+    PASS  gatesim      24 of 24 items passed, 1048 s
+    PASS  lvs          7 of 7 items passed, 1371 s
+    PASS  macros       15 of 15 items passed, 1398 s
+    PASS  drc          3 of 3 items passed, 1414 s
+    PASS  power        4 of 4 items passed, 1452 s
+    PASS  mutants      2 of 2 items passed, 1491 s
+    PASS  parasitics   3 of 3 items passed, 1573 s
+    PASS  electrical   19 of 19 items passed, 1574 s
+    PASS  slack        54 of 54 items passed, 1579 s
+    PASS  corners      14 of 14 items passed, 1579 s
+    PASS  rtl          7 of 7 items passed, 1746 s
+    PASS  ir           2 of 2 items passed, 1750 s
+    PASS  exceptions   3 of 3 items passed, 6099 s
+    PASS  clocks       24 of 24 items passed, 6100 s
+    PASS  constrained  26 of 26 items passed, 6100 s
+    PASS  sdc          33 of 33 items passed, 6102 s
+    PASS  routing      6 of 6 items passed, 6585 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        6 of 6 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS lira_imc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+It ended at 18:10 UTC with SIGNOFF PASS. Against the previous record, the
+figures that moved are setup (+15.0 to +24.6 ps), hold (+2.2 to +1.9 ps),
+power (201.0 to 202.2 mW), wire length, cell area, the synthesized and
+timed cell and endpoint counts, the workload (0.817 to 0.805) and the
+excepted endpoints (1,260 to 1,266).
+
+The bench of both runs predates the single-low case that catches control
+mutant 103 (705a109). The test command on 705a109 (``--only
+lock,design,bench,coverage,mutants``, own ``--out``) passes: bench 16 of
+16, coverage 99.5% and 99.2%, mutants 27 of 30 and 20 of 20 with 103
+caught. ``--only gatesim`` on 705a109 passes 24 of 24, so the new case
+also passes on the synthesized and final netlists.
 
 
 Open

@@ -20,9 +20,11 @@ functional ECO of `make fix`, which brings it to the RTL of this tree
 count of endpoints under exceptions: 1,266 against the 1,260 recorded, six
 more because the new flop `u_core_regs/pair_refused` samples the AHB
 access registers and so falls under the register handshake's two
-exceptions in each of the three modes. A second full run with
-`--record`, which writes the figures of the fix layout to
-`runs/signoff.csv`, had not ended at this commit. Setup has +24.6 ps at SS, hold +1.9 ps at FF, port skew
+exceptions in each of the three modes. A second full run
+with `--record` (16:21 to 18:10 UTC, on 6dcab95) wrote the figures of the
+fix layout to `runs/signoff.csv` and ends with **SIGNOFF PASS** (28 checks
+passed; record, frozen, antenna, rebuilt, levels and faults not
+applicable), with an empty `signoff/pending`. Setup has +24.6 ps at SS, hold +1.9 ps at FF, port skew
 48.2 ps at SS against 50 ps, IR drop 2.05% on VDD, and routing, drc, lvs,
 equivalence to the RTL, gate simulation and the constraint audits are all
 clean. Hold at FF has less than 2 ps to spare on one input-port path.
@@ -95,9 +97,8 @@ the vt layout come from the full sign-off on route 10 after the
 threshold-swap ECO (`runs/route-10.rst`). Older routed figures come from the
 `signoff run` on route 8's layout (RTL of b38f8d1, flow of 36d5a98,
 `runs/route-8.rst`), called "sign-off on route 8" below; `runs/signoff.csv`
-holds the recorded figures, those of placement, slack and exceptions renewed
-on the vt layout; every figure of the fix layout lies within its bound but
-the count of excepted endpoints.
+holds the recorded figures, renewed on the fix layout by the full run with
+`--record` (`runs/route-10-fix2.rst`).
 Figures that name route 6 come from the complete run on route 6's layout
 (`runs/route-6.rst`). Bench, coverage and mutant figures come from the full sign-off on the fix
 layout (RTL of 5f2f4bd, bench of ff94f79) unless they name another. Placement figures come from placement 7 (`runs/place-7.rst`),

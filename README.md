@@ -16,7 +16,7 @@ The layout handed over is the fix layout
 of the RTL of 70d1c29 after the threshold-swap ECO (`make vt`) and the
 functional ECO of `make fix`, which brings it to the RTL of this tree
 (RTL of 5f2f4bd, `runs/route-10-fix2.rst`). The full `signoff run` on it
-(flow of ac72016) passes every check but `record`, whose one miss is the
+(on ada6b9c) passes every check but `record`, whose one miss is the
 count of endpoints under exceptions: 1,266 against the 1,260 recorded, six
 more because the new flop `u_core_regs/pair_refused` samples the AHB
 access registers and so falls under the register handshake's two
@@ -89,7 +89,7 @@ are part of the present patch.
 ## Targets and results
 
 Figures that name the fix layout come from the full `signoff run` on the
-layout handed over (RTL of 5f2f4bd, flow of ac72016, `runs/route-10-fix2.rst`)
+layout handed over (RTL of 5f2f4bd, runs on ada6b9c and 6dcab95, `runs/route-10-fix2.rst`)
 or from `make checks-final` and `make check-views` on it. Figures that name
 the first fix layout come from the full sign-off on the layout of the RTL of
 c8cf1ed (flow of 0a13af0, `runs/route-10-fix.rst`). Figures that name

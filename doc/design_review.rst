@@ -302,7 +302,8 @@ traffic.
        lookups of the set in E2 to E4. The replaying entry's words are held
        in registers and refreshed.
      - ``imc_pipeline``, ``+test=review1`` (two fills into one set whose
-       victims share a tag word)
+       victims share a tag word), ``+test=review4`` (a fill written while
+       a missed lookup of its set is in E2 to E4, in either tag word)
    * - M
      - A line waiting for a spill row is overtaken by a newer write of the
        same line that hits, so memory ends with the older data.

@@ -278,8 +278,8 @@ The runs ``review1`` to ``review4`` hold the cases of the design reviews. The
 cases below were added to them, and the run ``ring`` was added for the
 largest spill ring slots. Sign-off takes at most twelve runs, so
 ``review4`` runs its cases one after another with a core reset between
-them. Its last five cases can also be run alone as ``review5``. They cover
-the tag copies of the miss entries, the spill bypass, the links and flags
+them. Its last six cases can also be run alone as ``review5``. They cover
+the tag copies of the miss entries and of the lookups in flight, the spill bypass, the links and flags
 that each buffer entry keeps and the ring location adder:
 
 ===========  ===========================================================  ================================================
@@ -358,6 +358,12 @@ review4      a first page invalidated and released while its data write   the th
 review4      40 lines of eight cached pages held by ``dw_ready``, then    at most 2 of the high cycles after the first 8
              ``dw_ready`` low at random but never two cycles running      carry no write (none in ``review5`` on the RTL
              until eight lines are left, in four trials                   of 5f2f4bd, 30 or 31 writes a trial)
+review4      two pages of one set miss, the first page's record is due    each page is fetched once, and every page of the
+             40 cycles after its request, and a line of the second page   set hits afterwards, since with an invalid way
+             is accepted 4 cycles before to 11 cycles after that, which   left the victim is always invalid (the second
+             moves the second lookup across the first fill write; in      lookup is in E4, E3 and E2 at the fill write
+             half of the 32 trials two pages of the set are cached        when its line is accepted 1, 2 and 3 cycles
+             first, so that both fills write the other tag word           after the record is due)
 ===========  ===========================================================  ================================================
 
 Software in the testbench rebuilds a page as the interface's Software
@@ -378,7 +384,14 @@ modules (26 by the main testbench alone) and all 20 in control logic, one
 of which the check proved to change no output. Control mutant 103
 (``dw_ready_qq`` held in reset, so that a drain read is held back after a
 single cycle of ``dw_ready`` low) survived the bench of ff94f79 and is
-caught by the single-low case of ``review4``. In the draw on 66de1cb,
+caught by the single-low case of ``review4``. A copy of the RTL whose
+forwarding of a tag-word write into the words that lookups carry writes the
+word of the other tag macro passes the other eleven runs and fails
+``review4`` in its fill-beside-lookup case: with the second page's line
+accepted 2 or 3 cycles after the first record is due, the second fill takes
+the first page's way, and with two pages cached, from 1 cycle on, it drops
+both cached pages and the scoreboard sees a ``dw_`` write that it does not
+expect. In the draw on 66de1cb,
 mutant 25 (the held flag of a line that enters during a page hold stuck at
 0) let held lines be retried while the page was held, which halved the rate
 of other pages' evictions, and the held-lines case of ``review4`` was added

@@ -5008,8 +5008,63 @@ module lira_imc_tb;
     final_checks();
   endtask
 
-  // starvation under a forced drain, third invalidate pairs and single dw_ready lows, with a core reset
-  // between the cases
+  // ------------------------------------------------------------------
+  // A fill written while a missed lookup of its set is in E2 to E4
+
+  task automatic test_fill_beside_lookup();
+    software_start(64);
+
+    // The first page's record arrives 40 cycles after its request, and a line of a
+    // second page of the same set is offered d cycles from then, which moves the second
+    // page's lookup across the first page's fill write. The lookup carries the set's tag
+    // words from its read, and the fill must reach the word of the filled way in that
+    // copy, or the second fill writes that word back with the first page's way invalid
+    // or with the other word's ways in it. In the second half of the trials two pages are
+    // cached in the set first, so that both fills go to the other tag word. No set holds
+    // more than four pages here, and the victim is then always an invalid way, so every
+    // page is requested once and hits afterwards.
+    for (int trial = 0; trial < 32 + keep_rolled; trial++) begin
+      int d = trial % 16 - 4;
+      bit upper = trial >= 16;
+      Page pages[$];
+      Page first;
+      Page second;
+      Offer late;
+      longint due;
+      if (upper) begin
+        for (int j = 0; j < 2 + keep_rolled; j++) begin
+          pages.push_back(board.new_page(100 + trial, PLAIN));
+          warm_page(pages[j]);
+        end
+      end
+      first = board.new_page(100 + trial, PLAIN);
+      second = board.new_page(100 + trial, PLAIN);
+      pages.push_back(first);
+      pages.push_back(second);
+      board.fill_latency = 40;
+      void'(board.offer_eviction(at(first, board.find_line(first, 0, 0, 7, '{})), FIT));
+      wait_request(first, 1);
+      due = fill_due(first);
+      board.fill_latency = -1;
+      late = board.offer_eviction(at(second, board.find_line(second, 0, 0, 7, '{})), FIT, 0, due + d);
+      wait_offers();
+      wait_quiet(4000, "fill beside a lookup");
+      $display("fill beside a lookup %0d: %s tag word, second page's line accepted %0d cycles from the first fill",
+               trial, upper ? "upper" : "lower", late.accepted - due - 1);
+      foreach (pages[j]) begin
+        void'(board.offer_eviction(at(pages[j], board.find_line(pages[j], 0, 0, 7, '{})), FIT));
+      end
+      wait_offers();
+      wait_quiet(4000, "fill beside a lookup");
+      foreach (pages[j]) begin
+        expect_requests(pages[j], 1, $sformatf("fill beside a lookup %0d: line after the fills", trial));
+      end
+    end
+    final_checks();
+  endtask
+
+  // starvation under a forced drain, third invalidate pairs, single dw_ready lows and a fill beside a
+  // lookup of its set, with a core reset between the cases
   task automatic test_review5();
     test_retry_starve();
     core_reset(10);
@@ -5020,6 +5075,8 @@ module lira_imc_tb;
     test_split_pair();
     core_reset(10);
     test_single_lows();
+    core_reset(10);
+    test_fill_beside_lookup();
   endtask
 
   // ------------------------------------------------------------------

@@ -6,6 +6,8 @@ PLACED_ODB     = build/flow/results/asap7/lira_imc/base/3_3_place_gp.odb
 include flow/Makefile flow/eco.mk flow/eco2.mk flow/vt.mk flow/fix.mk flow/views.mk
 
 .PHONY: all test ci model early signoff
+# The included flow makefile names its first stage first, so the goal is set here.
+.DEFAULT_GOAL := all
 all: $(LAYOUT_STAGE)
 
 # The README's test command

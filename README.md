@@ -123,7 +123,7 @@ global placement with ideal clocks and no repair.
 | probe answer without contention | at most 6 cycles | 6 cycles | bench `+test=latency` |
 | size | about 50,000 cells (estimate); signoff counts at most 1.5 times 100,000 | 110,001 cells at synthesis (signoff `size` passes) | route 6, sign-off on route 6 |
 | coverage | 90% of lines and branches | 99.5% of lines (1,318 of 1,325), 99.2% of branches (600 of 605) | sign-off on the fix layout |
-| mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30; 26 by the main bench alone) and 100% (20 of 20, one proved equivalent); survivors 2, 17 and 27 are argued in the test document, and control mutant 103 is caught by the single-low case added for it | test command on 705a109 (own `--out`) |
+| mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30; 26 by the main bench alone) and 100% (20 of 20, one proved equivalent); survivors 2, 17 and 27 are argued in the test document, control mutant 103 is caught by the single-low case added for it, and a copy of the RTL whose tag-word forwarding into the lookups' copies writes the other macro's word fails the fill-beside-lookup case of `review4` (the other eleven runs pass on it) | test command on 444088c (own `--out`); the copy of the RTL run by seed on the bench's own build |
 | final netlist | the same logic as the RTL and the synthesized netlist | fix layout: sign-off's equiv (6 of 6, against the synthesized netlist with the patch applied), rtl (7 of 7; 79 of 72,944 points rest on 20,000 random cycles) and gatesim (24 of 24, every bench run on the synthesized and final netlists) pass | sign-off on the fix layout |
 | slew | 320 ps at every corner | fix layout: sign-off's electrical check passes every item (19 of 19: slew, capacitance) | sign-off on the fix layout |
 | layout | clean routing, drc and lvs | fix layout: routing 6 of 6 (0 of 140,383 signal nets open, no short or rule violation, 1,620,984 um), drc 3 of 3, lvs 7 of 7; the block routed again with no router violation after six passes | sign-off on the fix layout (`runs/route-10-fix2.rst`) |

@@ -276,7 +276,8 @@ clone of fe3b80b with an empty home folder, `.ci/run` passed all 7 parts in
 1,193 s, synthesis reading the layout's RTL made from the reverse patch. On
 a clean clone of ac72016 with an empty home folder, `.ci/run` passed all 7
 parts in 1,179 s, beside a full sign-off run, and on a clean clone of
-57522d2 in 958 s.
+57522d2 in 958 s. On a clean clone of 86936f2 it passed all 7 parts in
+1,448 s, at the lowest priority beside the layout flow on eight threads.
 
 `make check-views` holds the views to each other and to the layout (ports,
 LEF pins and size, GDS top cell and box, the supply pins of both Liberty
